@@ -1,0 +1,488 @@
+Harrisite-TAP interface
+=======================
+
+This is what the block shows at its ports and registers. A testbench written from this page alone must be able to
+check every record, register and response. Where two requests can meet on one address or resource, the outcome is
+given, or the order is said to be free.
+
+Ports
+-----
+
+All ports are on ``harrisite_tap``. Inputs are sampled and outputs change on the rising edge of the clock in the
+table. Every port is registered inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 115 MHz
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - register clock, ``core_clk`` divided by two, rising with every other ``core_clk`` rising edge
+   * - ``rx_clk``
+     - in
+     - 1
+     -
+     - receive clock of the PHY cluster, 125 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``, ``axi_rst_n``, ``rx_rst_n``
+     - in
+     - 1
+     - any
+     - resets, active low, asserted asynchronously, released through synchronizers inside the block
+   * - ``rx_data``
+     - in
+     - 64
+     - ``rx_clk``
+     - received byte of stream *s* in bits 8\ *s*\ +7 to 8\ *s*
+   * - ``rx_valid``, ``rx_start``, ``rx_error``
+     - in
+     - 8
+     - ``rx_clk``
+     - bit *s* belongs to stream *s*: byte valid, first byte of a frame, receive error
+   * - ``drain_data``
+     - out
+     - 64
+     - ``core_clk``
+     - record word
+   * - ``drain_valid``, ``drain_first``, ``drain_last``
+     - out
+     - 1
+     - ``core_clk``
+     - word valid, first word of a record, last word of a record
+   * - ``drain_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the memory writer takes the word
+   * - ``s_axi_awaddr``, ``s_axi_araddr``
+     - in
+     - 12
+     - ``axi_clk``
+     - byte addresses; bits 1 and 0 are ignored
+   * - ``s_axi_awvalid``, ``s_axi_wvalid``, ``s_axi_bready``, ``s_axi_arvalid``, ``s_axi_rready``
+     - in
+     - 1
+     - ``axi_clk``
+     - AXI4-Lite handshakes
+   * - ``s_axi_wdata``, ``s_axi_wstrb``
+     - in
+     - 32, 4
+     - ``axi_clk``
+     - write data and byte strobes
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``
+     - out
+     - 1
+     - ``axi_clk``
+     - AXI4-Lite handshakes
+   * - ``s_axi_bresp``, ``s_axi_rresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - ``00`` OKAY, ``10`` SLVERR
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``axi_clk``
+     - read data
+   * - ``pps_in``
+     - in
+     - 1
+     - asynchronous
+     - 1PPS from the chip's time reference; its rising edge marks a second
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - static, shift clocks
+     - 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - shift clocks
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - shift clocks
+     - scan chain outputs; tied low in the RTL until the chains are stitched
+
+Streams
+-------
+
+Stream 2\ *L* is side A and stream 2\ *L*\ +1 side B of link *L*. Links 0 and 1 run 1000BASE-T1 (streams 0 to 3, one
+byte every ``rx_clk`` cycle), links 2 and 3 run 100BASE-T1 (streams 4 to 7, one byte every ten cycles). The hardware
+treats every stream alike.
+
+A frame begins with a byte that has ``rx_valid`` and ``rx_start`` high. The first byte is the first byte of the
+destination address and the last four bytes are the FCS. Bytes with ``rx_valid`` low are ignored, whatever
+``rx_start`` and ``rx_error`` show. A frame ends when more than GAP\ *s* ``rx_clk`` cycles have passed without a valid
+byte, or when a byte with ``rx_start`` arrives, which closes the old frame as truncated and opens a new one.
+
+A stream accepts frames only while its enable is set. After the enable is set, bytes are discarded until the next
+``rx_start``. A frame in progress when the enable is cleared is completed and logged, and no further frame is
+accepted. The same holds after a reset: the stream waits for ``rx_start`` once its settings are loaded again.
+
+The FCS is checked over the whole frame (CRC-32 of IEEE 802.3, residue ``0xC704DD7B``). A frame that fails is logged
+with its FCS error flag set.
+
+Records
+-------
+
+Every accepted frame that is not dropped becomes one record on the drain port: two header words followed by the
+frame, padded to whole words with zero bytes. Frame byte *i* is in bits 8(*i* mod 8)+7 to 8(*i* mod 8) of data word
+*i* div 8. A frame of *N* bytes gives a record of 2 + ceil(*N*/8) words.
+
+.. list-table:: Header word 0
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:32
+     - seconds, bits 31 to 0
+   * - 31:30
+     - zero
+   * - 29:0
+     - nanoseconds
+
+.. list-table:: Header word 1
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:48
+     - seconds, bits 47 to 32
+   * - 47:32
+     - frame length in bytes, FCS included
+   * - 31:27
+     - zero
+   * - 26:24
+     - stream number
+   * - 23:20
+     - zero
+   * - 19:16
+     - filter rule: the lowest-numbered rule that matched, or 15 for no match
+   * - 15:3
+     - zero
+   * - 2
+     - truncated: the next ``rx_start`` came inside the frame
+   * - 1
+     - receive error: ``rx_error`` was high on at least one valid byte of the frame
+   * - 0
+     - FCS error
+
+The timestamp is the local time (see Time) at the ``rx_clk`` edge that sampled the frame's first byte at the
+block's pins, within 9 ns either way.
+
+Every frame is logged whether or not a rule matches it. The filter only tags the record.
+
+A frame is dropped, and counted in DROPS\ *s*, when its record does not fit in the free part of the stream's ring
+(512 words), when it is longer than 2040 bytes, or when a reset cuts it (see Resets). A dropped frame leaves
+nothing on the port. A frame is never split or delivered twice.
+
+Drain port
+----------
+
+The port uses valid and ready. A word moves in a cycle where ``drain_valid`` and ``drain_ready`` are both high.
+While ``drain_valid`` is high and ``drain_ready`` is low, ``drain_data``, ``drain_first`` and ``drain_last`` hold
+their values. ``drain_first`` marks header word 0 and ``drain_last`` the last frame word. Records never interleave.
+
+The drain chooses, among the streams that have a complete record waiting, the record with the oldest header
+timestamp, and the lower stream number on equal timestamps. Only records already complete at the moment of choice
+take part, so a long frame that completes late goes out after shorter frames that started after it. The timestamps
+on the port can therefore step back, by at most the duration of one 2040-byte frame at 100BASE-T1 (about 165 us).
+The memory writer must not assume rising timestamps.
+
+With ``drain_ready`` held high and records waiting, at most one cycle without ``drain_valid`` falls between the last
+word of one record and the first word of the next. When the drain is idle, the first word of a record leaves
+within 7 ``core_clk`` cycles of its commit inside the block.
+
+The drain moves at most one word a cycle, 7.36 Gb/s, against a combined line rate of 4.4 Gb/s.
+
+Register map
+------------
+
+Registers are 32 bits wide at word addresses. A write changes only the byte lanes whose ``s_axi_wstrb`` bit is set.
+Unused bits read as zero and ignore writes. A read or write of an address that is not in the table is answered with
+SLVERR, and a read of it returns zero. A write to a read-only register is ignored and answered OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - ``0x000``
+     - ID
+     - RO
+     - ``0x48540001``
+     - block identifier
+   * - ``0x004``
+     - CONTROL
+     - RW
+     - 0
+     - bits 7:0, stream enables
+   * - ``0x008``
+     - FILTER_OFFSET
+     - RW
+     - 12
+     - bits 10:0, byte offset of the filter window in the frame
+   * - ``0x00C``
+     - STATUS
+     - RO
+     - 0
+     - bit 0: a settings update is being loaded into the receive side of some stream
+   * - ``0x010``
+     - COUNTER_CLEAR
+     - WO
+     -
+     - bit *s* clears FRAMES\ *s*, bit 8+\ *s* clears DROPS\ *s*, bit 16+\ *s* clears FCS_ERRORS\ *s*; reads 0
+   * - ``0x020`` + 4\ *s*
+     - GAP\ *s*
+     - RW
+     - 8 (*s* < 4), 16
+     - bits 7:0, idle ``rx_clk`` cycles that a frame may contain
+   * - ``0x100``
+     - RULE_VALUE_LO
+     - RW
+     - 0
+     - shadow value, window bytes 3 to 0
+   * - ``0x104``
+     - RULE_VALUE_HI
+     - RW
+     - 0
+     - shadow value, window bytes 7 to 4
+   * - ``0x108``
+     - RULE_MASK_LO
+     - RW
+     - 0
+     - shadow mask, window bytes 3 to 0; a 1 compares that bit
+   * - ``0x10C``
+     - RULE_MASK_HI
+     - RW
+     - 0
+     - shadow mask, window bytes 7 to 4
+   * - ``0x110``
+     - RULE_APPLY
+     - WO
+     -
+     - bits 3:0 rule number *n*, bit 8 enable: copies the four shadow registers and the enable into rule *n*; reads 0
+   * - ``0x114``
+     - RULE_ENABLED
+     - RO
+     - 0
+     - bit *n* set while rule *n* is enabled
+   * - ``0x200``
+     - TIME_CTRL
+     - RW
+     - 0
+     - bit 0 capture (write 1, reads 0), bit 1 load at the next 1PPS (reads 1 until loaded), bit 2 load now (reads 0)
+   * - ``0x204``
+     - TIME_NS
+     - RO
+     - 0
+     - captured nanoseconds
+   * - ``0x208``
+     - TIME_SEC_LO
+     - RO
+     - 0
+     - captured seconds, bits 31:0
+   * - ``0x20C``
+     - TIME_SEC_HI
+     - RO
+     - 0
+     - captured seconds, bits 47:32 in bits 15:0
+   * - ``0x210``
+     - SET_NS
+     - RW
+     - 0
+     - bits 29:0, nanoseconds to load
+   * - ``0x214``
+     - SET_SEC_LO
+     - RW
+     - 0
+     - seconds to load, bits 31:0
+   * - ``0x218``
+     - SET_SEC_HI
+     - RW
+     - 0
+     - seconds to load, bits 47:32 in bits 15:0
+   * - ``0x220``
+     - INCR_NS
+     - RW
+     - 8
+     - bits 7:0, whole nanoseconds of the nominal increment
+   * - ``0x224``
+     - INCR_FRAC
+     - RW
+     - ``0xB21642C8``
+     - fraction of the nominal increment, in units of 2^-32 ns
+   * - ``0x228``
+     - SERVO_CTRL
+     - RW
+     - 0
+     - bit 0 enable, bits 7:4 proportional shift KP, bits 11:8 integral shift KI
+   * - ``0x22C``
+     - SERVO_ERROR
+     - RO
+     - 0
+     - phase error *e* of the last 1PPS, signed nanoseconds
+   * - ``0x230``
+     - SERVO_INTEGRAL
+     - RO
+     - 0
+     - servo integral, signed nanoseconds
+   * - ``0x234``
+     - PPS_NS
+     - RO
+     - 0
+     - local nanoseconds at the last 1PPS event
+   * - ``0x238``
+     - PPS_SEC_LO
+     - RO
+     - 0
+     - local seconds, bits 31:0, at the last 1PPS event
+   * - ``0x23C``
+     - INCR_EFF_NS
+     - RO
+     - 8
+     - whole nanoseconds of the increment in use
+   * - ``0x240``
+     - INCR_EFF_FRAC
+     - RO
+     - ``0xB21642C8``
+     - fraction of the increment in use
+   * - ``0x300`` + 4\ *s*
+     - FRAMES\ *s*
+     - RO
+     - 0
+     - records committed for stream *s*
+   * - ``0x320`` + 4\ *s*
+     - DROPS\ *s*
+     - RO
+     - 0
+     - frames of stream *s* dropped
+   * - ``0x340`` + 4\ *s*
+     - FCS_ERRORS\ *s*
+     - RO
+     - 0
+     - frames of stream *s* that ended with a bad FCS, logged or dropped
+
+Counters count up by one for each event and wrap at 2^32.
+
+Receive settings
+^^^^^^^^^^^^^^^^
+
+CONTROL, FILTER_OFFSET and GAP\ *s* are held in the core domain and copied to the receive side of each stream. A
+write to any of them starts a copy of all three to every stream, and STATUS bit 0 is set until every stream has loaded
+it. A stream loads a copy only between frames, so a frame in progress finishes with the settings it started with. The
+copy is also sent again, by itself, when either reset ends (see Resets), so the receive side always ends up with the
+values that the registers read. Software that needs to know that a change has taken effect polls STATUS. A copy
+that is still waiting when another write comes is replaced by the newer values.
+
+Filter
+^^^^^^
+
+The window is the eight frame bytes starting at FILTER_OFFSET: window byte *i* is frame byte FILTER_OFFSET + *i*,
+and the rule's bits 8\ *i*\ +7 to 8\ *i* (LO for *i* < 4, HI for the rest) compare with it. Rule *n* matches when it
+is enabled, the frame has all eight window bytes (its length is at least FILTER_OFFSET + 8, FCS bytes counted), and
+every bit set in the mask equals the value. A frame shorter than that matches no rule. Each frame gets exactly one
+decision, and the header reports the lowest-numbered matching rule. The block has RULES = 8 rules, numbered 0 to 7;
+RULE_APPLY with a number of 8 or more is ignored.
+
+Time
+^^^^
+
+Local time has 48 bits of seconds, 30 bits of nanoseconds and 32 bits of fraction. Every ``core_clk`` cycle it
+advances by the increment in use; nanoseconds wrap from 999,999,999 to 0 and carry into the seconds. After a core
+reset it starts at zero with the increment INCR_NS.INCR_FRAC.
+
+- Capture: writing TIME_CTRL bit 0 copies the local time into TIME_NS, TIME_SEC_LO and TIME_SEC_HI at once.
+- Load now: writing TIME_CTRL bit 2 sets the local time to SET_SEC.SET_NS with a zero fraction.
+- Load at 1PPS: writing TIME_CTRL bit 1 arms a load. At the next 1PPS event the local time is set to SET_SEC, SET_NS
+  plus 26 ns with a zero fraction. The 26 ns is the synchronizer's latency of three core cycles. The bit then reads 0.
+  Software must keep SET_NS below 999,999,974.
+- 1PPS event: ``pps_in`` passes a two-flop synchronizer; a rising edge is seen as one event. Each event stores the
+  local time in PPS_NS and PPS_SEC_LO. An event that loads the time changes nothing else.
+
+The servo acts on every event that does not load the time. With PPS_NS = *t*, the phase error is *e* = *t* - 26, less 10^9 when *e* is at
+least 5 x 10^8. SERVO_ERROR takes *e* whether or not the servo is enabled. With the servo enabled,
+
+- SERVO_INTEGRAL becomes *I* = *I* + *e*, saturated to the signed 32-bit range;
+- the correction is *c* = (*e* shifted left by KP) + (*I* shifted left by KI), saturated to the signed 32-bit range;
+- the increment in use becomes INCR_NS.INCR_FRAC - *c*, where *c* is in units of 2^-32 ns.
+
+A positive error means local time is ahead, so the increment falls. With the servo disabled, SERVO_INTEGRAL is 0 and
+the increment in use is INCR_NS.INCR_FRAC, and a write to INCR_NS or INCR_FRAC takes effect at once. With it enabled,
+the increment in use changes only at an event.
+
+AXI4-Lite slave
+^^^^^^^^^^^^^^^
+
+The slave takes one write (address and data together) and one read at a time. ``s_axi_awready`` and ``s_axi_wready``
+rise together once both valids are high. A response waits for its ready. The next transaction on a channel is not
+accepted before the response of the last one has been taken.
+
+Collisions:
+
+- A read and a write accepted in the same ``axi_clk`` cycle: the write takes effect first, and a read of the same
+  register returns the new value.
+- A counter increment in the cycle of its clear: the counter reads 1 afterwards. An increment is never lost.
+- A register write in the same cycle as a settings copy being loaded: the newer values are copied next.
+- RULE_APPLY while a frame is being judged: the decision uses either the old rule or the new one as a whole, never
+  a mixture; which one is free.
+- A write to SET_* while a load at 1PPS is armed: the values at the moment of the event are loaded.
+- Capture and a load now in one write: the capture takes the time before the load.
+
+Starts of frames on several streams in one cycle are independent: each stream has its own path and timestamp.
+
+The writer and the drain share each stream's SRAM port. Writes go first, and a read waits. This is not visible at
+the port beyond the bounds given under Drain port.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. Every reset must be
+held low for at least 200 ns, which covers two cycles of every clock's synchronizer on both sides of each crossing.
+The clocks keep running during every reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what stays
+   * - ``core_rst_n``
+     - every register, counter, rule and ring; local time; the drain port (``drain_valid`` falls, so a record under way
+       is cut, and the next ``drain_first`` begins a new record); the receive side of every stream is held until both
+       resets are released; a frame in progress is lost without a count
+     - nothing of the core domain
+   * - ``rx_rst_n``
+     - the receive side of every stream; a frame in progress is dropped and counted in DROPS\ *s*
+     - registers, counters, rules, rings and records already complete; local time
+   * - ``axi_rst_n``
+     - the AXI4-Lite slave; a transaction under way gets no response
+     - every register and the whole data path
+
+After ``core_rst_n`` or ``rx_rst_n`` ends, each stream loads the settings of its registers (see Receive settings) and
+then waits for ``rx_start``. During ``core_rst_n`` or ``axi_rst_n`` the slave holds ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` low. It accepts a transaction within 16 ``axi_clk`` cycles after both are
+released. A transaction that the slave had accepted before a ``core_rst_n`` and not yet completed is answered with
+SLVERR, and a read so answered returns zero. The register that it addressed is then at its reset value.
+
+Scan
+----
+
+In the ``shift`` mode all three clocks run at 20 MHz, ``test_mode`` and ``scan_en`` are 1, the clock gates are held
+open and the reset synchronizers are bypassed. Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``, each of
+flip-flops of one clock only. In functional operation ``test_mode`` and ``scan_en`` are 0.
