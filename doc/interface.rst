@@ -443,6 +443,10 @@ Collisions:
   a mixture; which one is free.
 - A write to SET_* while a load at 1PPS is armed: the values at the moment of the event are loaded.
 - Capture and a load now in one write: the capture takes the time before the load.
+- A load now in the cycle of a 1PPS event: the load now wins, and the event counts as one that loads the time.
+- RULE_APPLY acts when its byte lane 0 is written, and takes the enable from lane 1 (0 when lane 1 is not strobed).
+  COUNTER_CLEAR and TIME_CTRL act only on the lanes that are strobed. Writing 0 to TIME_CTRL bit 1 does not disarm a
+  load.
 
 Starts of frames on several streams in one cycle are independent: each stream has its own path and timestamp.
 
@@ -478,7 +482,9 @@ After ``core_rst_n`` or ``rx_rst_n`` ends, each stream loads the settings of its
 then waits for ``rx_start``. During ``core_rst_n`` or ``axi_rst_n`` the slave holds ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` low. It accepts a transaction within 16 ``axi_clk`` cycles after both are
 released. A transaction that the slave had accepted before a ``core_rst_n`` and not yet completed is answered with
-SLVERR, and a read so answered returns zero. The register that it addressed is then at its reset value.
+SLVERR, and a read so answered returns zero. The register that it addressed is then at its reset value. A response
+that is already valid on the port when the core reset comes keeps its OKAY, since AXI does not let a valid response
+change.
 
 Scan
 ----

@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was worked through in concrete cases by reviewers who had only the requirements and the plan. Each
+fault below was shown with a failing case and has been fixed in the plan. The last column names the testbench run,
+assertion or flow step that covers it, and its result at the commit that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - All eight streams at line rate with 65-byte frames give a record of 11 words every 17.8 cycles. A drain that
+       reads the next header, re-arbitrates and refills its gather stages after each record idles 6 to 9 cycles,
+       needs 117 to 131 M cycles/s against 115 M, and the 1000BASE-T1 rings overflow within about 1 ms.
+     - high
+     - The drain prepares the next record while the current one goes out, with at most one idle cycle between
+       records.
+     - ``test=short`` and ``test=workload`` (frames lost 0); the drain's idle-cycle assertion.
+   * - R2
+     - The PHY cluster gives no end-of-frame flag, so a plan that relied on one never ends a frame.
+     - high
+     - A frame ends after more than the stream's gap count of idle cycles (8 at 1000BASE-T1, 16 at 100BASE-T1) or at
+       the next ``rx_start``, which truncates the old frame.
+     - ``test=framing``: both rates, minimum gaps, 9-cycle byte spacing, a start inside a frame.
+   * - R3
+     - Back-to-back 64-byte frames with all streams reaching the filter together: frame *k* commits after frame
+       *k*\ +1's start has reached the writer, and a single capture register gives it the wrong timestamp.
+     - medium
+     - The start travels as a 2-bit Gray frame number, also carried in the frame's first FIFO entry; each writer has
+       a two-entry timestamp queue indexed by it.
+     - ``test=short`` checks every timestamp within 9 ns; the writer's queue overflow and underflow assertions.
+   * - R4
+     - Software moves the filter offset from 255 to 256 under traffic. Nine bits cross together and a frame's window
+       is cut in the wrong place or never. Frames shorter than offset + 8 had no defined result, and a rule written
+       as four words could be judged half-written.
+     - medium
+     - The offset crosses as held data behind a synchronized request, loaded between frames. The window carries its
+       byte count, an incomplete window matches no rule, each frame gets exactly one decision, and a rule is
+       applied as a whole from shadow registers.
+     - ``test=filter``; the crossing report lists the settings copy as a qualified crossing.
+   * - R5
+     - A 1518-byte 100BASE-T1 frame starting at t = 0 commits at 121.5 us, after short frames stamped 1 to 121 us
+       have left, and the port's order was not defined.
+     - medium
+     - The order is the oldest start timestamp among records committed at the moment of choice, and timestamps on
+       the port can step back by at most one maximum-length 100BASE-T1 frame time.
+     - ``test=order``.
+   * - R6
+     - Stream 5 is disabled while the drain is on word 50 of its record. The writer's gated clock froze the SRAM
+       port and head registers and the drain stalled for every ring. Re-enabling mid-frame joined two half frames.
+     - high
+     - The read pointer, head registers and SRAM port mux run on the ungated clock, the writer's gate stays open
+       while anything is pending, the receive gate opens and closes only between frames, and bytes are discarded
+       until ``rx_start`` after an enable.
+     - ``test=enable``; the drain's 64-cycle progress assertion.
+   * - R7
+     - ``rx_rst_n`` alone clears a Gray write pointer and the core side pulls stale words. ``core_rst_n`` alone
+       leaves the receive side writing, and after release a frame tail becomes a record with a false start.
+     - high
+     - Each reset, synchronized into the other domain, holds both FIFO halves and the start path until both sides
+       are released. The ingress then waits for ``rx_start``, and the minimum reset length covers the other side's
+       synchronizer.
+     - ``test=rx_reset``, ``test=core_reset``, ``test=resets``.
+   * - R8
+     - ``core_rst_n`` after the AXI slave accepted a read leaves RVALID low or returns reset data as OKAY.
+       ``axi_rst_n`` near a core edge can write the wrong register. A core reset with ``drain_ready`` low leaves a
+       record without ``drain_last``.
+     - medium
+     - An accepted transaction is answered with SLVERR when a core reset came in between. Flops that the other
+       domain samples are cleared synchronously. A core reset truncates a record on the port, and the next
+       ``drain_first`` starts a new one.
+     - ``test=core_reset``, ``test=axi``.
+   * - R9
+     - Eight ingress units and the filter in a 300 um west band needed about 0.45 mm2 in 0.38 mm2, while the other
+       bands were 20% full.
+     - high
+     - Ingress 4 to 7 move to the middle band, rules live in the filter, and the bands are sized from the first
+       synthesis.
+     - The floorplan check's band density after global placement (at most 65%) and the global-route congestion map.
+   * - R10
+     - The state that the plan named came to about 40,000 instances, with 8-entry FIFOs alone at 4,096 flip-flops.
+     - medium
+     - FIFOs of 4 entries, a recomputed size table and outline, and RULES set after the first synthesis.
+     - The first synthesis's per-unit report in the run records.
+   * - R11
+     - With the SRAM clock 0.5 ns early, the 512 data and mask inputs of each macro were still 0.25 to 0.3 ns short of
+       hold, about 1,600 buffers.
+     - medium
+     - Each SRAM clock pin is tapped near the root to arrive about 1 ns early, and plain ``sg13g2_buf_2`` cover the
+       rest.
+     - Hold at the SRAM pins at both corners after the clock tree; the hold-buffer area script.
+   * - R12
+     - Metal1 followpins and Metal5 straps both run east-west, so rows between the straps had no path to the
+       supply.
+     - medium
+     - Stacked vias from Metal1 to TopMetal1 at every crossing with the TopMetal1 straps, and Metal5 only as a macro
+       grid over each SRAM's supply band.
+     - ``check_power_grid`` after the grid stage; the static IR run.
+
+Second round
+------------
+
+A second reading of the plan found four more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Stream 0 is enabled with a gap count of 12, then ``rx_rst_n`` alone is pulsed. The receive copy returns to its
+       reset values while the registers keep theirs, and nothing sends the settings again.
+     - high
+     - After either reset ends, each ingress loads the whole settings copy from the core registers again, on the
+       ungated receive clock, and discards bytes until it is loaded.
+     - ``test=rx_reset`` and ``test=core_reset`` check frames and the gap count after the reset.
+   * - S2
+     - The chip's divider makes ``axi_clk`` reach its port up to 0.34 ns after ``core_clk``. The block was timed
+       with both edges at zero, so a core-to-axi path with zero hold slack fails by 0.29 ns.
+     - high
+     - The integration notes give the largest skew between the two ports in both directions, and the constraints
+       apply it as early and late source latency on ``axi_clk``.
+     - Setup and hold in ``func`` at both corners with that latency; a path report of a core-to-axi path.
+   * - S3
+     - Nothing could set the PTP time, so the seconds counted from reset, and a servo that only trims the
+       increment needs thousands of seconds to remove a 0.5 s phase error.
+     - high
+     - SET registers are loaded as a whole at the next 1PPS event with the synchronizer's 26 ns included, or at
+       once. The servo starts from there.
+     - ``test=time``.
+   * - S4
+     - The plan did not say whether a frame that matches no rule is logged, nor which rule a frame matching two
+       reports.
+     - medium
+     - Every frame is logged. The header reports the lowest-numbered matching rule, or 15 for no match, and no
+       counter changes for a mismatch.
+     - ``test=filter``.

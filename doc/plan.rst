@@ -1,0 +1,245 @@
+Harrisite-TAP block plan
+========================
+
+Harrisite-TAP logs the traffic of four automotive Ethernet links without taking part in it. The PHY cluster hands
+us eight descrambled receive streams, one for each side of each link, as bytes with valid, start and error flags on
+its common 125 MHz receive clock. Each frame is checked, timestamped, tagged by a small filter and written as a
+record into a ring in the stream's own SRAM. A drain merger sends complete records, oldest first, to the chip's
+memory writer over a 64-bit valid/ready port. The block is built flat on IHP SG13G2 at 115 MHz, with eight 512x64
+SRAM macros, under the approved cell list. What the ports and registers do is given in the interface page; this
+page explains how the block is built and why it is sized as it is.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - copies
+     - clock
+     - job
+   * - ingress
+     - ``tap_ingress``
+     - 8
+     - ``rx_clk`` gated per unit, then ``core_clk``
+     - input registers, end of frame, CRC-32 check, 64-bit packing, filter window, 4-entry asynchronous FIFO,
+       start-of-frame event
+   * - filter
+     - ``tap_filter``
+     - 1
+     - ``core_clk``
+     - RULES value/mask pairs over the 64-bit window, one decision a cycle, round robin over the streams
+   * - time
+     - ``tap_time``
+     - 1
+     - ``core_clk``
+     - 80-bit PTP time plus a 32-bit fraction, advanced every cycle, PI servo on 1PPS
+   * - ring writer
+     - ``tap_ring_writer``
+     - 8
+     - ``core_clk``, write side gated per writer
+     - timestamp queue, frame words, header, commit or drop, SRAM port shared with the drain
+   * - drain merger
+     - ``tap_drain``
+     - 1
+     - ``core_clk``
+     - oldest-first choice among the committed heads, header from head registers, words from the SRAM, output
+       buffer at the east edge
+   * - register interface
+     - ``tap_axi_slave``, ``tap_regs``
+     - 1
+     - ``axi_clk``, ``core_clk``
+     - AXI4-Lite slave, register bus into the core domain, settings, servo and 24 counters
+   * - wrappers
+     - ``tap_sram_512x64``, ``tap_clock_gate``, ``tap_sync``, ``tap_reset_sync``
+     -
+     -
+     - SRAM, clock gate, two-flop synchronizer, reset synchronizer with a ``test_mode`` bypass
+
+A frame travels as follows. The ingress registers each byte at the pins, runs the CRC and packs the bytes into
+64-bit words. At the first byte it advances a 2-bit Gray frame number, which crosses to the core side and reaches
+the stream's writer as a start-of-frame event. The writer takes the time unit's timestamp into a two-entry queue
+indexed by that number. The frame's words cross through the FIFO and the writer stores them after two reserved
+header words. When the frame ends, the ingress sends a trailer entry with the filter window and the FCS, error and
+truncation flags. The writer asks the filter for a decision, writes the two header words and commits the record.
+The drain then sees a new head record and, when its turn comes, sends it.
+
+Rates and sizes
+---------------
+
+Line rate. Two links at 1000BASE-T1 and two at 100BASE-T1, both sides of each, give 4 x 1 Gb/s + 4 x 100 Mb/s =
+4.4 Gb/s. The drain moves one 64-bit word per 8.695 ns cycle, 7.36 Gb/s, so it has 67% headroom on raw data.
+
+Drain load per record. Short frames set the drain's load, because each record costs two header words and a
+turnaround. A 65-byte frame at 1000BASE-T1 occupies 85 byte times (with 20 of preamble and gap), 680 ns, and gives a
+record of 2 + 9 = 11 words. With such frames on all eight streams, records arrive at 4/680 ns + 4/6800 ns =
+6.47 per microsecond, one every 17.8 core cycles. Eleven words take 11 cycles, and one idle cycle between records
+leaves 5.8 cycles to spare. A drain that re-arbitrates and refills its pipeline after each record needs 6 to 9 idle
+cycles and falls behind, so the drain prepares the next record while the current one goes out.
+
+Ring depth. A full-size frame of 1518 bytes is a record of 192 words. In the worst case it waits while seven other
+full-size records drain ahead of it, 7 x 192 = 1,344 cycles (11.7 us). A 1000BASE-T1 stream adds 125 bytes per
+microsecond meanwhile, about 183 words, so a ring peaks near 192 + 183 + 22 = 397 words of its 512. The ring
+holds 2.67 full-size records.
+
+FIFO depth. A 1000BASE-T1 stream fills a 64-bit FIFO entry every 64 ns. The FIFO pointer round trip is two core
+cycles for the write pointer, one for the pop and about three receive cycles for the read pointer, under 50 ns. Four
+entries give 256 ns of buffering, five times the round trip. The writer pops at most one entry a cycle, and its
+writes take the SRAM port ahead of the drain, so a FIFO entry is never held behind a read. Each frame adds one
+trailer entry after its last word.
+
+Timestamp queue. With back-to-back 64-byte frames, frame *k* commits up to about 180 ns after its end, after the
+start of frame *k*\ +1 has reached the writer. A single capture register would give frame *k* the timestamp of
+frame *k*\ +1. The queue holds two entries, indexed by the frame number carried in the frame's first FIFO entry.
+
+Time loop. The accumulator of 30 bits of nanoseconds and 32 bits of fraction must add its increment every cycle and
+wrap at 10^9 ns, a single-cycle loop that cannot be pipelined. Both sums, with and without the wrap, are formed in
+parallel by a carry-save stage and two prefix adders and then selected. The seconds plus one are precomputed. The
+accumulator drives only the adder and one replica register, and the eight timestamp captures read a pipelined copy
+of the replica that has the start-of-frame path's latency subtracted.
+
+Outline. The first estimate is 0.95 mm2 of standard cells and 8 x 150,102 um2 = 1.20 mm2 of SRAM, 2.15 mm2 in all.
+At a starting utilization of 53% the core is 4.06 mm2, and a 1.6:1 rectangle gives about 2,550 x 1,590 um. The
+outline is set again from the measured area at RTL freeze (see the run records).
+
+Memories and the read path
+--------------------------
+
+The SRAM's clock-to-output is 6.4 to 6.7 ns at the slow corner, against a period of 8.695 ns less 0.26 ns of
+uncertainty and a 5% derate. ``A_DOUT`` therefore goes straight into 64 capture flip-flops placed along the macro's
+pin edge, with nothing between. Its data and mask inputs need a hold time of 1.0 to 1.05 ns at the slow corner even
+with sharp slews, while a launching flip-flop gives about 0.34 ns of clock-to-output. We tap each SRAM's clock pin
+near the root of the tree, so that it arrives about 1 ns before the flip-flops that launch its inputs. That turns
+the 0.7 ns hold shortfall into a small margin, and it gives the read path the same 1 ns of setup. Plain
+``sg13g2_buf_2`` cells cover what is left, about three a bit if the lead is only 0.5 ns, since the cell list has no
+delay cells.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+     - setup uncertainty
+   * - ``core_clk``
+     - 8.695 ns
+     - time unit, filter, ingress core sides, writers, drain, register bank
+     - 0.26 ns
+   * - ``rx_clk``
+     - 8.0 ns
+     - ingress receive sides, one clock gate per unit
+     - 0.24 ns
+   * - ``axi_clk``
+     - 17.39 ns
+     - AXI4-Lite slave only
+     - 0.52 ns
+
+Hold uncertainty is 50 ps on every clock. ``axi_clk`` is the chip's divide-by-two of ``core_clk`` and is timed as a
+generated clock of it, so paths between the two are synchronous. The chip's divider adds skew between the two ports.
+The constraints give ``axi_clk`` an early and a late source latency for the skew limit in the integration notes, so
+both directions are checked for setup and hold with that skew.
+
+The asynchronous crossings are the ingress FIFO pointers, the start-of-frame frame numbers, the settings copy into
+``rx_clk`` (held data behind a synchronized request), the bridged resets and ``pps_in``. Each has a
+``set_max_delay`` bound with ``set_false_path -hold`` and a reason in the constraints.
+
+Each domain has its own reset, synchronized inside the block. A reset of ``rx_clk`` or ``core_clk`` alone is
+bridged into the other domain and holds both halves of every ingress FIFO and start-of-frame path until both sides
+are released. After the release each ingress loads its settings from the core registers again, then waits for
+``rx_start``.
+
+In the ``shift`` mode all three clock ports run at 20 MHz, ``test_mode`` and ``scan_en`` are 1, clock gates are
+opened through their ``SCE`` pin and the reset synchronizers are bypassed. Sixteen chains each hold flip-flops of one
+clock only, because the approved list has no lockup latch: chain 0 on ``axi_clk``, chains 1 to 5 on ``rx_clk`` and
+chains 6 to 15 on ``core_clk``.
+
+Floorplan
+---------
+
+::
+
+   north:  AXI slave, register bank, counters, 1PPS           (band ~180 um)
+   +--------+------------------+--------+------------------+--------+
+   |        | SRAM 0  (R0)     |        | SRAM 4  (R0)     |        |
+   | ingress| writers 0, 1     | ingress| writers 4, 5     | drain  |
+   |  0-3   | SRAM 1  (MX)     |  4-7   | SRAM 5  (MX)     | merger |
+   |        | SRAM 2  (R0)     |        | SRAM 6  (R0)     |  and   |
+   |  and   | writers 2, 3     |  and   | writers 6, 7     | output |
+   | filter | SRAM 3  (MX)     |  time  | SRAM 7  (MX)     | buffer |
+   +--------+------------------+--------+------------------+--------+
+   west: rx pins by channel height      east: drain pins at mid-height
+   south: test ports
+
+The macros stand in two columns of four, unrotated (784.48 x 191.34 um), with the lower macro of each pair
+mirrored so that both pin edges face one shared channel. Each channel holds two writers per column, their capture
+flip-flops and the first gather stage. Metal1 to Metal4 are blocked over the macros, so north-south traffic uses the
+three bands. The west band holds ingress 0 to 3 and the filter, the middle band ingress 4 to 7 and the time unit,
+and the east band the drain. With bands of about 350, 350 and 200 um and halos of 20 um, the width is
+350 + 784 + 350 + 784 + 200 + 4 x 20 = 2,548 um. Each band's placed density must stay below about 65%.
+
+Streams 0, 1, 4 and 5 enter on the west edge at the height of the upper channel and streams 2, 3, 6 and 7 at the
+lower one. The inputs of streams 4 to 7 are registered at the edge and run east through the channels.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5, and TopMetal2 belongs to the chip. Metal1 followpins run east-west, and so does
+Metal5, so the rails reach the grid through stacked vias from Metal1 to TopMetal1 at every crossing with the
+TopMetal1 vertical straps, which are also the block's supply pins. Metal5 horizontal straps form a macro grid over
+each SRAM's 38.8 um band of Metal4 supply stripes along its pin edge, joined to TopMetal1. Static drop must stay
+within 3% per rail.
+
+Critical paths
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - plan
+   * - time accumulator
+     - parallel sums with and without the wrap, then a select; the accumulator drives only the adder and a replica
+   * - SRAM read
+     - capture flip-flops at the pins and an early SRAM clock
+   * - drain gather
+     - one-hot AND-OR in two registered stages (within a column, then between columns), since the list has no 4:1
+       mux; output registers and the skid buffer beside the east pins, so ``drain_ready`` only reaches flip-flops
+       there
+   * - drain latency
+     - commit (cycle 0), head valid and arbitration (1 to 2), header word 0 through the output stages (3 to 6)
+   * - port paths
+     - every input and output registered within 100 um of its pin
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock
+     - outside delay
+     - left inside
+   * - ``rx_*`` inputs
+     - ``rx_clk``
+     - 3.2 ns (40%)
+     - 4.56 ns
+   * - ``drain_*`` inputs and outputs
+     - ``core_clk``
+     - 5.65 ns (65%)
+     - 2.79 ns
+   * - ``s_axi_*`` inputs and outputs
+     - ``axi_clk``
+     - 7.8 ns (45%)
+     - 9.07 ns
+   * - test ports in ``shift``
+     - shift clocks
+     - 20 ns (40%)
+     - 28.5 ns
+
+The drain port has the least left, 8.695 - 5.65 - 0.26 = 2.79 ns, which is why its flip-flops sit at the east pins.
