@@ -128,8 +128,8 @@ A second reading of the plan found four more cases.
      - The chip's divider makes ``axi_clk`` reach its port up to 0.34 ns after ``core_clk``. The block was timed
        with both edges at zero, so a core-to-axi path with zero hold slack fails by 0.29 ns.
      - high
-     - The integration notes give the largest skew between the two ports in both directions, and the constraints
-       apply it as early and late source latency on ``axi_clk``.
+     - The integration notes allow 0.4 ns of skew between the two ports in either direction, and the constraints
+       add it to the uncertainty of every path between the two clocks, for setup and hold.
      - Setup and hold in ``func`` at both corners with that latency; a path report of a core-to-axi path.
    * - S3
      - Nothing could set the PTP time, so the seconds counted from reset, and a servo that only trims the

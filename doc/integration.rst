@@ -41,9 +41,9 @@ window at every corner, or the register bus can fail hold at any frequency.
    * - figure
      - value
    * - ``axi_clk`` at its port after ``core_clk``, earliest
-     - see the constraints (``axi_clk`` source latency, early)
+     - -0.4 ns
    * - ``axi_clk`` at its port after ``core_clk``, latest
-     - see the constraints (``axi_clk`` source latency, late)
+     - +0.4 ns
 
 ``rx_clk`` is asynchronous to both. ``pps_in`` is asynchronous and passes a two-flop synchronizer. Each of its high
 and low phases must last at least three ``core_clk`` cycles (26 ns).

@@ -140,9 +140,10 @@ Clocks, resets and modes
      - 0.52 ns
 
 Hold uncertainty is 50 ps on every clock. ``axi_clk`` is the chip's divide-by-two of ``core_clk`` and is timed as a
-generated clock of it, so paths between the two are synchronous. The chip's divider adds skew between the two ports.
-The constraints give ``axi_clk`` an early and a late source latency for the skew limit in the integration notes, so
-both directions are checked for setup and hold with that skew.
+generated clock of it, so paths between the two are synchronous. The chip's divider adds skew between the two ports,
+about 0.34 ns for one flip-flop. The constraints add 0.4 ns either way to the uncertainty of every path between the
+two clocks, for setup and for hold, which is the skew limit in the integration notes. A source latency on
+``axi_clk`` would say the same, but on a generated clock it replaces the latency that the timer measures.
 
 The asynchronous crossings are the ingress FIFO pointers, the start-of-frame frame numbers, the settings copy into
 ``rx_clk`` (held data behind a synchronized request), the bridged resets and ``pps_in``. Each has a
