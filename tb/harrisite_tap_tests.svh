@@ -1,0 +1,957 @@
+// Tests of harrisite_tap_tb, one task per +test value
+
+int window_cycles = 40000;
+
+task run_test();
+  void'($value$plusargs("window=%d", window_cycles));
+  case (test_name)
+    "workload": test_workload();
+    "short": test_short();
+    "framing": test_framing();
+    "filter": test_filter();
+    "order": test_order();
+    "enable": test_enable();
+    "rx_reset": test_rx_reset();
+    "core_reset": test_core_reset();
+    "axi": test_axi();
+    "time": test_time();
+    "resets": test_resets();
+    default: fail($sformatf("unknown test %s", test_name));
+  endcase
+endtask
+
+// line rate on every stream with the filter and servo busy
+task test_workload();
+  longint total_bytes = 0;
+  real rate;
+  real window_ns = real'(window_cycles) * RX_PERIOD_NS;
+  int lost;
+  watchdog_ns = window_ns * 1.6 + 100000.0;
+  random_rules(RULES);
+  reg_write(12'h228, 32'h241);
+  set_enables(8'hFF);
+  wait_settings();
+
+  @(posedge rx_clk);
+  for (int s = 0; s < STREAMS; s++) fill_stream(s, window_cycles, 64, 1518, 40);
+  wait_until($realtime + 0.35 * window_ns);
+  pps_pulse_now();
+  wait_until($realtime + 0.3 * window_ns);
+  pps_pulse_now();
+  settle("workload");
+
+  for (int s = 0; s < STREAMS; s++) total_bytes += wire_bytes_offered[s];
+  rate = real'(total_bytes) * 8.0 / window_ns;
+  board.finish_frames();
+  lost = board.offered - board.intact;
+  $display("FIGURE frames_lost %0d", lost);
+  $display("FIGURE line_rate_gbps %0.3f", rate);
+  $display("FIGURE cycles %0d", n_core);
+  if (lost != 0) fail($sformatf("%0d frames lost at line rate", lost));
+endtask
+
+// short frames back to back, with backlog built by holding drain_ready low
+task fill_short(int s, int cycles);
+  int slots = cycles / slot_cycles(s);
+  int lengths[3] = '{64, 65, 73};
+  send(s, make_idle(8 * slot_cycles(s)));
+  while (slots > 100) begin
+    int length = lengths[random.below(3)];
+    send(s, make_frame(s, length));
+    slots -= length + 20;
+  end
+endtask
+
+task test_short();
+  int cycles = 9000;
+  watchdog_ns = 300000.0;
+  random_rules(4);
+  set_enables(8'hFF);
+  wait_settings();
+  @(posedge rx_clk);
+  for (int s = 0; s < STREAMS; s++) fill_short(s, cycles);
+  wait_until($realtime + 15000.0);
+  ready_mode = READY_LOW;
+  wait_until($realtime + 3000.0);
+  ready_mode = READY_ALWAYS;
+  wait_until($realtime + 15000.0);
+  ready_mode = READY_LOW;
+  wait_until($realtime + 5000.0);
+  ready_mode = READY_ALWAYS;
+  wait_until($realtime + 8000.0);
+  ready_mode = READY_RANDOM;
+  ready_percent = 85;
+  settle("short");
+  if (board.offered != board.intact)
+    fail($sformatf("%0d of %0d short frames not drained intact", board.offered - board.intact, board.offered));
+endtask
+
+// framing, errors, oversize and ring overflow
+task test_framing();
+  tap_wire_item item;
+  watchdog_ns = 600000.0;
+  set_enables(8'hFF);
+  wait_settings();
+
+  // both rates with FCS and receive errors
+  for (int s = 0; s < STREAMS; s++) begin
+    send(s, make_idle(8 * slot_cycles(s)));
+    send(s, make_frame(s, random.range(64, 120)));
+    send(s, make_frame(s, random.range(64, 120), 0));
+    item = make_frame(s, random.range(64, 120));
+    item.error_at[random.below(item.bytes.size())] = 1;
+    send(s, item);
+    item = make_frame(s, 64);
+    item.error_at[0] = 1;
+    item.error_at[63] = 1;
+    send(s, item);
+  end
+  wait_wire_idle();
+
+  // idle inside a frame at and beyond GAP
+  item = make_frame(0, 100);
+  item.idle_after[40] = 8;
+  send(0, item);
+  item = make_frame(0, 100);
+  item.idle_after[40] = 9;
+  send(0, item);
+  item = make_frame(4, 70);
+  item.idle_after[30] = 16;
+  send(4, item);
+  item = make_frame(4, 70);
+  item.idle_after[30] = 17;
+  send(4, item);
+  item = make_frame(1, 90);
+  item.idle_after[0] = 8;
+  item.idle_after[88] = 8;
+  send(1, item);
+
+  // a start inside a frame
+  item = make_frame(2, 100);
+  item.gap_after = 0;
+  send(2, item);
+  send(2, make_frame(2, 80));
+  item = make_frame(2, 70);
+  item.gap_after = 3;
+  send(2, item);
+  send(2, make_frame(2, 66));
+  item = make_frame(5, 64);
+  item.gap_after = 9;
+  send(5, item);
+  send(5, make_frame(5, 64));
+  item = make_frame(3, 1);
+  item.gap_after = 0;
+  send(3, item);
+  send(3, make_frame(3, 64));
+
+  // starts on consecutive bytes, at many phases of core_clk
+  for (int k = 0; k < 12; k++) begin
+    for (int s = 1; s < 4; s += 2) begin
+      send(s, make_idle(20 + k + random.below(9)));
+      item = make_frame(s, 1 + k % 3);
+      item.gap_after = 0;
+      send(s, item);
+      item = make_frame(s, 1);
+      item.gap_after = 0;
+      send(s, item);
+      send(s, make_frame(s, 64));
+    end
+  end
+
+  // bytes without a start, and a lone start
+  item = make_frame(3, 40);
+  item.start = 0;
+  send(3, item);
+  send(3, make_idle(30));
+  send(3, make_frame(3, 3));
+  send(3, make_frame(3, 64));
+  wait_wire_idle();
+
+  // longest frame kept, longer ones dropped
+  send(1, make_frame(1, 2040));
+  send(1, make_frame(1, 2041));
+  send(1, make_frame(1, 2100, 0));
+  send(1, make_frame(1, 64));
+  wait_wire_idle();
+
+  // ring overflow with the drain held
+  ready_mode = READY_LOW;
+  core_cycles(4);
+  for (int i = 0; i < 6; i++) send(2, make_frame(2, 700));
+  send(2, make_frame(2, 480));
+  send(2, make_frame(2, 150));
+  send(2, make_frame(2, 150, 0));
+  wait_wire_idle();
+  wait_until($realtime + COMMIT_NS);
+  ready_mode = READY_ALWAYS;
+  settle("framing overflow");
+  expect_outcomes(2, '{OUT_DELIVERED, OUT_DELIVERED, OUT_DELIVERED, OUT_DELIVERED, OUT_DELIVERED,
+                       OUT_DROPPED, OUT_DELIVERED, OUT_DROPPED, OUT_DROPPED});
+
+  // GAP changed by register
+  reg_write(12'h020, 4);
+  reg_write(12'h030, 40);
+  wait_settings();
+  item = make_frame(0, 60);
+  item.idle_after[20] = 4;
+  send(0, item);
+  item = make_frame(0, 60);
+  item.idle_after[20] = 5;
+  send(0, item);
+  item = make_frame(4, 30);
+  item.spacing = 40;
+  item.gap_after = 300;
+  send(4, item);
+  item = make_frame(4, 30);
+  item.spacing = 40;
+  item.idle_after[10] = 41;
+  item.gap_after = 300;
+  send(4, item);
+  wait_wire_idle();
+  reg_write(12'h020, 8);
+  reg_write(12'h030, 16);
+  wait_settings();
+  send(0, make_frame(0, 64));
+  settle("framing");
+endtask
+
+// outcomes of the last frames of a stream, oldest first
+task expect_outcomes(int s, outcome_e expected[]);
+  int start = board.resolved[s].size() - expected.size();
+  if (start < 0) begin
+    fail($sformatf("stream %0d: %0d frames to judge, expected %0d", s, board.resolved[s].size(), expected.size()));
+    return;
+  end
+  foreach (expected[i]) begin
+    tap_frame frame = board.resolved[s][start + i];
+    if (frame.outcome != expected[i])
+      fail($sformatf("%s: outcome %s, expected %s", frame.describe(), frame.outcome.name(), expected[i].name()));
+  end
+endtask
+
+// filter rules, window offsets and rule changes under traffic
+task plant_window(tap_wire_item item, int offset, bit [63:0] value, bit [63:0] mask);
+  for (int i = 0; i < 8; i++)
+    if (offset + i < item.bytes.size() - 4)
+      item.bytes[offset + i] = (item.bytes[offset + i] & ~mask[8*i +: 8]) | (value[8*i +: 8] & mask[8*i +: 8]);
+  reseal(item);
+endtask
+
+task filter_frames(int offset, int count, bit short_only = 0);
+  tap_rules rules = history.rules_now();
+  for (int k = 0; k < count; k++) begin
+    for (int s = 0; s < 4; s++) begin
+      int length;
+      tap_wire_item item;
+      int n = random.below(RULES);
+      case (random.below(5))
+        0: length = offset + 7;
+        1: length = offset + 8;
+        2: length = offset + 9;
+        default: length = short_only ? offset + 8 + random.below(4) : random.range(offset + 12, offset + 120);
+      endcase
+      if (length < 1) length = 1;
+      item = make_frame(s, length);
+      if (random.chance(75)) plant_window(item, offset, rules.value[n], rules.mask[n]);
+      send(s, item);
+    end
+  end
+endtask
+
+task test_filter();
+  int offsets[6] = '{0, 12, 255, 256, 1000, 3};
+  watchdog_ns = 600000.0;
+  set_enables(8'hFF);
+  set_rule(0, 64'h0123456789ABCDEF, 64'hFFFFFFFFFFFFFFFF, 1);
+  set_rule(1, 64'h42, 64'hFF, 1);
+  set_rule(2, 64'h0, 64'h0, 0);
+  set_rule(3, 64'h00000000BEEF0000, 64'h00000000FFFF0000, 1);
+  set_rule(5, 64'h42, 64'hFF, 1);
+  set_rule(6, 64'h00A5000000000000, 64'h00FF000000000000, 1);
+  set_rule(7, {random.word32(), random.word32()}, 64'hF0F0F0F0F0F0F0F0, 1);
+  check_rule_enabled();
+  wait_settings();
+
+  // fixed rules, default offset
+  filter_frames(12, 12);
+  wait_wire_idle();
+
+  // offsets changed while frames arrive
+  foreach (offsets[k]) begin
+    reg_write(12'h008, offsets[k]);
+    filter_frames(offsets[k], (offsets[k] > 200) ? 2 : 4, offsets[k] > 200);
+    wait_until($realtime + 600.0 + 2000.0 * real'(random.below(100)) / 100.0);
+  end
+  wait_wire_idle();
+  reg_write(12'h008, 0);
+  wait_settings();
+  filter_frames(0, 6);
+  wait_wire_idle();
+  reg_write(12'h008, 12);
+  wait_settings();
+
+  // a rule with no mask bits matches every frame long enough
+  set_rule(2, 64'h0, 64'h0, 1);
+  check_rule_enabled();
+  filter_frames(12, 4);
+  wait_wire_idle();
+
+  // rules applied at random times under traffic
+  for (int k = 0; k < 14; k++) begin
+    int n = random.below(RULES);
+    filter_frames(12, 1);
+    wait_until($realtime + 300.0 + 1500.0 * real'(random.below(100)) / 100.0);
+    if (random.chance(50)) begin
+      tap_rules rules = history.rules_now();
+      int m = random.below(RULES);
+      set_rule(n, rules.value[m], rules.mask[m], random.chance(70));
+    end else begin
+      set_rule(n, {random.word32(), random.word32()}, 64'hFF << (8 * random.below(8)), random.chance(70));
+    end
+  end
+  wait_wire_idle();
+  check_rule_enabled();
+
+  // numbers of 8 or more are ignored
+  for (int n = 8; n < 16; n++) reg_write(12'h110, 32'h100 | n);
+  reg_write(12'h110, 32'h00F);
+  check_rule_enabled();
+  filter_frames(12, 4);
+  settle("filter");
+endtask
+
+// a long 100BASE-T1 frame with short frames around it, ties and held drains
+task test_order();
+  tap_frame long_frame;
+  int count_before = 0;
+  watchdog_ns = 600000.0;
+  set_enables(8'hFF);
+  wait_settings();
+  @(posedge rx_clk);
+  send(4, make_frame(4, 1518));
+  for (int k = 0; k < 150; k++) begin
+    int length = random.range(64, 300);
+    send(0, make_frame(0, length));
+    send(1, make_frame(1, length));
+    send(2, make_frame(2, random.range(64, 300)));
+    if (k % 3 == 0) send(3, make_frame(3, length));
+    else send(3, make_frame(3, random.range(64, 200)));
+  end
+  for (int k = 0; k < 14; k++) begin
+    send(5, make_frame(5, 64));
+    send(6, make_frame(6, 64));
+    send(7, make_frame(7, random.range(64, 100)));
+  end
+  for (int phase = 0; phase < 7; phase++) begin
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    wait_until($realtime + 9000.0);
+    ready_mode = READY_LOW;
+    wait_until($realtime + 4000.0 + 2000.0 * real'(random.below(100)) / 100.0);
+    ready_mode = READY_ALWAYS;
+    wait_until($realtime + 3000.0);
+  end
+  settle("order");
+  foreach (board.port[i]) begin
+    if (board.port[i].stream == 4 && board.port[i].bytes.size() == 1518) begin
+      long_frame = board.port[i];
+      break;
+    end
+    if (board.port[i].t_start > 0.0 && board.port[i].stream < 4) count_before++;
+  end
+  if (long_frame == null) fail("the long 100BASE-T1 frame was not delivered");
+  else if (count_before < 50) fail($sformatf("only %0d short records left before the long frame", count_before));
+endtask
+
+// stream enables toggled under traffic
+function real busy_until(int s);
+  tap_wire_item item = wire_item[s];
+  if (!rx_model[s].in_frame) return 0.0;
+  if (item == null) return $realtime + 20.0 * RX_PERIOD_NS * slot_cycles(s);
+  return $realtime + real'((item.bytes.size() - wire_index[s]) * slot_cycles(s) + 20) * RX_PERIOD_NS;
+endfunction
+
+task test_enable();
+  bit [31:0] status;
+  bit [7:0] enables = 8'hFF;
+  watchdog_ns = 600000.0;
+  set_enables(enables);
+  wait_settings();
+  ready_mode = READY_RANDOM;
+  ready_percent = 70;
+  @(posedge rx_clk);
+  for (int s = 0; s < STREAMS; s++) fill_stream(s, 12000, 64, (s < 4) ? 600 : 200);
+  while (streams_busy()) begin
+    real deadline;
+    bit must_be_busy = 0;
+    wait_until($realtime + 800.0 + 3000.0 * real'(random.below(100)) / 100.0);
+    enables = enables ^ (8'h1 << random.below(8));
+    if (random.chance(25)) enables = enables ^ (8'h1 << random.below(8));
+    set_enables(enables);
+    deadline = axi_write_time;
+    for (int s = 0; s < STREAMS; s++) begin
+      real finish = busy_until(s);
+      if (finish > deadline) deadline = finish;
+      if (rx_model[s].in_frame && finish > $realtime + 1500.0) begin
+        tap_frame frame = rx_model[s].current;
+        history.classify(frame);
+        if (!frame.allow[OUT_IGNORED] && frame.allow[OUT_DELIVERED] + frame.allow[OUT_DROPPED] > 0)
+          must_be_busy = 1;
+      end
+    end
+    if (random.chance(60)) begin
+      reg_read(12'h00C, status);
+      if (must_be_busy && !status[0])
+        fail("STATUS bit 0 clear while a stream is inside a frame after a settings write");
+      while (status[0] && $realtime < deadline + COPY_NS + 2000.0) reg_read(12'h00C, status);
+      if (status[0]) fail("STATUS bit 0 still set after every stream finished its frame");
+    end
+  end
+  set_enables(8'hFF);
+  settle("enable");
+endtask
+
+// rx_rst_n alone at phases relative to the frames of stream 0
+task wait_frame_start(int s, real timeout_ns = 20000.0);
+  real limit = $realtime + timeout_ns;
+  while (!rx_model[s].in_frame && $realtime < limit) @(posedge rx_clk);
+  while (rx_model[s].in_frame && $realtime < limit) @(posedge rx_clk);
+  while (!rx_model[s].in_frame && $realtime < limit) @(posedge rx_clk);
+endtask
+
+task test_rx_reset();
+  int phases[16] = '{0, 1, 2, 3, 6, 7, 8, 9, 15, 16, 17, 40, -1, -4, -12, -40};
+  bit [31:0] data;
+  watchdog_ns = 800000.0;
+  set_enables(8'hFF);
+  reg_write(12'h020, 12);
+  reg_write(12'h008, 20);
+  set_rule(4, 64'h42, 64'hFF, 1);
+  wait_settings();
+  ready_mode = READY_RANDOM;
+  ready_percent = 80;
+
+  foreach (phases[k]) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      send(s, make_idle(random.range(1, 30)));
+      for (int i = 0; i < ((s < 4) ? 4 : 1); i++) send(s, make_frame(s, (s < 4) ? random.range(64, 200) : 64));
+    end
+    wait_frame_start(0);
+    if (phases[k] >= 0) begin
+      rx_cycles(phases[k]);
+    end else begin
+      while (rx_model[0].in_frame) @(posedge rx_clk);
+      rx_cycles(-phases[k]);
+    end
+    #(RX_PERIOD_NS * real'(random.below(100)) / 100.0);
+    note($sformatf("rx reset %0.3f ns after the first byte of %s", $realtime - rx_model[0].current.t_start,
+                   rx_model[0].current.describe()));
+    reset_pin(1, RESET_NS);
+    wire_item[1] = null;
+    wire_idle[1] = 0;
+    wire_queue[1].push_front(make_frame(1, 64));
+    reg_expect(12'h020, 12, " (GAP0 after rx reset)");
+    settle($sformatf("rx reset at phase %0d", phases[k]));
+  end
+
+  reg_expect(12'h004, 8'hFF, " (CONTROL)");
+  reg_expect(12'h008, 20, " (FILTER_OFFSET)");
+  check_rule_enabled();
+  wait_until($realtime + COPY_NS);
+  begin
+    tap_wire_item item = make_frame(0, 80);
+    item.idle_after[30] = 12;
+    send(0, item);
+    item = make_frame(0, 80);
+    item.idle_after[30] = 13;
+    send(0, item);
+  end
+  settle("rx reset");
+endtask
+
+// core_rst_n alone: traffic, held drain, and every cycle of an AXI access
+task check_reset_values(string where);
+  for (int a = 0; a < 12'h360; a += 4) begin
+    bit [31:0] reset_value, mask;
+    access_e access = reg_access(a, reset_value, mask);
+    if (access == REG_RW || access == REG_RO) reg_expect(a, reset_value, {" (reset value ", where, ")"});
+    else if (access == REG_WO) reg_expect(a, 0, {" (write-only, ", where, ")"});
+  end
+endtask
+
+task test_core_reset();
+  watchdog_ns = 600000.0;
+  set_enables(8'hFF);
+  random_rules(3);
+  wait_settings();
+
+  // mid-traffic, with the drain held and mid-record
+  for (int round = 0; round < 3; round++) begin
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    for (int s = 0; s < STREAMS; s++) fill_stream(s, 3000, 64, (s < 4) ? 400 : 100);
+    wait_until($realtime + 6000.0 + 3000.0 * real'(random.below(100)) / 100.0);
+    if (round == 0) begin
+      ready_mode = READY_LOW;
+      wait_until($realtime + 2000.0);
+    end else begin
+      while (record_open == null) @(posedge core_clk);
+    end
+    reset_pin(0, RESET_NS);
+    ready_mode = READY_ALWAYS;
+    wait_wire_idle();
+    wait_until($realtime + COPY_NS);
+    if (round == 0) check_reset_values("after core reset");
+    reg_write(12'h020, 5);
+    set_enables(8'hFF);
+    wait_settings();
+    begin
+      tap_wire_item item = make_frame(0, 70);
+      item.idle_after[20] = 5;
+      send(0, item);
+      item = make_frame(0, 70);
+      item.idle_after[20] = 6;
+      send(0, item);
+      send(4, make_frame(4, 64));
+    end
+    wait_wire_idle();
+    reg_write(12'h020, 8);
+  end
+  settle("core reset traffic");
+
+  // every core cycle of a write, then of a read
+  for (int k = 0; k < 26; k++) core_reset_across_access(k, 1, 0);
+  for (int k = 0; k < 26; k++) core_reset_across_access(k, 0, 1);
+  for (int k = 6; k < 40; k += 3) core_reset_across_access(k, 1, 1);
+  set_enables(8'hFF);
+  wait_settings();
+  for (int s = 0; s < STREAMS; s++) send(s, make_frame(s, 64));
+  settle("core reset");
+endtask
+
+task core_reset_across_access(int k, bit do_write, bit do_read);
+  bit [1:0] write_response, read_response;
+  bit [31:0] read_data, control, offset;
+  real release_time;
+  real slack = 6.0 * period_ns;
+  real accept_limit = 16.0 * 2.0 * period_ns + 1.0;
+  longint read_edge_before = axi_read_edge;
+  longint write_edge_before = axi_write_edge;
+  reg_write(12'h008, 32'h155);
+  reg_write(12'h004, 32'h00);
+  axi_cycles(1);
+  fork
+    axi_raw(do_write, 12'h004, 32'h5A, 4'hF, do_read, 12'h008, write_response, read_response, read_data);
+    begin
+      core_cycles(k);
+      #(period_ns * 0.3);
+      reset_pin(0, RESET_NS);
+    end
+  join
+  release_time = history.core_release[history.core_release.size() - 1];
+
+  // write: SLVERR if it was under way when the reset came, else it lands after the reset
+  if (do_write) begin
+    note($sformatf("core reset phase %0d: write accepted %0.1f ns from the reset, answered %02b", k,
+                   axi_write_time - core_reset_fall, write_response));
+    if (axi_write_edge == write_edge_before) begin
+      fail($sformatf("phase %0d: write never accepted", k));
+    end else if (axi_write_time < core_reset_fall) begin
+      if (axi_write_response_time > core_reset_fall + slack && write_response !== 2'b10)
+        fail($sformatf("phase %0d: write accepted before the reset answered %02b after it", k, write_response));
+      else if (write_response !== 2'b10 && write_response !== 2'b00)
+        fail($sformatf("phase %0d: write answered %02b", k, write_response));
+    end else begin
+      if (write_response !== 2'b00)
+        fail($sformatf("phase %0d: write accepted after the reset answered %02b", k, write_response));
+      if (axi_write_time > release_time + accept_limit)
+        fail($sformatf("phase %0d: write accepted %0.1f ns after the reset ended", k, axi_write_time - release_time));
+      apply_write(12'h004, 32'h5A, 4'hF);
+    end
+  end
+
+  // read: SLVERR with zero if cut, the old value before, the reset value after
+  if (do_read) begin
+    note($sformatf("core reset phase %0d: read accepted %0.1f ns from the reset, answered %02b with %08h", k,
+                   axi_read_time - core_reset_fall, read_response, read_data));
+    if (axi_read_edge == read_edge_before) begin
+      fail($sformatf("phase %0d: read never accepted", k));
+    end else if (axi_read_time < core_reset_fall) begin
+      if (read_response === 2'b10) begin
+        if (read_data !== 0) fail($sformatf("phase %0d: SLVERR read returned %08h", k, read_data));
+      end else if (read_response === 2'b00) begin
+        if (axi_read_response_time > core_reset_fall + slack)
+          fail($sformatf("phase %0d: read accepted before the reset answered OKAY after it", k));
+        if (read_data !== 32'h155) fail($sformatf("phase %0d: read returned %08h, expected 155", k, read_data));
+      end else begin
+        fail($sformatf("phase %0d: read answered %02b", k, read_response));
+      end
+    end else begin
+      if (read_response !== 2'b00 || read_data !== 32'd12)
+        fail($sformatf("phase %0d: read after the reset answered %02b with %08h", k, read_response, read_data));
+      if (axi_read_time > release_time + accept_limit)
+        fail($sformatf("phase %0d: read accepted %0.1f ns after the reset ended", k, axi_read_time - release_time));
+    end
+  end
+
+  // nothing else written, nothing left over from before the reset
+  axi_cycles(4);
+  reg_read(12'h004, control);
+  reg_read(12'h008, offset);
+  if (do_write && axi_write_time > core_reset_fall) begin
+    if (control !== 32'h5A) fail($sformatf("phase %0d: CONTROL %02h after a write accepted after the reset", k, control));
+  end else if (control !== 0) begin
+    fail($sformatf("phase %0d: CONTROL %02h, expected its reset value", k, control));
+  end
+  if (offset !== 12) fail($sformatf("phase %0d: FILTER_OFFSET %03h, expected its reset value", k, offset));
+endtask
+
+// register map, strobes, collisions and the AXI reset
+task test_axi();
+  bit [31:0] data;
+  bit [1:0] write_response, read_response;
+  bit [11:0] unmapped[] = '{12'h014, 12'h018, 12'h01C, 12'h040, 12'h0FC, 12'h118, 12'h1FC, 12'h21C, 12'h244,
+                            12'h2FC, 12'h360, 12'h3FC, 12'h400, 12'h800, 12'hFFC};
+  watchdog_ns = 600000.0;
+  wait_settings();
+  check_reset_values("after start");
+  reg_expect(12'h001, ID_VALUE, " (byte address bits ignored)");
+  reg_expect(12'h003, ID_VALUE, " (byte address bits ignored)");
+
+  // unmapped addresses
+  foreach (unmapped[i]) begin
+    reg_write(unmapped[i], 32'hFFFFFFFF);
+    reg_expect(unmapped[i], 0);
+  end
+
+  // read-write registers, all lanes and single lanes
+  for (int a = 0; a < 12'h360; a += 4) begin
+    bit [31:0] reset_value, mask;
+    access_e access = reg_access(a, reset_value, mask);
+    if (access != REG_RW || a == 12'h200) continue;
+    reg_write(a, 32'hFFFFFFFF);
+    reg_expect(a, mask);
+    reg_write(a, 32'h0);
+    reg_expect(a, 0);
+    for (int lane = 0; lane < 4; lane++) begin
+      bit [31:0] value = random.word32();
+      bit [3:0] strobe = random.below(16);
+      reg_write(a, value, strobe);
+      reg_expect(a, mirror[a]);
+    end
+  end
+  reg_write(12'h200, 32'hFFFFFFFD);
+  reg_expect(12'h200, 0, " (TIME_CTRL)");
+
+  // read-only and write-only registers
+  for (int a = 0; a < 12'h360; a += 4) begin
+    bit [31:0] reset_value, mask, old_value;
+    access_e access = reg_access(a, reset_value, mask);
+    if (access == REG_RO && a != 12'h00C && a != 12'h204 && a != 12'h208 && a != 12'h20C) begin
+      reg_read(a, old_value);
+      reg_write(a, ~old_value);
+      reg_expect(a, old_value, " (read-only)");
+    end
+    if (access == REG_WO && a == 12'h010) begin
+      reg_write(a, 32'hFFFFFF);
+      reg_expect(a, 0, " (write-only)");
+    end
+  end
+  reg_write(12'h100, 32'h11);
+  reg_write(12'h108, 32'hFF);
+  reg_write(12'h110, 32'h103);
+  reg_expect(12'h110, 0, " (RULE_APPLY)");
+  check_rule_enabled();
+
+  // restore the receive and time settings
+  mirror_reset();
+  for (int a = 0; a < 12'h300; a += 4) begin
+    bit [31:0] reset_value, mask;
+    access_e access = reg_access(a, reset_value, mask);
+    if (access == REG_RW && a != 12'h200) reg_write(a, reset_value);
+  end
+  time_known = 0;
+
+  // responses held until ready
+  bready_delay_max = 6;
+  for (int i = 0; i < 10; i++) begin
+    reg_write(12'h028, i);
+    reg_expect(12'h028, i);
+  end
+  bready_delay_max = 0;
+
+  // a read and a write of one register in the same cycle
+  for (int i = 0; i < 12; i++) begin
+    bit [11:0] a = (i % 3 == 0) ? 12'h214 : (i % 3 == 1) ? 12'h02C : 12'h104;
+    bit [31:0] value = random.word32();
+    bit [31:0] reset_value, mask;
+    void'(reg_access(a, reset_value, mask));
+    axi_raw(1, a, value, 4'hF, 1, a, write_response, read_response, data);
+    if (write_response !== 2'b00 || read_response !== 2'b00) fail("same-cycle access not answered OKAY");
+    apply_write(a, value, 4'hF);
+    if (axi_read_edge == axi_write_edge && data !== (value & mask))
+      fail($sformatf("read in the cycle of a write to %03h returned %08h, expected the new %08h", a, data,
+                     value & mask));
+    if (axi_read_edge != axi_write_edge)
+      note($sformatf("read accepted %0d axi_clk cycles after the write", axi_read_edge - axi_write_edge));
+    if (axi_read_time > axi_write_response_time && data !== (value & mask))
+      fail($sformatf("read after the write response of %03h returned %08h, expected %08h", a, data, value & mask));
+    reg_expect(a, value & mask);
+  end
+
+  counter_clear_sweep();
+  axi_reset_sweep();
+  settle("axi");
+endtask
+
+// clear FRAMES0 at moments around the commit of one frame
+task counter_clear_sweep();
+  int results[$];
+  set_enables(8'h01);
+  wait_settings();
+  reg_write(12'h010, 32'h010101);
+  for (int k = 0; k < 20; k++) begin
+    bit [31:0] frames;
+    bit [1:0] write_response, read_response;
+    send(0, make_frame(0, 16));
+    while (!rx_model[0].in_frame) @(posedge rx_clk);
+    while (rx_model[0].in_frame) @(posedge rx_clk);
+    axi_cycles(2 + k * 2);
+    axi_raw(1, 12'h010, 32'h01, 4'hF, 0, 0, write_response, read_response, frames);
+    wait_until($realtime + COMMIT_NS);
+    reg_read(12'h300, frames);
+    if (frames > 1) fail($sformatf("FRAMES0 reads %0d after a clear around one commit", frames));
+    results.push_back(frames);
+    reg_write(12'h010, 32'h01);
+  end
+  for (int k = 1; k < results.size(); k++)
+    if (results[k] > results[k - 1]) fail("clearing later left the counter higher");
+  if (results[0] != 1 || results[results.size() - 1] != 0)
+    note($sformatf("clear sweep did not span the commit: %0d to %0d", results[0], results[results.size() - 1]));
+endtask
+
+// axi_rst_n alone during a transaction
+task axi_reset_sweep();
+  bit [31:0] snapshot[bit [11:0]];
+  bit [11:0] watched[] = '{12'h004, 12'h008, 12'h020, 12'h024, 12'h034, 12'h100, 12'h10C, 12'h210, 12'h214,
+                           12'h228, 12'h300, 12'h320, 12'h114};
+  for (int k = 0; k < 8; k++) begin
+    bit [1:0] write_response, read_response;
+    bit [31:0] data;
+    int responses = write_responses + read_responses;
+    foreach (watched[i]) begin
+      reg_read(watched[i], data);
+      snapshot[watched[i]] = data;
+    end
+    fork
+      axi_raw(1, 12'h034, 32'h40 + k, 4'hF, 1, 12'h000, write_response, read_response, data);
+      begin
+        axi_cycles(k / 2);
+        #(period_ns * (0.5 + real'(k % 2)));
+        reset_pin(2, RESET_NS);
+      end
+    join
+    if (!axi_aborted) note($sformatf("axi reset phase %0d came after the access completed", k));
+    axi_cycles(20);
+    if (s_axi_bvalid || s_axi_rvalid) fail("response after axi_rst_n for a cut transaction");
+    foreach (watched[i]) begin
+      reg_read(watched[i], data);
+      if (watched[i] == 12'h034) begin
+        if (data !== snapshot[watched[i]] && data !== 32'h40 + k)
+          fail($sformatf("GAP5 reads %08h after a write cut by axi_rst_n", data));
+        mirror[12'h034] = data;
+      end else if (data !== snapshot[watched[i]]) begin
+        fail($sformatf("register %03h changed from %08h to %08h across axi_rst_n", watched[i],
+                       snapshot[watched[i]], data));
+      end
+    end
+    reg_write(12'h034, 16);
+  end
+endtask
+
+// local time, loads, capture and the servo
+task check_servo_registers(string where);
+  reg_expect(12'h22C, servo_error, {" (SERVO_ERROR ", where, ")"});
+  reg_expect(12'h230, servo_integral, {" (SERVO_INTEGRAL ", where, ")"});
+  reg_expect(12'h234, pps_ns_model, {" (PPS_NS ", where, ")"});
+  reg_expect(12'h238, pps_sec_model, {" (PPS_SEC_LO ", where, ")"});
+  reg_expect(12'h23C, incr_in_use[39:32], {" (INCR_EFF_NS ", where, ")"});
+  reg_expect(12'h240, incr_in_use[31:0], {" (INCR_EFF_FRAC ", where, ")"});
+endtask
+
+task stamp_frames();
+  send(0, make_frame(0, 64));
+  send(1, make_frame(1, 100));
+  send(4, make_frame(4, 64));
+  send(2, make_frame(2, 64));
+endtask
+
+// event on the edge where local nanoseconds first reach ns
+task pps_event_at_ns(longint unsigned ns);
+  longint n = n_core + 12;
+  longint unsigned sec, sub;
+  for (int i = 0; i < 2000000; i++) begin
+    time_model.at(n, sec, sub);
+    if ((sub >> 32) >= ns && (sub >> 32) < ns + 1000) break;
+    n++;
+  end
+  pps_pulse_at_edge(n);
+  if (pps_event_edge != n) fail($sformatf("1PPS event on edge %0d, placed for %0d", pps_event_edge, n));
+  axi_cycles(4);
+endtask
+
+task test_time();
+  longint found, first_edge, second_edge;
+  longint unsigned sec1, ns1, sec2, ns2;
+  bit [31:0] data;
+  watchdog_ns = 600000.0;
+  set_enables(8'hFF);
+  wait_settings();
+
+  // counting from reset
+  stamp_frames();
+  capture_check("after reset", found);
+  wait_wire_idle();
+  capture_check("later", found);
+
+  // load now near the end of a second whose count carries into bit 32
+  load_now(48'h0000_FFFF_FFFF, 30'd999_990_000);
+  stamp_frames();
+  capture_check("after load now", found);
+  wait_until($realtime + 10000.0);
+  stamp_frames();
+  capture_check("after the carry", found);
+  reg_expect(12'h20C, 1, " (TIME_SEC_HI after the carry)");
+  wait_wire_idle();
+
+  // small change of the increment with the servo off
+  reg_write(12'h224, 32'hB21642C8 + 32'h00800000);
+  reg_expect(12'h240, 32'hB21642C8 + 32'h00800000, " (INCR_EFF_FRAC)");
+  stamp_frames();
+  capture_check("new fraction", found);
+  wait_wire_idle();
+
+  // whole increment of 10 ns from two captures
+  reg_write(12'h220, 10);
+  reg_write(12'h224, 0);
+  time_known = 0;
+  reg_expect(12'h23C, 10, " (INCR_EFF_NS)");
+  reg_write(12'h200, 1);
+  first_edge = axi_write_edge;
+  read_capture(sec1, ns1);
+  axi_cycles(37);
+  reg_write(12'h200, 1);
+  second_edge = axi_write_edge;
+  read_capture(sec2, ns2);
+  if (sec2 != sec1 || ns2 - ns1 != 20 * (second_edge - first_edge))
+    fail($sformatf("two captures %0d cycles apart differ by %0d ns, expected %0d", 2 * (second_edge - first_edge),
+                   ns2 - ns1, 20 * (second_edge - first_edge)));
+  reg_write(12'h220, 8);
+  reg_write(12'h224, 32'hB21642C8);
+
+  // load at 1PPS, SET_NS changed while armed
+  reg_write(12'h214, 32'h12345678);
+  reg_write(12'h218, 32'h9ABC);
+  reg_write(12'h210, 30'd400_000_000);
+  reg_write(12'h200, 2);
+  reg_expect(12'h200, 2, " (TIME_CTRL armed)");
+  reg_write(12'h210, 30'd500_000_000);
+  reg_read(12'h234, data);
+  pps_pulse_now();
+  axi_cycles(4);
+  reg_expect(12'h200, 0, " (TIME_CTRL after the load)");
+  reg_expect(12'h234, data, " (PPS_NS after a loading event)");
+  stamp_frames();
+  capture_check("after load at 1PPS", found);
+  wait_wire_idle();
+
+  // events without the servo
+  for (int i = 0; i < 2; i++) begin
+    pps_pulse_now();
+    check_servo_registers("servo off");
+  end
+
+  // servo on with known phase errors
+  reg_write(12'h228, 32'h121);
+  load_now(48'h10, 30'd999_999_000);
+  pps_event_at_ns(126);
+  check_servo_registers("small positive error");
+  stamp_frames();
+  load_now(48'h11, 30'd999_990_000);
+  pps_event_at_ns(999_999_800);
+  check_servo_registers("small negative error");
+  wait_wire_idle();
+  stamp_frames();
+  capture_check("servo running", found);
+  for (int i = 0; i < 5; i++) begin
+    load_now(48'h12 + i, 30'd489_999_000);
+    pps_event_at_ns(490_000_000);
+    check_servo_registers("large error");
+  end
+  load_now(48'h20, 30'd499_999_000);
+  pps_event_at_ns(500_000_026);
+  check_servo_registers("error of half a second");
+  stamp_frames();
+  wait_wire_idle();
+
+  // increment written while the servo runs takes effect at the next event
+  reg_write(12'h228, 32'h030);
+  reg_write(12'h228, 32'h031);
+  load_now(48'h30, 30'd999_999_000);
+  pps_event_at_ns(60);
+  check_servo_registers("after integral reset");
+  reg_write(12'h224, 32'hB0000000);
+  check_servo_registers("increment written");
+  load_now(48'h31, 30'd999_999_000);
+  pps_event_at_ns(40);
+  check_servo_registers("increment taken at the event");
+  reg_write(12'h228, 32'h030);
+  axi_cycles(4);
+  reg_expect(12'h230, 0, " (SERVO_INTEGRAL with the servo off)");
+  reg_expect(12'h240, 32'hB0000000, " (INCR_EFF_FRAC with the servo off)");
+  reg_write(12'h224, 32'hB21642C8);
+  stamp_frames();
+  capture_check("servo off", found);
+  settle("time");
+endtask
+
+// all three resets, alone and together, at phases around frame starts and settings copies
+task test_resets();
+  watchdog_ns = 800000.0;
+  set_enables(8'hFF);
+  random_rules(4);
+  wait_settings();
+  ready_mode = READY_RANDOM;
+  ready_percent = 75;
+  for (int k = 0; k < 18; k++) begin
+    int which = k % 6;
+    int s = random.below(STREAMS);
+    for (int t = 0; t < STREAMS; t++) begin
+      send(t, make_idle(random.range(1, 20)));
+      for (int i = 0; i < 3; i++) send(t, make_frame(t, (t < 4) ? random.range(64, 300) : 64));
+    end
+    wait_frame_start(s);
+    rx_cycles(k % 11);
+    #(RX_PERIOD_NS * real'(random.below(100)) / 100.0);
+    if (k % 4 == 3) reg_write(12'h024, 8);
+    case (which)
+      0: reset_pin(0, RESET_NS);
+      1: reset_pin(1, RESET_NS);
+      2: reset_pin(2, RESET_NS);
+      3: reset_group(1, 1, 1, RESET_NS);
+      4: reset_group(1, 1, 0, RESET_NS, 3.0 + real'(random.below(40)));
+      default: reset_group(0, 1, 1, RESET_NS, real'(random.below(40)));
+    endcase
+    if (which == 0 || which == 3 || which == 4) begin
+      axi_cycles(2);
+      set_enables(8'hFF);
+      random_rules(2);
+    end
+    wait_wire_idle();
+  end
+  set_enables(8'hFF);
+  wait_settings();
+  ready_mode = READY_ALWAYS;
+  for (int s = 0; s < STREAMS; s++) fill_stream(s, 4000, 64, (s < 4) ? 500 : 100);
+  settle("resets");
+endtask

@@ -1,0 +1,1 @@
++define+RESET_X_SKIP_CORE
