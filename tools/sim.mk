@@ -1,5 +1,5 @@
 # Simulator variables for the testbench targets
 SIM ?= poppy sim
-SIM_FLAGS ?=
+SIM_FLAGS ?= -nospecify
 SIM_TOP_FLAG ?= --top
 SIM_SEED_FLAG ?= --seed
