@@ -59,11 +59,25 @@
       "tb/tap_scoreboard_pkg.sv",
       "tb/harrisite_tap_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "seconds": 40,
+    "seconds": 8,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=short",
+      "+test=framing",
+      "+test=filter",
+      "+test=order",
+      "+test=enable",
+      "+test=rx_reset",
+      "+test=core_reset",
+      "+test=axi",
+      "+test=time",
+      "+test=resets",
+      "+test=framing +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

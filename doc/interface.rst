@@ -127,12 +127,19 @@ destination address and the last four bytes are the FCS. Bytes with ``rx_valid``
 ``rx_start`` and ``rx_error`` show. A frame ends when more than GAP\ *s* ``rx_clk`` cycles have passed without a valid
 byte, or when a byte with ``rx_start`` arrives, which closes the old frame as truncated and opens a new one.
 
+A start that comes fewer than 32 ``rx_clk`` cycles after the previous start is not taken as a start. Inside a frame
+its byte is an ordinary byte of that frame. Between frames it is discarded with the bytes that follow it, up to the
+next start. This only affects frames that the PHY cut after a few bytes, since a legal frame with its gap lasts at
+least 84 cycles at 1000BASE-T1.
+
 A stream accepts frames only while its enable is set. After the enable is set, bytes are discarded until the next
 ``rx_start``. A frame in progress when the enable is cleared is completed and logged, and no further frame is
 accepted. The same holds after a reset: the stream waits for ``rx_start`` once its settings are loaded again.
 
 The FCS is checked over the whole frame (CRC-32 of IEEE 802.3, residue ``0xC704DD7B``). A frame that fails is logged
-with its FCS error flag set.
+with its FCS error flag set, and so is every frame of fewer than 4 bytes.
+
+A record is complete inside the block within 1.2 us of its frame's last byte at the pins, unless the ring is full.
 
 Records
 -------
@@ -388,6 +395,7 @@ write to any of them starts a copy of all three to every stream, and STATUS bit 
 it. A stream loads a copy only between frames, so a frame in progress finishes with the settings it started with. The
 copy is also sent again, by itself, when either reset ends (see Resets), so the receive side always ends up with the
 values that the registers read. Software that needs to know that a change has taken effect polls STATUS. A copy
+reaches a stream that is between frames within 1 us of the write. A copy
 that is still waiting when another write comes is replaced by the newer values.
 
 Filter
@@ -397,22 +405,24 @@ The window is the eight frame bytes starting at FILTER_OFFSET: window byte *i* i
 and the rule's bits 8\ *i*\ +7 to 8\ *i* (LO for *i* < 4, HI for the rest) compare with it. Rule *n* matches when it
 is enabled, the frame has all eight window bytes (its length is at least FILTER_OFFSET + 8, FCS bytes counted), and
 every bit set in the mask equals the value. A frame shorter than that matches no rule. Each frame gets exactly one
-decision, and the header reports the lowest-numbered matching rule. The block has RULES = 8 rules, numbered 0 to 7;
-RULE_APPLY with a number of 8 or more is ignored.
+decision, and the header reports the lowest-numbered matching rule. The block has RULES = 4 rules, numbered 0 to 3;
+RULE_APPLY with a number of 4 or more is ignored, and RULE_ENABLED bits 11 to 4 read 0.
 
 Time
 ^^^^
 
 Local time has 48 bits of seconds, 30 bits of nanoseconds and 32 bits of fraction. Every ``core_clk`` cycle it
 advances by the increment in use; nanoseconds wrap from 999,999,999 to 0 and carry into the seconds. After a core
-reset it starts at zero with the increment INCR_NS.INCR_FRAC.
+reset it starts at zero with the increment INCR_NS.INCR_FRAC, and it first advances on the third ``core_clk`` edge
+after ``core_rst_n`` rises. The local time at an instant is the value after the last ``core_clk`` edge.
 
 - Capture: writing TIME_CTRL bit 0 copies the local time into TIME_NS, TIME_SEC_LO and TIME_SEC_HI at once.
 - Load now: writing TIME_CTRL bit 2 sets the local time to SET_SEC.SET_NS with a zero fraction.
 - Load at 1PPS: writing TIME_CTRL bit 1 arms a load. At the next 1PPS event the local time is set to SET_SEC, SET_NS
   plus 26 ns with a zero fraction. The 26 ns is the synchronizer's latency of three core cycles. The bit then reads 0.
   Software must keep SET_NS below 999,999,974.
-- 1PPS event: ``pps_in`` passes a two-flop synchronizer; a rising edge is seen as one event. Each event stores the
+- 1PPS event: ``pps_in`` passes a two-flop synchronizer; a rising edge is seen as one event, on the third
+  ``core_clk`` edge after the pin edge (one edge more when the first stage misses it). Each event stores the
   local time in PPS_NS and PPS_SEC_LO. An event that loads the time changes nothing else.
 
 The servo acts on every event that does not load the time. With PPS_NS = *t*, the phase error is *e* = *t* - 26, less 10^9 when *e* is at
@@ -472,7 +482,9 @@ The clocks keep running during every reset.
        resets are released; a frame in progress is lost without a count
      - nothing of the core domain
    * - ``rx_rst_n``
-     - the receive side of every stream; a frame in progress is dropped and counted in DROPS\ *s*
+     - the receive side of every stream; a frame in progress is dropped and counted in DROPS\ *s*, except that one
+       whose first byte came less than 48 ns before the reset may be lost without a count, because its start has
+       not yet crossed to the core side
      - registers, counters, rules, rings and records already complete; local time
    * - ``axi_rst_n``
      - the AXI4-Lite slave; a transaction under way gets no response
