@@ -1,2 +1,2 @@
-# Failing paths by register, with the share of logic, wire and skew in each
-report_failing_paths -format tsv -slack_max 0.2 -file $::env(REPORTS_DIR)/5_place_failing.tsv
+# Registers within 1 ns of failing setup, with the share of logic, wire and skew in each path
+report_failing_paths -format tsv -slack_max 1.0 -file $::env(REPORTS_DIR)/5_place_failing.tsv
