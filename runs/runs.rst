@@ -1,0 +1,36 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (core_clk, slow)
+     - TNS
+     - hold (worst, fast)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - :doc:`synth_1`
+     - ``7501e03``
+     - synthesis
+     - +0.04 ns (estimate)
+     - 0
+     -
+     -
+     -
+     - 62,908
+     - 1,101,550
+   * - :doc:`place_1`
+     - ``a8748a7``
+     - placement
+     - +0.868 ns
+     - 0
+     - -0.278 ns (ideal clocks)
+     - 34% of the die in a trial global route
+     -
+     - 77,708
+     - 1,250,858 at the floorplan
