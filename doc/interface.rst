@@ -208,9 +208,16 @@ take part, so a long frame that completes late goes out after shorter frames tha
 on the port can therefore step back, by at most the duration of one 2040-byte frame at 100BASE-T1 (about 165 us).
 The memory writer must not assume rising timestamps.
 
-With ``drain_ready`` held high and records waiting, at most one cycle without ``drain_valid`` falls between the last
-word of one record and the first word of the next. When the drain is idle, the first word of a record leaves
-within 7 ``core_clk`` cycles of its commit inside the block.
+The moment of choice comes 7 cycles before the chosen record's first word on the port, and a record takes part when it
+was committed at least 2 cycles before it. No choice is made while a ring is still loading a committed header into
+its head registers, so the order rule holds against every record that the drain could have seen.
+
+With ``drain_ready`` held high, when the next record's header is already in its head registers five cycles before
+the last word of the current record, at most one cycle without ``drain_valid`` falls between the two records. A
+record that was committed while its ring was being taken has its header read back from the ring and reaches the port
+up to 12 cycles after its commit, and a ring that has a further record waiting pauses for two cycles after that
+record's header words. When the drain is idle, the first word of a record leaves within 7 ``core_clk`` cycles of
+its commit inside the block.
 
 The drain moves at most one word a cycle, 7.36 Gb/s, against a combined line rate of 4.4 Gb/s.
 

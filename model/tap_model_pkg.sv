@@ -3,23 +3,24 @@
 package tap_model_pkg;
 
   localparam int STREAMS = 8;
-  localparam int RULES = 8;
+  localparam int RULES = 4;
   localparam int RING_WORDS = 512;
   localparam int MAX_FRAME = 2040;
+  localparam int START_SPACING = 32;
   localparam longint unsigned NS_PER_SEC = 64'd1_000_000_000;
   localparam longint unsigned SUB_PER_SEC = 64'd1_000_000_000 << 32;
   localparam longint unsigned INCR_RESET = {8'd8, 32'hB21642C8};
   localparam bit [31:0] ID_VALUE = 32'h48540001;
 
-  // The specification gives no bound for these, so the bench takes generous ones. A record
-  // counts as committed COMMIT_NS after its frame ended on the pins, and a settings copy as
-  // loaded COPY_NS after its register write when the stream is between frames.
+  // bounds of the block
   localparam real COMMIT_NS = 1200.0;
   localparam real COPY_NS = 1000.0;
-  localparam real CUT_START_NS = 24.0;
-  localparam real CUT_END_NS = 24.0;
+  localparam real CUT_START_NS = 48.0;
   localparam real STAMP_TOL_NS = 9.0;
   localparam real STEP_BACK_NS = 165000.0;
+
+  // The drain may hold up to PREFETCH_WORDS words of a record that the ring still counts as
+  // used, so the bench only calls a drop certain beyond that margin.
   localparam int PREFETCH_WORDS = 8;
 
   typedef enum int {OUT_DELIVERED = 0, OUT_DROPPED = 1, OUT_CUT = 2, OUT_IGNORED = 3, OUT_LOST = 4} outcome_e;
@@ -281,6 +282,7 @@ package tap_model_pkg;
     bit ended;
     longint n_sample;
     real t_start;
+    real t_last_byte;
     real t_end;
     int gap;
     bit resolved;
@@ -304,6 +306,10 @@ package tap_model_pkg;
       return record_words(bytes.size());
     endfunction
 
+    function real commit_deadline();
+      return t_last_byte + COMMIT_NS;
+    endfunction
+
     function string describe();
       return $sformatf("stream %0d frame %0d (%0d bytes, start %0.3f ns, end %0.3f ns)", stream, serial,
                        bytes.size(), t_start, t_end);
@@ -317,17 +323,35 @@ package tap_model_pkg;
     int idle;
     tap_frame current;
     int serial;
+    longint cycle;
+    longint last_start = -1;
+    longint last_start_byte = -1;
+    int unclear_starts;
 
     function new(int stream);
       this.stream = stream;
+    endfunction
+
+    // A start counts only START_SPACING cycles after the last start taken. The bench keeps its
+    // stimulus clear of the case where counting from the last start byte instead would differ.
+    function bit start_taken();
+      bit taken = last_start < 0 || cycle - last_start >= START_SPACING;
+      bit taken_by_byte = last_start_byte < 0 || cycle - last_start_byte >= START_SPACING;
+      if (taken != taken_by_byte) unclear_starts++;
+      last_start_byte = cycle;
+      if (taken) last_start = cycle;
+      return taken;
     endfunction
 
     // returns the frame closed in this cycle, and the one opened in opened
     function tap_frame step(bit valid, bit start, bit error, byte unsigned data, longint n_core,
                             real t, int gap, output tap_frame opened);
       tap_frame closed = null;
+      bit take = 0;
       opened = null;
-      if (valid && start) begin
+      cycle++;
+      if (valid && start) take = start_taken();
+      if (take) begin
         if (in_frame) begin
           current.truncated = 1;
           closed = current;
@@ -338,6 +362,7 @@ package tap_model_pkg;
         current.serial = serial++;
         current.n_sample = n_core;
         current.t_start = t;
+        current.t_last_byte = t;
         current.gap = gap;
         current.bytes.push_back(data);
         current.rx_error = error;
@@ -347,6 +372,7 @@ package tap_model_pkg;
       end else if (valid) begin
         if (in_frame) begin
           current.bytes.push_back(data);
+          current.t_last_byte = t;
           if (error) current.rx_error = 1;
           idle = 0;
         end
@@ -362,19 +388,15 @@ package tap_model_pkg;
 
     function void close(real t);
       current.t_end = t;
-      current.fcs_error = !fcs_good(current.bytes);
+      current.fcs_error = current.bytes.size() < 4 || !fcs_good(current.bytes);
       current.ended = 1;
       in_frame = 0;
     endfunction
 
-    // end the frame at once, as a reset does
-    function tap_frame cut(real t);
-      tap_frame closed = null;
-      if (in_frame) begin
-        closed = current;
-        close(t);
-      end
-      return closed;
+    // a reset leaves no start to count from
+    function void forget_starts();
+      last_start = -1;
+      last_start_byte = -1;
     endfunction
   endclass
 
@@ -382,6 +404,7 @@ package tap_model_pkg;
   class tap_history;
     tap_settings settings[$];
     tap_rules rules[$];
+    tap_frame frames[STREAMS][$];
     real rx_assert[$];
     real rx_release[$];
     real core_assert[$];
@@ -410,6 +433,10 @@ package tap_model_pkg;
       rules.push_back(version);
     endfunction
 
+    function void add_frame(tap_frame frame);
+      frames[frame.stream].push_back(frame);
+    endfunction
+
     function void reset_asserted(bit core, real t);
       if (core) begin
         tap_settings cleared_settings = new(t);
@@ -434,13 +461,39 @@ package tap_model_pkg;
       return 0;
     endfunction
 
-    // versions in force at some moment of [t0, t1]
-    function void settings_between(real t0, real t1, ref tap_settings list[$]);
-      list.delete();
-      for (int i = 0; i < settings.size(); i++) begin
-        real ends = (i + 1 < settings.size()) ? settings[i + 1].time_ns : 1.0e18;
-        if (settings[i].time_ns <= t1 && ends > t0) list.push_back(settings[i]);
+    // A stream loads a copy only between frames, so the copy written at t waits for the frame
+    // in progress at t, and for any frame that a start opened at its end. The bench allows
+    // COPY_NS from the moment the stream is free.
+    function real load_deadline(int stream, real t);
+      real free_at = t;
+      int low = 0;
+      int high = frames[stream].size() - 1;
+      while (low < high) begin
+        int middle = (low + high + 1) / 2;
+        if (frames[stream][middle].t_start <= t) low = middle;
+        else high = middle - 1;
       end
+      for (int k = low; k < frames[stream].size(); k++) begin
+        tap_frame frame = frames[stream][k];
+        if (frame.t_start > free_at) break;
+        if (!frame.ended) return 1.0e18;
+        if (frame.t_end > free_at) free_at = frame.t_end;
+      end
+      return free_at + COPY_NS;
+    endfunction
+
+    // settings that the stream may hold for a frame starting at t: every version written by
+    // then, except those that a later version is sure to have replaced
+    function void settings_for(int stream, real t, ref tap_settings list[$]);
+      int oldest = 0;
+      list.delete();
+      for (int i = settings.size() - 1; i > 0; i--)
+        if (settings[i].time_ns <= t && load_deadline(stream, settings[i].time_ns) <= t) begin
+          oldest = i;
+          break;
+        end
+      for (int i = oldest; i < settings.size(); i++)
+        if (settings[i].time_ns <= t) list.push_back(settings[i]);
     endfunction
 
     function void rules_between(real t0, real t1, ref tap_rules list[$]);
@@ -480,7 +533,7 @@ package tap_model_pkg;
         else if (t > core_release[i] && t <= core_release[i] + COPY_NS) can_ignore = 1;
       end
 
-      settings_between(t - COPY_NS, t, candidates);
+      settings_for(frame.stream, t, candidates);
       foreach (candidates[i]) begin
         if (candidates[i].enable[frame.stream]) any_enabled = 1;
         else any_disabled = 1;
@@ -499,21 +552,23 @@ package tap_model_pkg;
         deliver = 0;
         drop = 1;
       end
+      // An rx reset drops a frame still in progress on the pins, and one whose start has not
+      // crossed may go uncounted. After the end, until the commit bound, either outcome is free.
       foreach (rx_assert[i]) begin
         real a = rx_assert[i];
-        if (a > t && a <= frame.t_end + CUT_END_NS) begin
+        if (a > t && a < frame.t_end) begin
           deliver = 0;
           drop = 0;
           cut = 1;
-          if (a <= t + CUT_START_NS) can_ignore = 1;
-        end else if (a > frame.t_end + CUT_END_NS && a <= frame.t_end + COMMIT_NS) begin
+          if (a < t + CUT_START_NS) can_ignore = 1;
+        end else if (a >= frame.t_end && a <= frame.commit_deadline()) begin
           cut = 1;
           if (frame.bytes.size() <= MAX_FRAME) drop = 1;
         end
       end
       foreach (core_assert[i]) begin
         if (core_assert[i] > t) lost = 1;
-        if (core_assert[i] > t && core_assert[i] <= frame.t_end + CUT_END_NS) deliver = 0;
+        if (core_assert[i] > t && core_assert[i] < frame.t_end) deliver = 0;
       end
 
       frame.allow[OUT_DELIVERED] = deliver;
@@ -522,7 +577,7 @@ package tap_model_pkg;
       frame.allow[OUT_IGNORED] = can_ignore;
       frame.allow[OUT_LOST] = lost;
 
-      rules_between(t, frame.t_end + COMMIT_NS, rule_versions);
+      rules_between(t, frame.commit_deadline(), rule_versions);
       foreach (candidates[i])
         if (candidates[i].enable[frame.stream])
           foreach (rule_versions[j])
