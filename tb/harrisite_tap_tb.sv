@@ -172,9 +172,19 @@ module harrisite_tap_tb;
     return int'(value);
   endfunction
 
+  // what the last 1PPS event replaced
+  bit [29:0] pps_ns_before = 0;
+  bit [31:0] pps_sec_before = 0;
+  int servo_error_before = 0;
+  bit pps_event_loaded = 0;
+
   task automatic time_event();
     longint unsigned sec, sub;
     pps_event_edge = n_core;
+    pps_ns_before = pps_ns_model;
+    pps_sec_before = pps_sec_model;
+    servo_error_before = servo_error;
+    pps_event_loaded = pps_load_armed;
     if (pps_load_armed) begin
       time_model.add(n_core, set_sec_model, longint'(set_ns_model + 26) << 32, incr_in_use, 1);
       pps_load_armed = 0;
@@ -195,6 +205,28 @@ module harrisite_tap_tb;
       servo_change_open = 1;
     end
   endtask
+
+  // A load now that lands on the edge of a 1PPS event wins, and the event then changes nothing.
+  // One that lands before the event moves the time that the event stored.
+  function automatic void pps_after_load(longint load_edge, longint load_write);
+    longint unsigned sec, sub;
+    if (pps_event_loaded || pps_event_edge < load_edge || pps_event_edge < load_write) return;
+    if (servo_enable) begin
+      fail("bench: a load now next to a 1PPS event is only modelled with the servo off");
+      return;
+    end
+    if (pps_event_edge == load_edge) begin
+      pps_ns_model = pps_ns_before;
+      pps_sec_model = pps_sec_before;
+      servo_error = servo_error_before;
+      return;
+    end
+    time_model.at(pps_event_edge, sec, sub);
+    pps_ns_model = sub >> 32;
+    pps_sec_model = sec[31:0];
+    servo_error = int'(pps_ns_model) - 26;
+    if (servo_error >= 500000000) servo_error -= 1000000000;
+  endfunction
 
   always @(posedge core_clk) if (board != null) begin
     bit next_sync2;
@@ -279,6 +311,7 @@ module harrisite_tap_tb;
       gap = history.gap_at(s, $realtime);
       closed = rx_model[s].step(rx_valid[s], rx_start[s], rx_error[s], rx_data[8*s +: 8], n_core, $realtime,
                                 gap, opened);
+      if (!rx_rst_n || !core_rst_n) rx_model[s].forget_starts();
       if (opened != null) begin
         opened.stamp_known = time_known && !time_held;
         board.frame_opened(opened);
@@ -536,6 +569,8 @@ module harrisite_tap_tb;
   bit [31:0] r_held_data;
   real core_reset_fall = -1.0e9;
   real axi_reset_fall = -1.0e9;
+  bit bvalid_at_core_reset = 0;
+  bit rvalid_at_core_reset = 0;
 
   always @(posedge axi_clk) begin
     if (judge) axi_monitor();
@@ -547,17 +582,17 @@ module harrisite_tap_tb;
         (s_axi_bvalid && $isunknown(s_axi_bresp)) || (s_axi_rvalid && $isunknown(s_axi_rresp)))
       fail("AXI handshake output is unknown");
     if (!axi_rst_n) begin
-      if (axi_reset_fall + 2.5 * period_ns < $realtime && (s_axi_awready || s_axi_wready || s_axi_arready))
-        fail("AXI ready high during axi_rst_n");
+      if (s_axi_awready || s_axi_wready || s_axi_arready)
+        fail($sformatf("AXI ready high during axi_rst_n, %0.3f ns after it fell", $realtime - axi_reset_fall));
       writes_open = 0;
       reads_open = 0;
       b_waiting = 0;
       r_waiting = 0;
       return;
     end
-    held_by_reset = !core_rst_n && core_reset_fall + 6.0 * period_ns < $realtime;
+    held_by_reset = !core_rst_n;
     if (held_by_reset && (s_axi_awready || s_axi_wready || s_axi_arready))
-      fail("AXI ready high during core_rst_n");
+      fail($sformatf("AXI ready high during core_rst_n, %0.3f ns after it fell", $realtime - core_reset_fall));
     if (s_axi_awready !== s_axi_wready) fail("awready and wready differ");
     if (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid)) fail("awready high without both write valids");
     if (b_waiting) begin
@@ -805,6 +840,13 @@ module harrisite_tap_tb;
       if (!good_fcs) item.bytes[length - 1] = item.bytes[length - 1] ^ 8'h5A;
       item.spacing = (s < 4) ? 0 : 9;
       item.gap_after = (s < 4) ? 20 : 209;
+      if (s < 4 && length + item.gap_after < START_SPACING) item.gap_after = START_SPACING - length;
+      return item;
+    endfunction
+
+    function tap_wire_item make_bytes(int s, int count, bit [31:0] value);
+      tap_wire_item item = make_frame(s, count);
+      for (int i = 0; i < count; i++) item.bytes[i] = value[8*i +: 8];
       return item;
     endfunction
 
@@ -1007,17 +1049,27 @@ module harrisite_tap_tb;
       end
     endtask
 
+    longint last_load_edge = -1;
+
     // Load now. A capture-only write after it finds the cycle of the load, through the capture
     // latency measured at start-up, and the capture in the loading write must hold the time of
     // one of the two cycles before it.
     task load_now(longint unsigned sec, bit [29:0] ns);
+      set_load(sec, ns);
+      load_commit(sec, ns);
+    endtask
+
+    task set_load(longint unsigned sec, bit [29:0] ns);
+      reg_write(12'h210, ns);
+      reg_write(12'h214, sec[31:0]);
+      reg_write(12'h218, sec[47:32]);
+    endtask
+
+    task load_commit(longint unsigned sec, bit [29:0] ns);
       longint unsigned old_sec, old_ns, new_sec, new_ns;
       longint load_write, check_write, load_edge;
       bit known = time_known;
       int steps = -1;
-      reg_write(12'h210, ns);
-      reg_write(12'h214, sec[31:0]);
-      reg_write(12'h218, sec[47:32]);
       board.time_pending = 1;
       reg_write(12'h200, 32'h5);
       load_write = axi_write_core_edge;
@@ -1063,6 +1115,8 @@ module harrisite_tap_tb;
         end
       end
       time_model.add(load_edge, sec, longint'(ns) << 32, incr_in_use, 1);
+      last_load_edge = load_edge;
+      pps_after_load(load_edge, load_write);
       servo_change_open = 0;
       time_known = 1;
       board.time_resolved();
@@ -1105,6 +1159,8 @@ module harrisite_tap_tb;
       wait_until(start);
       case (which)
         0: begin
+          bvalid_at_core_reset = s_axi_bvalid;
+          rvalid_at_core_reset = s_axi_rvalid;
           core_rst_n = 0;
           core_reset_fall = $realtime;
           history.reset_asserted(1, $realtime);
@@ -1219,13 +1275,13 @@ module harrisite_tap_tb;
       reseal(item);
     endtask
 
-    task random_rules(int count);
+    task random_rules(int count, int enable_percent = 85);
       for (int n = 0; n < count; n++) begin
         bit [63:0] mask = 0;
         int width = random.range(1, 8);
         for (int i = 0; i < width; i++) mask[8 * random.below(8) +: 8] = 8'hFF;
         if (random.chance(20)) mask = {random.word32(), random.word32()};
-        set_rule(n, {random.word32(), random.word32()}, mask, random.chance(85));
+        set_rule(n, {random.word32(), random.word32()}, mask, random.chance(enable_percent));
       end
     endtask
 
@@ -1273,6 +1329,12 @@ module harrisite_tap_tb;
     $display("summary: %0d frames opened, %0d records, %0d delivered, %0d stamps checked (%0.3f to %0.3f ns), %0d order pairs, step back %0.1f ns, %0d records cut",
              frames_opened, records_seen, board.delivered_total, board.checked_stamps, board.stamp_low_ns,
              board.stamp_high_ns, board.checked_order, board.worst_step_back_ns, records_cut);
+    $display("summary: last byte to first word with the drain idle, %0d records, worst %0.1f ns",
+             board.checked_commits, board.worst_commit_ns);
+    for (int s = 0; s < STREAMS; s++)
+      if (rx_model[s].unclear_starts > 0)
+        fail($sformatf("bench: stream %0d had %0d starts whose spacing depends on which start counts", s,
+                       rx_model[s].unclear_starts));
     if (failures > 0) begin
       $display("BENCH FAIL %0d failures in test %s", failures, test_name);
       $error("harrisite_tap_tb failed");

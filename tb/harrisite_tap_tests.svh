@@ -27,7 +27,9 @@ task test_workload();
   real window_ns = real'(window_cycles) * RX_PERIOD_NS;
   int lost;
   watchdog_ns = window_ns * 1.6 + 100000.0;
-  random_rules(RULES);
+  random_rules(RULES, 100);
+  set_rule(RULES + random.below(16 - RULES), 64'h0, 64'h0, 1);
+  check_rule_enabled();
   reg_write(12'h228, 32'h241);
   set_enables(8'hFF);
   wait_settings();
@@ -144,7 +146,8 @@ task test_framing();
   send(3, item);
   send(3, make_frame(3, 64));
 
-  // starts on consecutive bytes, at many phases of core_clk
+  // Starts on consecutive bytes, at many phases of core_clk. Each start comes too soon after the
+  // first, so the first frame takes in both start bytes and the frame behind them.
   for (int k = 0; k < 12; k++) begin
     for (int s = 1; s < 4; s += 2) begin
       send(s, make_idle(20 + k + random.below(9)));
@@ -163,9 +166,26 @@ task test_framing();
   item.start = 0;
   send(3, item);
   send(3, make_idle(30));
-  send(3, make_frame(3, 3));
+  item = make_frame(3, 3);
+  item.gap_after = 40;
+  send(3, item);
   send(3, make_frame(3, 64));
   wait_wire_idle();
+
+  // Frames of one to five bytes. Four zero bytes are the FCS of an empty frame and pass the check.
+  for (int s = 0; s < STREAMS; s++) begin
+    send(s, make_bytes(s, 1, 32'h0));
+    send(s, make_bytes(s, 2, 32'hFFFF));
+    send(s, make_bytes(s, 3, 32'h0));
+    send(s, make_bytes(s, 3, 32'hFFFFFF));
+    send(s, make_frame(s, 3));
+    send(s, make_bytes(s, 4, 32'h0));
+    send(s, make_frame(s, 4));
+    send(s, make_frame(s, 5));
+  end
+  wait_wire_idle();
+
+  runt_sweep();
 
   // longest frame kept, longer ones dropped
   send(1, make_frame(1, 2040));
@@ -215,6 +235,85 @@ task test_framing();
   settle("framing");
 endtask
 
+// Runts of 1 to 8 bytes with a start 31, 32 or 33 cycles after their own, on every stream at
+// once. The GAP values leave some runts open and some closed when that start comes, at both
+// rates. The frames that the model forms are compared with the ones the stimulus means.
+task runt_sweep();
+  int gaps[STREAMS] = '{8, 40, 8, 40, 16, 60, 16, 4};
+  int first[STREAMS];
+  int expected_length[STREAMS][$];
+  bit expected_truncated[STREAMS][$];
+  int variants[4] = '{0, 0, 0, 0};
+  for (int s = 0; s < STREAMS; s++) reg_write(12'h020 + 4 * s, gaps[s]);
+  wait_settings();
+
+  for (int s = 0; s < STREAMS; s++) begin
+    int order[24];
+    first[s] = history.frames[s].size();
+    foreach (order[i]) order[i] = i;
+    for (int i = 23; i > 0; i--) begin
+      int j = random.below(i + 1);
+      int swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    send(s, make_idle(8 * slot_cycles(s)));
+    foreach (order[i]) begin
+      int length = 1 + order[i] / 3;
+      int distance = 31 + order[i] % 3;
+      int spacing = 0;
+      int last;
+      bit open;
+      tap_wire_item runt = make_frame(s, length);
+      tap_wire_item cutting = make_frame(s, (s < 4) ? 64 : 20);
+      if (s >= 4) begin
+        spacing = (10 * (length - 1) < distance) ? 9 : (distance - 1) / length - 1;
+        if (spacing > gaps[s]) spacing = gaps[s];
+        if (cutting.spacing > gaps[s]) cutting.spacing = gaps[s];
+      end
+      last = (length - 1) * (spacing + 1);
+      runt.spacing = spacing;
+      runt.gap_after = distance - last - 1;
+      cutting.gap_after = gaps[s] + 20 + random.below(8);
+      send(s, runt);
+      send(s, cutting);
+
+      open = runt.gap_after <= gaps[s];
+      variants[2 * (distance >= START_SPACING) + !open]++;
+      if (distance < START_SPACING) begin
+        expected_length[s].push_back(open ? length + cutting.bytes.size() : length);
+        expected_truncated[s].push_back(0);
+      end else begin
+        expected_length[s].push_back(length);
+        expected_truncated[s].push_back(open);
+        expected_length[s].push_back(cutting.bytes.size());
+        expected_truncated[s].push_back(0);
+      end
+    end
+  end
+  wait_wire_idle();
+  note($sformatf("runt sweep: a start at 31 cycles met %0d open and %0d closed runts, one at 32 or 33 met %0d open and %0d closed",
+                 variants[0], variants[1], variants[2], variants[3]));
+
+  for (int s = 0; s < STREAMS; s++) begin
+    int count = history.frames[s].size() - first[s];
+    if (count != expected_length[s].size()) begin
+      fail($sformatf("bench: runt sweep formed %0d frames on stream %0d, the stimulus means %0d", count, s,
+                     expected_length[s].size()));
+      continue;
+    end
+    foreach (expected_length[s][k]) begin
+      tap_frame frame = history.frames[s][first[s] + k];
+      if (frame.bytes.size() != expected_length[s][k] || frame.truncated != expected_truncated[s][k])
+        fail($sformatf("bench: runt sweep %s truncated %0d, the stimulus means %0d bytes truncated %0d",
+                       frame.describe(), frame.truncated, expected_length[s][k], expected_truncated[s][k]));
+    end
+  end
+
+  for (int s = 0; s < STREAMS; s++) reg_write(12'h020 + 4 * s, (s < 4) ? 8 : 16);
+  wait_settings();
+endtask
+
 // outcomes of the last frames of a stream, oldest first
 task expect_outcomes(int s, outcome_e expected[]);
   int start = board.resolved[s].size() - expected.size();
@@ -230,6 +329,9 @@ task expect_outcomes(int s, outcome_e expected[]);
 endtask
 
 // filter rules, window offsets and rule changes under traffic
+bit [63:0] ignored_value[$];
+bit [63:0] ignored_mask[$];
+
 task plant_window(tap_wire_item item, int offset, bit [63:0] value, bit [63:0] mask);
   for (int i = 0; i < 8; i++)
     if (offset + i < item.bytes.size() - 4)
@@ -237,6 +339,8 @@ task plant_window(tap_wire_item item, int offset, bit [63:0] value, bit [63:0] m
   reseal(item);
 endtask
 
+// Windows are planted from the rules in force, sometimes two at once so that the lowest must win,
+// and sometimes from a value that was applied to a rule number the block does not have.
 task filter_frames(int offset, int count, bit short_only = 0);
   tap_rules rules = history.rules_now();
   for (int k = 0; k < count; k++) begin
@@ -253,9 +357,23 @@ task filter_frames(int offset, int count, bit short_only = 0);
       if (length < 1) length = 1;
       item = make_frame(s, length);
       if (random.chance(75)) plant_window(item, offset, rules.value[n], rules.mask[n]);
+      if (random.chance(30)) begin
+        int m = random.below(RULES);
+        plant_window(item, offset, rules.value[m], rules.mask[m]);
+      end
+      if (ignored_value.size() > 0 && random.chance(15)) begin
+        int g = random.below(ignored_value.size());
+        plant_window(item, offset, ignored_value[g], ignored_mask[g]);
+      end
       send(s, item);
     end
   end
+endtask
+
+task ignored_rule(int n, bit [63:0] value, bit [63:0] mask);
+  set_rule(n, value, mask, 1);
+  ignored_value.push_back(value);
+  ignored_mask.push_back(mask);
 endtask
 
 task test_filter();
@@ -266,9 +384,10 @@ task test_filter();
   set_rule(1, 64'h42, 64'hFF, 1);
   set_rule(2, 64'h0, 64'h0, 0);
   set_rule(3, 64'h00000000BEEF0000, 64'h00000000FFFF0000, 1);
-  set_rule(5, 64'h42, 64'hFF, 1);
-  set_rule(6, 64'h00A5000000000000, 64'h00FF000000000000, 1);
-  set_rule(7, {random.word32(), random.word32()}, 64'hF0F0F0F0F0F0F0F0, 1);
+  ignored_rule(5, 64'h00A5000000000000, 64'h00FF000000000000);
+  ignored_rule(6, {random.word32(), random.word32()}, 64'hF0F0F0F0F0F0F0F0);
+  ignored_rule(4, 64'h0, 64'h0);
+  ignored_rule(12, 64'h0000005A00000000, 64'h000000FF00000000);
   check_rule_enabled();
   wait_settings();
 
@@ -290,10 +409,10 @@ task test_filter();
   reg_write(12'h008, 12);
   wait_settings();
 
-  // a rule with no mask bits matches every frame long enough
+  // a rule with no mask bits matches every frame long enough, below rule 3
   set_rule(2, 64'h0, 64'h0, 1);
   check_rule_enabled();
-  filter_frames(12, 4);
+  filter_frames(12, 6);
   wait_wire_idle();
 
   // rules applied at random times under traffic
@@ -312,11 +431,32 @@ task test_filter();
   wait_wire_idle();
   check_rule_enabled();
 
-  // numbers of 8 or more are ignored
-  for (int n = 8; n < 16; n++) reg_write(12'h110, 32'h100 | n);
+  // RULE_APPLY acts on lane 0 and takes its enable from lane 1
+  reg_write(12'h100, 32'h00005A00);
+  reg_write(12'h104, 32'h0);
+  reg_write(12'h108, 32'h0000FF00);
+  reg_write(12'h10C, 32'h0);
+  reg_write(12'h110, 32'h102, 4'b0010);
+  check_rule_enabled();
+  reg_write(12'h110, 32'h101, 4'b0011);
+  check_rule_enabled();
+  reg_write(12'h110, 32'h102, 4'b0001);
+  check_rule_enabled();
+  reg_write(12'h110, 32'h103, 4'b1101);
+  check_rule_enabled();
+  reg_write(12'h110, 32'h100, 4'b1110);
+  check_rule_enabled();
+  filter_frames(12, 6);
+  wait_wire_idle();
+
+  // numbers of 4 or more are ignored, with a shadow that matches every frame
+  reg_write(12'h100, 32'h0);
+  reg_write(12'h108, 32'h0);
+  reg_write(12'h10C, 32'h0);
+  for (int n = RULES; n < 16; n++) reg_write(12'h110, 32'h100 | n);
   reg_write(12'h110, 32'h00F);
   check_rule_enabled();
-  filter_frames(12, 4);
+  filter_frames(12, 6);
   settle("filter");
 endtask
 
@@ -533,7 +673,6 @@ task core_reset_across_access(int k, bit do_write, bit do_read);
   bit [1:0] write_response, read_response;
   bit [31:0] read_data, control, offset;
   real release_time;
-  real slack = 6.0 * period_ns;
   real accept_limit = 16.0 * 2.0 * period_ns + 1.0;
   longint read_edge_before = axi_read_edge;
   longint write_edge_before = axi_write_edge;
@@ -550,17 +689,22 @@ task core_reset_across_access(int k, bit do_write, bit do_read);
   join
   release_time = history.core_release[history.core_release.size() - 1];
 
-  // write: SLVERR if it was under way when the reset came, else it lands after the reset
+  // A transaction accepted before the reset is answered SLVERR, unless its response was already
+  // valid on the port when the reset came. One accepted after the reset lands normally.
   if (do_write) begin
-    note($sformatf("core reset phase %0d: write accepted %0.1f ns from the reset, answered %02b", k,
-                   axi_write_time - core_reset_fall, write_response));
+    note($sformatf("core reset phase %0d: write accepted %0.1f ns from the reset, answered %02b%s", k,
+                   axi_write_time - core_reset_fall, write_response,
+                   bvalid_at_core_reset ? ", bvalid high at the reset" : ""));
     if (axi_write_edge == write_edge_before) begin
       fail($sformatf("phase %0d: write never accepted", k));
     end else if (axi_write_time < core_reset_fall) begin
-      if (axi_write_response_time > core_reset_fall + slack && write_response !== 2'b10)
-        fail($sformatf("phase %0d: write accepted before the reset answered %02b after it", k, write_response));
-      else if (write_response !== 2'b10 && write_response !== 2'b00)
-        fail($sformatf("phase %0d: write answered %02b", k, write_response));
+      bit answered = axi_write_response_time < core_reset_fall || bvalid_at_core_reset;
+      if (answered && write_response !== 2'b00)
+        fail($sformatf("phase %0d: write whose response was valid before the reset answered %02b, expected OKAY", k,
+                       write_response));
+      if (!answered && write_response !== 2'b10)
+        fail($sformatf("phase %0d: write accepted at %0.3f ns, before the core reset at %0.3f ns, with no response valid then, answered %02b at %0.3f ns, expected SLVERR",
+                       k, axi_write_time, core_reset_fall, write_response, axi_write_response_time));
     end else begin
       if (write_response !== 2'b00)
         fail($sformatf("phase %0d: write accepted after the reset answered %02b", k, write_response));
@@ -570,22 +714,20 @@ task core_reset_across_access(int k, bit do_write, bit do_read);
     end
   end
 
-  // read: SLVERR with zero if cut, the old value before, the reset value after
   if (do_read) begin
-    note($sformatf("core reset phase %0d: read accepted %0.1f ns from the reset, answered %02b with %08h", k,
-                   axi_read_time - core_reset_fall, read_response, read_data));
+    note($sformatf("core reset phase %0d: read accepted %0.1f ns from the reset, answered %02b with %08h%s", k,
+                   axi_read_time - core_reset_fall, read_response, read_data,
+                   rvalid_at_core_reset ? ", rvalid high at the reset" : ""));
     if (axi_read_edge == read_edge_before) begin
       fail($sformatf("phase %0d: read never accepted", k));
     end else if (axi_read_time < core_reset_fall) begin
-      if (read_response === 2'b10) begin
-        if (read_data !== 0) fail($sformatf("phase %0d: SLVERR read returned %08h", k, read_data));
-      end else if (read_response === 2'b00) begin
-        if (axi_read_response_time > core_reset_fall + slack)
-          fail($sformatf("phase %0d: read accepted before the reset answered OKAY after it", k));
-        if (read_data !== 32'h155) fail($sformatf("phase %0d: read returned %08h, expected 155", k, read_data));
-      end else begin
-        fail($sformatf("phase %0d: read answered %02b", k, read_response));
-      end
+      bit answered = axi_read_response_time < core_reset_fall || rvalid_at_core_reset;
+      if (answered && (read_response !== 2'b00 || read_data !== 32'h155))
+        fail($sformatf("phase %0d: read whose response was valid before the reset answered %02b with %08h, expected OKAY with 155",
+                       k, read_response, read_data));
+      if (!answered && (read_response !== 2'b10 || read_data !== 0))
+        fail($sformatf("phase %0d: read accepted at %0.3f ns, before the core reset at %0.3f ns, with no response valid then, answered %02b with %08h at %0.3f ns, expected SLVERR with 0",
+                       k, axi_read_time, core_reset_fall, read_response, read_data, axi_read_response_time));
     end else begin
       if (read_response !== 2'b00 || read_data !== 32'd12)
         fail($sformatf("phase %0d: read after the reset answered %02b with %08h", k, read_response, read_data));
@@ -700,8 +842,28 @@ task test_axi();
   end
 
   counter_clear_sweep();
+  counter_clear_lanes();
   axi_reset_sweep();
   settle("axi");
+endtask
+
+// COUNTER_CLEAR acts only on its strobed lanes
+task counter_clear_lanes();
+  bit [3:0] strobes[5] = '{4'b1000, 4'b0001, 4'b0100, 4'b1000, 4'b0010};
+  set_enables(8'h03);
+  wait_settings();
+  reg_write(12'h010, 32'hFFFFFF);
+  for (int s = 0; s < 2; s++) begin
+    send(s, make_frame(s, 64, 0));
+    send(s, make_frame(s, 80));
+    send(s, make_frame(s, 2041, 0));
+    send(s, make_frame(s, 70, 0));
+  end
+  settle("counters before the lane clears");
+  foreach (strobes[i]) begin
+    reg_write(12'h010, 32'hFFFFFFFF, strobes[i]);
+    check_counters($sformatf("COUNTER_CLEAR with strobe %04b", strobes[i]));
+  end
 endtask
 
 // clear FRAMES0 at moments around the commit of one frame
@@ -808,6 +970,12 @@ task test_time();
   set_enables(8'hFF);
   wait_settings();
 
+  // The first event stores the time counted from the third core edge after core_rst_n rose,
+  // with no write latency in the way.
+  pps_pulse_at_edge(n_core + 24);
+  axi_cycles(4);
+  check_servo_registers("first event after reset");
+
   // counting from reset
   stamp_frames();
   capture_check("after reset", found);
@@ -871,6 +1039,33 @@ task test_time();
     check_servo_registers("servo off");
   end
 
+  // writing 0 to bit 1 leaves the load armed
+  set_load(48'h5555, 30'd123_000_000);
+  reg_write(12'h200, 2);
+  reg_write(12'h200, 0);
+  reg_expect(12'h200, 2, " (TIME_CTRL armed after writing 0)");
+  reg_write(12'h200, 1);
+  reg_expect(12'h200, 2, " (TIME_CTRL armed after a capture)");
+  pps_pulse_now();
+  axi_cycles(4);
+  reg_expect(12'h200, 0, " (TIME_CTRL after the load)");
+  capture_check("after a load that stayed armed", found);
+
+  // TIME_CTRL without lane 0 strobed does nothing
+  read_capture(sec1, ns1);
+  set_load(48'h7777, 30'd0);
+  reg_write(12'h200, 32'h7, 4'b1110);
+  reg_expect(12'h200, 0, " (TIME_CTRL written without lane 0)");
+  read_capture(sec2, ns2);
+  if (sec2 != sec1 || ns2 != ns1)
+    fail($sformatf("TIME_CTRL written without lane 0 changed the capture from %0d.%09d to %0d.%09d", sec1, ns1,
+                   sec2, ns2));
+  capture_check("after TIME_CTRL without lane 0", found);
+  pps_pulse_now();
+  check_servo_registers("no load armed without lane 0");
+
+  load_now_against_pps();
+
   // servo on with known phase errors
   reg_write(12'h228, 32'h121);
   load_now(48'h10, 30'd999_999_000);
@@ -913,6 +1108,40 @@ task test_time();
   stamp_frames();
   capture_check("servo off", found);
   settle("time");
+endtask
+
+// Load now with a 1PPS event placed on the edge where the load lands, and one edge to either
+// side. The first load gives the delay from the request to the load.
+task load_now_against_pps();
+  int shifts[8] = '{0, 0, -1, 1, 0, -2, 2, 0};
+  longint delay;
+  longint found;
+  int hits = 0;
+  set_load(48'h40, 30'd700_000_000);
+  axi_cycles(2);
+  delay = n_core;
+  load_commit(48'h40, 30'd700_000_000);
+  delay = last_load_edge - delay;
+  foreach (shifts[i]) begin
+    longint unsigned sec = 48'h41 + i;
+    bit [29:0] ns = 30'd700_000_000;
+    longint start_edge;
+    set_load(sec, ns);
+    axi_cycles(2);
+    start_edge = n_core;
+    fork
+      pps_pulse_at_edge(start_edge + delay + shifts[i]);
+      load_commit(sec, ns);
+    join
+    note($sformatf("1PPS event %0d core cycles after a load now", pps_event_edge - last_load_edge));
+    if (pps_event_edge == last_load_edge) hits++;
+    else if (shifts[i] == 0) delay = last_load_edge - start_edge;
+    axi_cycles(4);
+    reg_expect(12'h200, 0, " (TIME_CTRL after a load now against 1PPS)");
+    check_servo_registers($sformatf("load now %0d cycles from an event", pps_event_edge - last_load_edge));
+    capture_check("after a load now against 1PPS", found);
+  end
+  if (hits == 0) fail("bench: no load now landed on the edge of a 1PPS event");
 endtask
 
 // all three resets, alone and together, at phases around frame starts and settings copies

@@ -3,6 +3,12 @@
 package tap_scoreboard_pkg;
   import tap_model_pkg::*;
 
+  // A committed record reaches the port at most READ_BACK_CYCLES after its commit, or after the
+  // record before it, when its header has to be read back from the ring. The time a ring takes
+  // to load a header into its head registers is not stated, so the bench takes that bound too.
+  localparam int READ_BACK_CYCLES = 12;
+  localparam int HEAD_LOAD_CYCLES = 12;
+
   int failures = 0;
   int notes_shown = 0;
   int fail_limit = 40;
@@ -46,6 +52,8 @@ package tap_scoreboard_pkg;
     real stamp_low_ns = 1.0e9;
     real stamp_high_ns = -1.0e9;
     real worst_step_back_ns;
+    int checked_commits;
+    real worst_commit_ns;
 
     function new(tap_history history, tap_time_model time_model, real core_period_ns);
       this.history = history;
@@ -73,6 +81,7 @@ package tap_scoreboard_pkg;
 
     function void frame_opened(tap_frame frame);
       queue[frame.stream].push_back(frame);
+      history.add_frame(frame);
     endfunction
 
     // unmatched frames of the stream before a record of it, then the record
@@ -336,31 +345,63 @@ package tap_scoreboard_pkg;
       return a.stream < b.stream;
     endfunction
 
-    // drain order, step back and idle cycles over the records since the last core reset
+    // Drain order, step back and idle cycles over the records since the last core reset. Commit
+    // times are known only by their bound, so a record counts as committed at its deadline.
     function void check_port();
-      real suffix_end[$];
-      real latest = 1.0e18;
-      suffix_end.delete();
+      real suffix_commit[$];
+      real stream_commit[$][STREAMS];
+      int earliest_index[$];
+      real earliest = 1.0e18;
+      real by_stream[STREAMS];
+      int index = -1;
+      foreach (by_stream[s]) by_stream[s] = 1.0e18;
       for (int i = port.size() - 1; i >= 0; i--) begin
-        if (port[i].t_end < latest) latest = port[i].t_end;
-        suffix_end.push_front(latest);
+        if (port[i].commit_deadline() < earliest) begin
+          earliest = port[i].commit_deadline();
+          index = i;
+        end
+        if (port[i].commit_deadline() < by_stream[port[i].stream]) by_stream[port[i].stream] = port[i].commit_deadline();
+        suffix_commit.push_front(earliest);
+        earliest_index.push_front(index);
+        stream_commit.push_front(by_stream);
       end
 
       for (int i = 0; i < port.size(); i++) begin
         tap_frame x = port[i];
         tap_record rx = port_records[i];
-        real choice = rx.t_appear - 8.0 * core_period_ns;
+        real choice = rx.t_appear - 7.0 * core_period_ns;
+        real idle_from = -1.0e18;
+        real due;
+
+        // at most one idle cycle when another ring had its header loaded in time
         if (i > 0) begin
           tap_record rw = port_records[i - 1];
           int idle = int'((rx.t_appear - rw.t_last) / core_period_ns) - 1;
-          if (idle < 8) choice = rw.t_appear - 8.0 * core_period_ns;
-          if (idle > 1 && rx.ready_low_before == 0 && suffix_end[i] + COMMIT_NS < rw.t_last)
-            fail($sformatf("drain idle for %0d cycles after the record ending at %0.3f ns while records waited",
+          real loaded_by = rw.t_last - real'(5 + HEAD_LOAD_CYCLES) * core_period_ns;
+          bit other_ready = 0;
+          idle_from = rw.t_last;
+          for (int s = 0; s < STREAMS; s++)
+            if (s != port[i - 1].stream && stream_commit[i][s] <= loaded_by) other_ready = 1;
+          if (idle > 1 && rx.ready_low_before == 0 && other_ready)
+            fail($sformatf("drain idle for %0d cycles after the record ending at %0.3f ns while another ring's record waited",
                            idle, rw.t_last));
         end
+
+        // a record waiting on a free port leaves within the read-back bound
+        if (rx.ready_low_before == 0 && x.t_last_byte >= idle_from) begin
+          checked_commits++;
+          if (rx.t_appear - x.t_last_byte > worst_commit_ns) worst_commit_ns = rx.t_appear - x.t_last_byte;
+        end
+        due = ((suffix_commit[i] > idle_from) ? suffix_commit[i] : idle_from) + real'(READ_BACK_CYCLES + 1) * core_period_ns;
+        if (rx.ready_low_before == 0 && rx.t_appear > due)
+          fail($sformatf("drain port free from %0.3f ns to %0.3f ns, though %s was due complete by %0.3f ns",
+                         (idle_from > 0.0) ? idle_from : 0.0, rx.t_appear, port[earliest_index[i]].describe(),
+                         suffix_commit[i]));
+
+        // records committed 2 cycles before the choice take part in it
         for (int j = i + 1; j < port.size(); j++) begin
           tap_frame y = port[j];
-          if (y.t_end + COMMIT_NS < choice && key_less(y, x)) begin
+          if (y.commit_deadline() + 2.0 * core_period_ns <= choice && key_less(y, x)) begin
             fail($sformatf("drain order: %s left before %s, which was complete and has the older stamp %0d.%09d < %0d.%09d",
                            x.describe(), y.describe(), y.sec_dut, y.ns_dut, x.sec_dut, x.ns_dut));
             break;

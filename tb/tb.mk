@@ -32,23 +32,32 @@ $(TB_BINARY): $(TB_FILES) $(TB_INCLUDES) $(TB_RTL)
 
 bench-build: $(TB_BINARY)
 
-# A run passes when its last line is BENCH PASS and nothing failed on the way.
+# A run passes when it exits cleanly, its last line is BENCH PASS and nothing failed on the way.
+# Verilator's own closing lines, which begin with "- ", are skipped. The simulator reports a
+# failed assertion in the design through its exit status.
 define tb_judge
-tail -n 1 $(1) | grep -qx "BENCH PASS" && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $(1)
+grep -v "^- " $(1) | tail -n 1 | grep -qx "BENCH PASS" && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $(1)
 endef
+
+# The runs are the bench entry of design.json, each with the core period added last.
+TB_RUNS := $(TB_BUILD)/verilator/runs.txt
 
 bench: $(TB_BINARY)
 	@rm -f $(TB_BUILD)/verilator/failed
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(TB_RUNS)
+	@test -s $(TB_RUNS) || { echo "design.json lists no bench runs"; exit 1; }
 	@start=$$(date +%s.%N); \
-	for test in $(TB_TESTS); do \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
 	  t0=$$(date +%s.%N); \
-	  $(TB_BINARY) +test=$$test +seed=$(TB_SEED) $(TB_PERIOD) > $(TB_BUILD)/verilator/$$test.log 2>&1; \
+	  $(TB_BINARY) $$args $(TB_PERIOD) > $(TB_BUILD)/verilator/$$name.log 2>&1 < /dev/null; \
+	  status=$$?; \
 	  t1=$$(date +%s.%N); \
-	  if $(call tb_judge,$(TB_BUILD)/verilator/$$test.log); then verdict=pass; else verdict=FAIL; echo $$test >> $(TB_BUILD)/verilator/failed; fi; \
-	  printf "%-12s %-5s %6.2f s\n" $$test $$verdict $$(echo "$$t1 - $$t0" | bc); \
-	done; \
+	  if [ $$status -eq 0 ] && $(call tb_judge,$(TB_BUILD)/verilator/$$name.log); then verdict=pass; else verdict=FAIL; echo $$name >> $(TB_BUILD)/verilator/failed; fi; \
+	  printf "%-22s %-5s %6.2f s\n" $$name $$verdict $$(echo "$$t1 - $$t0" | bc); \
+	done < $(TB_RUNS); \
 	end=$$(date +%s.%N); printf "all runs %6.2f s\n" $$(echo "$$end - $$start" | bc)
-	@grep -h "^FIGURE" $(TB_BUILD)/verilator/workload.log || true
+	@grep -h "^FIGURE" $(TB_BUILD)/verilator/test=workload.log || true
 	@test ! -f $(TB_BUILD)/verilator/failed || { echo "failed: $$(cat $(TB_BUILD)/verilator/failed | tr '\n' ' ')"; exit 1; }
 
 # the simulator, four-state, one run per test
@@ -59,9 +68,11 @@ $(TB_BUILD)/sim/bench.f: $(TB_FILES) $(TB_INCLUDES) $(TB_RTL)
 bench-sim: $(TB_BUILD)/sim/bench.f
 	@rm -f $(TB_BUILD)/sim/failed
 	@for test in $(TB_TESTS); do \
-	  $(SIM) $(SIM_FLAGS) -f $(TB_BUILD)/sim/bench.f $(SIM_TOP_FLAG) $(TB_TOP) $(SIM_SEED_FLAG) $(TB_SEED) \
+	  $(SIM) $(SIM_FLAGS) $(SIM_THREADS_FLAG) -f $(TB_BUILD)/sim/bench.f $(SIM_TOP_FLAG) $(TB_TOP) $(SIM_SEED_FLAG) $(TB_SEED) \
 	    +test=$$test +seed=$(TB_SEED) $(TB_PERIOD) > $(TB_BUILD)/sim/$$test.log 2>&1; \
-	  if $(call tb_judge,$(TB_BUILD)/sim/$$test.log); then echo "$$test pass"; else echo "$$test FAIL"; echo $$test >> $(TB_BUILD)/sim/failed; fi; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && $(call tb_judge,$(TB_BUILD)/sim/$$test.log); then echo "$$test pass"; \
+	  else echo "$$test FAIL (exit $$status)"; echo $$test >> $(TB_BUILD)/sim/failed; fi; \
 	done
 	@test ! -f $(TB_BUILD)/sim/failed || { echo "failed: $$(cat $(TB_BUILD)/sim/failed | tr '\n' ' ')"; exit 1; }
 
@@ -71,14 +82,14 @@ $(TB_BUILD)/sim/reset_x.f: tb/reset_x_tb.sv $(TB_RTL)
 	@printf "%s\n" $(TB_MODELS) $(TB_RTL) tb/reset_x_tb.sv > $@
 
 reset-x: $(TB_BUILD)/sim/reset_x.f
-	$(SIM) $(SIM_FLAGS) -f $(TB_BUILD)/sim/reset_x.f $(SIM_TOP_FLAG) reset_x_tb > $(TB_BUILD)/sim/reset_x.log 2>&1 \
+	$(SIM) $(SIM_FLAGS) $(SIM_THREADS_FLAG) -f $(TB_BUILD)/sim/reset_x.f $(SIM_TOP_FLAG) reset_x_tb > $(TB_BUILD)/sim/reset_x.log 2>&1 \
 	  || { tail -20 $(TB_BUILD)/sim/reset_x.log; exit 1; }
 	@tail -n 1 $(TB_BUILD)/sim/reset_x.log | grep -qx "RESET X PASS" || { tail -20 $(TB_BUILD)/sim/reset_x.log; exit 1; }
 	@echo "reset-x pass"
 
 # the same check with core_rst_n never asserted must fail
 reset-x-bad: $(TB_BUILD)/sim/reset_x.f
-	@if $(SIM) $(SIM_FLAGS) -f $(TB_BUILD)/sim/reset_x.f -f tests/cases/reset_x_core_unreset.f $(SIM_TOP_FLAG) reset_x_tb \
+	@if $(SIM) $(SIM_FLAGS) $(SIM_THREADS_FLAG) -f $(TB_BUILD)/sim/reset_x.f -f tests/cases/reset_x_core_unreset.f $(SIM_TOP_FLAG) reset_x_tb \
 	    > $(TB_BUILD)/sim/reset_x_bad.log 2>&1; then \
 	  echo "reset-x-bad: the check passed a design whose core domain was never reset"; exit 1; \
 	fi
