@@ -6,7 +6,7 @@
 // 1PPS event either loads the time or feeds the phase error to a PI servo that sets the
 // increment in use.
 module tap_time #(
-  parameter int STAMP_OFFSET_NS = 48
+  parameter int STAMP_OFFSET_NS = 12
 ) (
   input  logic        core_clk,
   input  logic        core_reset_n,
