@@ -8,6 +8,7 @@ module tap_async_fifo #(
   input  logic             write_reset_n,
   input  logic             write,
   input  logic [WIDTH-1:0] write_data,
+  output logic             write_full,
 
   input  logic             read_clk,
   input  logic             read_reset_n,
@@ -52,6 +53,7 @@ module tap_async_fifo #(
   assign write_binary = gray_to_binary(write_gray_q);
   assign full = write_gray_q == {~read_gray_at_write[2:1], read_gray_at_write[0]};
   assign write_accept = write & ~full;
+  assign write_full = full;
 
   always_ff @(posedge write_clk or negedge write_reset_n) begin
     if (!write_reset_n) begin
@@ -113,6 +115,7 @@ module tap_async_fifo #(
   end
 
   // A write that meets a full FIFO would lose a word of the frame
-  assert property (@(posedge write_clk) write |-> !full);
+  a_write_full: assert property (@(posedge write_clk) write |-> !full)
+    else $error("FIFO write while full");
 
 endmodule

@@ -2,7 +2,8 @@
 // checked against the FCS and packed into 64-bit words, and each frame leaves as data words and one trailer
 // through an asynchronous FIFO to core_clk. The frame logic runs on a gated rx clock one stage behind the pin
 // registers, so it knows a cycle ahead when a frame ends and flushes the last word before the trailer.
-// The start of each frame crosses to the core as a Gray frame number.
+// A start is taken only 32 or more cycles after the last one taken, and each taken start crosses to the
+// core as a Gray frame number.
 module tap_ingress #(
   parameter int STREAM = 0,
   parameter int GAP_RESET = 8
@@ -63,12 +64,15 @@ module tap_ingress #(
   logic        byte_start_q;
   logic        byte_error_q;
   logic        next_start;
+  logic [4:0]  spacing_left_q;
+  logic        start_allowed;
 
   logic        copy_enable;
   logic [7:0]  copy_gap;
   logic [10:0] copy_offset;
   logic        boundary;
 
+  logic        held_q;
   logic        gate_enable;
   logic        frame_clk;
 
@@ -104,8 +108,18 @@ module tap_ingress #(
   logic [3:0]  count;
   logic        window_take;
 
+  logic        word_due;
+  logic        gap_final;
+  logic        forced_word;
+  logic        forced_trailer;
+  logic        held_word;
+  logic        held_trailer;
+  logic        word_pending_q;
+  logic        trailer_pending_q;
+  logic        fifo_full;
   logic        word_write;
   logic        trailer_write;
+  logic        trailer_select;
   logic [11:0] word_tag;
   logic [11:0] trailer_tag;
   logic        fifo_write;
@@ -171,7 +185,22 @@ module tap_ingress #(
     end
   end
 
-  assign next_start = pin_valid_q & pin_start_q;
+  assign next_start = pin_valid_q & pin_start_q & start_allowed;
+
+  // Start spacing
+  // While a taken start is in the byte stage, start_now refuses the pin byte behind it, and the count then
+  // refuses the next 30. A refused start is an ordinary byte inside a frame and is discarded between frames.
+  assign start_allowed = ~start_now & (spacing_left_q == 5'd0);
+
+  always_ff @(posedge rx_clk or negedge rx_hold_n) begin
+    if (!rx_hold_n) begin
+      spacing_left_q <= 5'd0;
+    end else if (start_now) begin
+      spacing_left_q <= 5'd30;
+    end else if (spacing_left_q != 5'd0) begin
+      spacing_left_q <= spacing_left_q - 5'd1;
+    end
+  end
 
   // Settings
   // A copy may load while the stream is idle and the byte stage holds no start, or when the next byte
@@ -200,8 +229,18 @@ module tap_ingress #(
   );
 
   // Frame clock
-  // The copied enable only changes at a boundary, so the gate opens and closes between frames.
-  assign gate_enable = copy_enable | frame_active_q;
+  // The copied enable only changes at a boundary, so the gate opens and closes between frames. The gate
+  // is also open during a hold, so the frame flops take their reset values from a clock edge when
+  // simulation starts with the reset already low.
+  always_ff @(posedge rx_clk or negedge rx_hold_n) begin
+    if (!rx_hold_n) begin
+      held_q <= 1'b1;
+    end else begin
+      held_q <= 1'b0;
+    end
+  end
+
+  assign gate_enable = copy_enable | frame_active_q | held_q | word_pending_q | trailer_pending_q;
 
   tap_clock_gate u_clock_gate (
     .clk       (rx_clk),
@@ -323,15 +362,39 @@ module tap_ingress #(
   end
 
   // FIFO words
-  assign word_write = active_next & ((byte_now & lane == 3'd7) | (end_next & lane_next != 3'd0));
-  assign trailer_write = end_now;
+  // The last word and the trailer of a frame that ends by the gap wait while the FIFO is full, or while the
+  // edge carries the trailer of the frame that a start cut, and the frame flops hold them until the next
+  // taken start. The FIFO is only full at the end of a short frame that closely follows the end of the one
+  // before, so the wait ends well before the next start, 32 edges after this frame's own. Every other
+  // entry is written on its own edge.
+  assign word_due = active_next & ((byte_now & lane == 3'd7) | (end_next & lane_next != 3'd0));
+  assign gap_final = end_next & ~next_start;
+  assign forced_word = word_due & ~gap_final;
+  assign forced_trailer = end_now & byte_start_q;
+  assign held_word = word_pending_q | (word_due & gap_final);
+  assign held_trailer = trailer_pending_q | (end_now & ~byte_start_q);
+
+  assign word_write = forced_word | (held_word & ~forced_trailer & ~fifo_full);
+  assign trailer_write = forced_trailer | (held_trailer & ~held_word & ~fifo_full);
+
+  always_ff @(posedge frame_clk or negedge rx_hold_n) begin
+    if (!rx_hold_n) begin
+      word_pending_q <= 1'b0;
+      trailer_pending_q <= 1'b0;
+    end else begin
+      word_pending_q <= held_word & ~word_write;
+      trailer_pending_q <= held_trailer & ~trailer_write;
+    end
+  end
 
   assign word_tag = {2'b01, first_q | start_now, start_now ? frame_number_next : frame_number,
                      lane_next - 3'd1, 4'b0000};
   assign trailer_tag = {2'b10, 1'b0, frame_number, window_count_q, byte_start_q, error_q, ~crc_good_q};
 
+  // The data select uses only the frame flops, to keep the start and full decisions off the 76 selects
+  assign trailer_select = forced_trailer | ((end_now | trailer_pending_q) & ~word_pending_q);
   assign fifo_write = word_write | trailer_write;
-  assign fifo_write_data = trailer_write ? {trailer_tag, window_q} : {word_tag, pack_next};
+  assign fifo_write_data = trailer_select ? {trailer_tag, window_q} : {word_tag, pack_next};
 
   tap_async_fifo #(
     .WIDTH (76)
@@ -345,7 +408,8 @@ module tap_ingress #(
     .flush         (core_hold),
     .read_valid    (fifo_valid),
     .read_data     ({fifo_tag, fifo_data}),
-    .read_pop      (fifo_pop)
+    .read_pop      (fifo_pop),
+    .write_full    (fifo_full)
   );
 
   // Start of frame at the core
@@ -375,7 +439,13 @@ module tap_ingress #(
   assign sof_valid = sof_valid_q;
   assign sof_number = sof_number_q;
 
-  // A trailer and a data word never fall on one edge unless a one-byte frame is cut by the next start
-  assert property (@(posedge frame_clk) word_write |-> !trailer_write);
+  // FIFO write checks
+  a_one_entry: assert property (@(posedge frame_clk) disable iff (!rx_hold_n)
+    fifo_write |-> (trailer_write != word_write) && (trailer_select == trailer_write))
+    else $error("stream %0d: data word and trailer on one edge, or the wrong one selected", STREAM);
+
+  a_held_start: assert property (@(posedge frame_clk) disable iff (!rx_hold_n)
+    start_now |-> !word_pending_q && !trailer_pending_q)
+    else $error("stream %0d: frame start with entries of the last frame waiting", STREAM);
 
 endmodule

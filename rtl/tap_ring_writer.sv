@@ -119,6 +119,9 @@ module tap_ring_writer #(
   assign frame_base = commit_ptr + 10'd2;
 
   // FIFO head decode
+  // A trailer also waits for its frame's timestamp. The start of a short frame that ends by a gap of 0 or 1
+  // can cross a cycle after its trailer, and the header or a drop would otherwise take the stamp slot early.
+  logic stamped;
   logic live;
   logic word_start;
   logic word_write;
@@ -131,9 +134,10 @@ module tap_ring_writer #(
   assign word_start    = live & tag_data & tag_first;
   assign word_write    = live & tag_data & (tag_first ? room : (in_frame & ~discard & room & ~frame_full));
   assign word_overflow = live & tag_data & ~tag_first & in_frame & ~discard & ~(room & ~frame_full);
-  assign trailer_drop  = live & tag_trailer & discard;
+  assign stamped       = stamp_valid[frame_number[0]];
+  assign trailer_drop  = live & tag_trailer & discard & stamped;
   assign trailer_stray = live & tag_trailer & ~in_frame;
-  assign trailer_open  = live & tag_trailer & in_frame & ~discard & ~request;
+  assign trailer_open  = live & tag_trailer & in_frame & ~discard & ~request & stamped;
   assign commit_now    = live & tag_trailer & in_frame & ~discard & request & ~request_dead & filt_dec_valid;
 
   // Every entry but a waiting trailer leaves at once. Tags of no defined kind are discarded too.
@@ -235,6 +239,7 @@ module tap_ring_writer #(
     end
   end
 
+  // stamp_number and bit 1 of the frame numbers are read only by a_stamp_number
   always_ff @(posedge write_clk) begin
     for (int i = 0; i < 2; i++) begin
       if (stamp_push[i]) begin
@@ -251,7 +256,7 @@ module tap_ring_writer #(
   logic [1:0] hold_drops;
   logic [2:0] new_drops;
 
-  assign unstamped  = in_frame & ~stamp_valid[frame_number[0]];
+  assign unstamped  = in_frame & ~stamped;
   assign hold_drops = 2'(stamp_valid[0]) + 2'(stamp_valid[1]) + 2'(unstamped);
   assign new_drops  = hold ? 3'(hold_drops) : 3'(trailer_drop);
 
@@ -271,9 +276,11 @@ module tap_ring_writer #(
   assign count_fcs   = count_fcs_q;
   assign count_drop  = drops_owed != 3'd0;
 
-  // The gate stays open while anything of a frame, a counter pulse or an ingress event is pending.
+  // The gate stays open while anything of a frame, a counter pulse or an ingress event is pending, and during a
+  // hold, which sets write_ptr to the frame base. A run that starts with the reset already low sees no falling
+  // edge, and these flops then take their reset values only from a clock edge.
   assign write_busy = in_frame | request | (|stamp_valid) | (drops_owed != 3'd0) | count_frame_q | count_fcs_q
-                    | fifo_valid | sof_valid;
+                    | fifo_valid | sof_valid | hold;
 
   // Read side
   logic        entry_valid;
