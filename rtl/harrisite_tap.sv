@@ -44,7 +44,7 @@ module harrisite_tap (
   output logic [15:0] scan_out
 );
 
-  localparam int RULES = 8;
+  localparam int RULES = 4;
 
   logic         core_reset_n;
   logic         rx_reset_n;

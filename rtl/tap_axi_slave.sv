@@ -75,6 +75,13 @@ module tap_axi_slave (
     read_done_seen <= bus_read_done;
   end
 
+  // Transactions cut by a core reset
+  // The flag is set at each accept and cleared at once by a core reset, so that a response that becomes
+  // valid after the reset pin falls reads SLVERR even before core_running has followed it. A reset that
+  // falls inside the capture window of the response edge gives either response, as the events coincide.
+  logic write_intact;
+  logic read_intact;
+
   // Write channel
   logic write_ready;
   logic write_issue;
@@ -100,6 +107,14 @@ module tap_axi_slave (
     end
   end
 
+  always_ff @(posedge axi_clk or negedge ready_reset_n) begin
+    if (!ready_reset_n) begin
+      write_intact <= 1'b0;
+    end else if (write_accept) begin
+      write_intact <= 1'b1;
+    end
+  end
+
   always_ff @(posedge axi_clk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
       write_issue <= 1'b0;
@@ -115,7 +130,7 @@ module tap_axi_slave (
       end
       if (write_complete) begin
         s_axi_bvalid <= 1'b1;
-        s_axi_bresp <= bus_write_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
+        s_axi_bresp <= (bus_write_error | ~write_intact) ? RESPONSE_SLVERR : RESPONSE_OKAY;
       end else if (s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
       end
@@ -170,6 +185,14 @@ module tap_axi_slave (
     end
   end
 
+  always_ff @(posedge axi_clk or negedge ready_reset_n) begin
+    if (!ready_reset_n) begin
+      read_intact <= 1'b0;
+    end else if (read_accept) begin
+      read_intact <= 1'b1;
+    end
+  end
+
   always_ff @(posedge axi_clk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
       read_issue <= 1'b0;
@@ -186,8 +209,8 @@ module tap_axi_slave (
       end
       if (read_complete) begin
         s_axi_rvalid <= 1'b1;
-        s_axi_rresp <= bus_read_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
-        s_axi_rdata <= bus_read_error ? 32'd0 : bus_read_data;
+        s_axi_rresp <= (bus_read_error | ~read_intact) ? RESPONSE_SLVERR : RESPONSE_OKAY;
+        s_axi_rdata <= (bus_read_error | ~read_intact) ? 32'd0 : bus_read_data;
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
       end

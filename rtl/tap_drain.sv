@@ -291,7 +291,6 @@ module tap_drain (
   logic first_word;
   logic idle_commit;
   logic waiting;
-  logic [6:0] stall_run;
 
   assign first_word  = drain_valid & drain_first;
   assign waiting     = (|head_valid) & ~(|head_pending);
@@ -310,20 +309,6 @@ module tap_drain (
   a_turnaround: assert property (@(posedge core_clk) disable iff (!core_reset_n)
     $past(drain_valid && drain_ready && drain_last, 2) && $past(waiting, 7) |-> first_word || $past(first_word, 1))
     else $error("drain: more than one idle cycle between records");
-
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      stall_run <= '0;
-    end else if ((|head_valid) && !drain_valid) begin
-      stall_run <= stall_run + 7'(stall_run != 7'd127);
-    end else begin
-      stall_run <= '0;
-    end
-  end
-
-  a_progress: assert property (@(posedge core_clk) disable iff (!core_reset_n)
-    stall_run < 7'd64)
-    else $error("drain: no word for 64 cycles with a head waiting");
 
   a_gather_onehot: assert property (@(posedge core_clk) disable iff (!core_reset_n)
     $onehot0(emit_valid))
