@@ -7,13 +7,14 @@ assertion or flow step that covers it, and its result at the commit that the REA
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 28 7 30 30
+   :widths: 5 24 7 24 22 18
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - result
    * - R1
      - All eight streams at line rate with 65-byte frames give a record of 11 words every 17.8 cycles. A drain that
        reads the next header, re-arbitrates and refills its gather stages after each record idles 6 to 9 cycles,
@@ -22,12 +23,15 @@ assertion or flow step that covers it, and its result at the commit that the REA
      - The drain prepares the next record while the current one goes out, with at most one idle cycle between
        records.
      - ``test=short`` and ``test=workload`` (frames lost 0); the drain's idle-cycle assertion.
+     - Passed (bench at ``8808915``): frames lost 0 at 4.40 Gb/s. The Murphi cycle model showed the one-idle-cycle
+       rule fails when the next header is read back from a ring, and the interface page was restated.
    * - R2
      - The PHY cluster gives no end-of-frame flag, so a plan that relied on one never ends a frame.
      - high
      - A frame ends after more than the stream's gap count of idle cycles (8 at 1000BASE-T1, 16 at 100BASE-T1) or at
        the next ``rx_start``, which truncates the old frame.
      - ``test=framing``: both rates, minimum gaps, 9-cycle byte spacing, a start inside a frame.
+     - Passed (bench at ``8808915``).
    * - R3
      - Back-to-back 64-byte frames with all streams reaching the filter together: frame *k* commits after frame
        *k*\ +1's start has reached the writer, and a single capture register gives it the wrong timestamp.
@@ -35,6 +39,7 @@ assertion or flow step that covers it, and its result at the commit that the REA
      - The start travels as a 2-bit Gray frame number, also carried in the frame's first FIFO entry; each writer has
        a two-entry timestamp queue indexed by it.
      - ``test=short`` checks every timestamp within 9 ns; the writer's queue overflow and underflow assertions.
+     - Passed (bench at ``8808915``), stamps within -4.6 to +5.4 ns over eight seeds.
    * - R4
      - Software moves the filter offset from 255 to 256 under traffic. Nine bits cross together and a frame's window
        is cut in the wrong place or never. Frames shorter than offset + 8 had no defined result, and a rule written
@@ -44,6 +49,7 @@ assertion or flow step that covers it, and its result at the commit that the REA
        byte count, an incomplete window matches no rule, each frame gets exactly one decision, and a rule is
        applied as a whole from shadow registers.
      - ``test=filter``; the crossing report lists the settings copy as a qualified crossing.
+     - Bench passed at ``8808915``. The crossing report is part of the full sign-off run, not yet run.
    * - R5
      - A 1518-byte 100BASE-T1 frame starting at t = 0 commits at 121.5 us, after short frames stamped 1 to 121 us
        have left, and the port's order was not defined.
@@ -51,6 +57,7 @@ assertion or flow step that covers it, and its result at the commit that the REA
      - The order is the oldest start timestamp among records committed at the moment of choice, and timestamps on
        the port can step back by at most one maximum-length 100BASE-T1 frame time.
      - ``test=order``.
+     - Passed (bench at ``8808915``).
    * - R6
      - Stream 5 is disabled while the drain is on word 50 of its record. The writer's gated clock froze the SRAM
        port and head registers and the drain stalled for every ring. Re-enabling mid-frame joined two half frames.
@@ -59,6 +66,7 @@ assertion or flow step that covers it, and its result at the commit that the REA
        while anything is pending, the receive gate opens and closes only between frames, and bytes are discarded
        until ``rx_start`` after an enable.
      - ``test=enable``; the drain's 64-cycle progress assertion.
+     - Passed (bench at ``8808915``).
    * - R7
      - ``rx_rst_n`` alone clears a Gray write pointer and the core side pulls stale words. ``core_rst_n`` alone
        leaves the receive side writing, and after release a frame tail becomes a record with a false start.
@@ -67,6 +75,7 @@ assertion or flow step that covers it, and its result at the commit that the REA
        are released. The ingress then waits for ``rx_start``, and the minimum reset length covers the other side's
        synchronizer.
      - ``test=rx_reset``, ``test=core_reset``, ``test=resets``.
+     - Passed (bench at ``8808915``).
    * - R8
      - ``core_rst_n`` after the AXI slave accepted a read leaves RVALID low or returns reset data as OKAY.
        ``axi_rst_n`` near a core edge can write the wrong register. A core reset with ``drain_ready`` low leaves a
@@ -76,6 +85,7 @@ assertion or flow step that covers it, and its result at the commit that the REA
        domain samples are cleared synchronously. A core reset truncates a record on the port, and the next
        ``drain_first`` starts a new one.
      - ``test=core_reset``, ``test=axi``.
+     - Passed (bench at ``8808915``).
    * - R9
      - Eight ingress units and the filter in a 300 um west band needed about 0.45 mm2 in 0.38 mm2, while the other
        bands were 20% full.
@@ -83,11 +93,14 @@ assertion or flow step that covers it, and its result at the commit that the REA
      - Ingress 4 to 7 move to the middle band, rules live in the filter, and the bands are sized from the first
        synthesis.
      - The floorplan check's band density after global placement (at most 65%) and the global-route congestion map.
+     - Passed at placement: west 48.3%, middle 51.7%, east 36.8% (``runs/place_1.rst``). A trial global route
+       overflowed; see the runs.
    * - R10
      - The state that the plan named came to about 40,000 instances, with 8-entry FIFOs alone at 4,096 flip-flops.
      - medium
      - FIFOs of 4 entries, a recomputed size table and outline, and RULES set after the first synthesis.
      - The first synthesis's per-unit report in the run records.
+     - Recorded in ``runs/synth_1.rst``: the count is about twice the plan, RULES set to 4.
    * - R11
      - With the SRAM clock 0.5 ns early, the 512 data and mask inputs of each macro were still 0.25 to 0.3 ns short of
        hold, about 1,600 buffers.
@@ -95,6 +108,8 @@ assertion or flow step that covers it, and its result at the commit that the REA
      - Each SRAM clock pin is tapped near the root to arrive about 1 ns early, and plain ``sg13g2_buf_2`` cover the
        rest.
      - Hold at the SRAM pins at both corners after the clock tree; the hold-buffer area script.
+     - Hold met at both corners after the clock tree in the first tree run; the hold-buffer area script is not yet
+       written.
    * - R12
      - Metal1 followpins and Metal5 straps both run east-west, so rows between the straps had no path to the
        supply.
@@ -102,6 +117,7 @@ assertion or flow step that covers it, and its result at the commit that the REA
      - Stacked vias from Metal1 to TopMetal1 at every crossing with the TopMetal1 straps, and Metal5 only as a macro
        grid over each SRAM's supply band.
      - ``check_power_grid`` after the grid stage; the static IR run.
+     - ``check_power_grid`` clean at placement; static IR not yet run.
 
 Second round
 ------------
@@ -110,13 +126,14 @@ A second reading of the plan found four more cases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 28 7 30 30
+   :widths: 5 24 7 24 22 18
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - result
    * - S1
      - Stream 0 is enabled with a gap count of 12, then ``rx_rst_n`` alone is pulsed. The receive copy returns to its
        reset values while the registers keep theirs, and nothing sends the settings again.
@@ -124,6 +141,7 @@ A second reading of the plan found four more cases.
      - After either reset ends, each ingress loads the whole settings copy from the core registers again, on the
        ungated receive clock, and discards bytes until it is loaded.
      - ``test=rx_reset`` and ``test=core_reset`` check frames and the gap count after the reset.
+     - Passed (bench at ``8808915``).
    * - S2
      - The chip's divider makes ``axi_clk`` reach its port up to 0.34 ns after ``core_clk``. The block was timed
        with both edges at zero, so a core-to-axi path with zero hold slack fails by 0.29 ns.
@@ -131,6 +149,8 @@ A second reading of the plan found four more cases.
      - The integration notes allow 0.4 ns of skew between the two ports in either direction, and the constraints
        add it to the uncertainty of every path between the two clocks, for setup and hold.
      - Setup and hold in ``func`` at both corners with that latency; a path report of a core-to-axi path.
+     - Setup and hold met with the skew at placement and after the tree; the sign-off run at both corners is not yet
+       run.
    * - S3
      - Nothing could set the PTP time, so the seconds counted from reset, and a servo that only trims the
        increment needs thousands of seconds to remove a 0.5 s phase error.
@@ -138,6 +158,7 @@ A second reading of the plan found four more cases.
      - SET registers are loaded as a whole at the next 1PPS event with the synchronizer's 26 ns included, or at
        once. The servo starts from there.
      - ``test=time``.
+     - Passed (bench at ``8808915``).
    * - S4
      - The plan did not say whether a frame that matches no rule is logged, nor which rule a frame matching two
        reports.
@@ -145,3 +166,4 @@ A second reading of the plan found four more cases.
      - Every frame is logged. The header reports the lowest-numbered matching rule, or 15 for no match, and no
        counter changes for a mismatch.
      - ``test=filter``.
+     - Passed (bench at ``8808915``).
