@@ -244,3 +244,66 @@ Port budgets
      - 28.5 ns
 
 The drain port has the least left, 8.695 - 5.65 - 0.26 = 2.79 ns, which is why its flip-flops sit at the east pins.
+
+Size
+----
+
+The plan's estimate was about 34,700 instances, 33,000 of them placed logic. The netlist of the current RTL at
+RULES = 4 (synthesis at commit ``8808915``) is larger in cells but close in area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned instances
+     - synthesized cells
+     - flip-flops
+     - area (um2)
+   * - ingress x8
+     - 12,000
+     - 18,601
+     - 4,832
+     - 357,460
+   * - filter
+     - 2,500
+     - 2,840
+     - 625
+     - 51,983
+   * - time and servo
+     - 2,500
+     - 3,993
+     - 793
+     - 68,729
+   * - ring writers x8
+     - 7,200
+     - 18,397
+     - 4,136
+     - 330,409
+   * - drain merger
+     - 3,000
+     - 7,187
+     - 1,115
+     - 109,450
+   * - slave, registers, counters
+     - 4,000
+     - 6,672
+     - 1,469
+     - 118,614
+   * - selection logic between units
+     -
+     - 2,928
+     -
+     - 26,066
+   * - total
+     - 31,200
+     - 60,628
+     - 12,974
+     - 1,062,906
+
+The count is off by a factor of two because every enabled flip-flop needs a hold multiplexer, since the kit has no
+enable flip-flop, and synthesis builds it from an ``a22oi`` and an inverter, which is smaller than a ``mux2`` but
+two cells. Registers keep their stored polarity for the equivalence checks, so the inverter stays. The area is 12%
+over the estimate of 0.95 mm2. RULES was set to its lower bound of 4 after the first synthesis, which removed about
+2,300 cells, and the planned size is corrected to these figures rather than padding or cutting the design. The
+clock tree, ``scan_en`` tree, port buffers, tie cells and repairs add about 15,000 instances in layout (see the run
+records).
