@@ -2,13 +2,20 @@ include = "signoff/harrisite_tap.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/synth/harrisite_tap.v"
-def = "build/pnr/final.def"
+def = "build/pnr/$stage.def"
 gds = "build/pnr/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The layout is built on the kit's own technology and cell LEFs, whose via rules the DEF names.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 [[mode]]
 name = "func"
@@ -23,3 +30,52 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the two byte-address bits are ignored as the interface page states"
+
+# Crossings between rx_clk and core_clk, and the asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps_in"]
+to = ["u_time.u_pps_sync.stage1_q"]
+reason = "1PPS comes from the chip's time reference with no relation to any clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_stream[*].u_ingress.u_fifo.write_gray_q", "gen_stream[*].u_ingress.u_fifo.read_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_stream[*].u_ingress.frame_gray_q"]
+reason = "Gray-coded frame number of the start-of-frame event, one bit changing per start"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_stream[*].u_ingress.u_settings.request_q", "gen_stream[*].u_ingress.u_settings.acknowledge_q"]
+reason = "request and acknowledge toggles of the settings copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["gen_stream[*].u_ingress.u_settings.held_enable_q", "gen_stream[*].u_ingress.u_settings.held_gap_q", "gen_stream[*].u_ingress.u_settings.held_offset_q"]
+reason = "settings held steady on the core side and loaded on the rx side only after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["gen_stream[*].u_ingress.u_fifo.entry_q"]
+reason = "FIFO entries, read on the core side only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "rx_rst_n", "axi_rst_n"]
+reason = "block resets, asserted asynchronously and released through the reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.stage2_q", "gen_stream[*].u_ingress.rx_running_q"]
+reason = "each domain's synchronized reset bridged into the other domain of every ingress, through its own reset synchronizer"
