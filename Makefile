@@ -18,7 +18,7 @@ $(PNR_DIR)/5_place.v: flow/write_netlist.tcl $(PNR_DIR)/5_place.odb
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/harrisite_tap.toml
-SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff ci-early ci-checks
 ci: ci-signoff ci-checks ci-early
