@@ -139,7 +139,8 @@ accepted. The same holds after a reset: the stream waits for ``rx_start`` once i
 The FCS is checked over the whole frame (CRC-32 of IEEE 802.3, residue ``0xC704DD7B``). A frame that fails is logged
 with its FCS error flag set, and so is every frame of fewer than 4 bytes.
 
-A record is complete inside the block within 1.2 us of its frame's last byte at the pins, unless the ring is full.
+A record is complete inside the block within 1.2 us of its frame's end, unless the ring is full. A frame that ends on
+the gap count ends GAP\ *s* + 1 cycles after its last byte.
 
 Records
 -------
@@ -208,9 +209,13 @@ take part, so a long frame that completes late goes out after shorter frames tha
 on the port can therefore step back, by at most the duration of one 2040-byte frame at 100BASE-T1 (about 165 us).
 The memory writer must not assume rising timestamps.
 
-The moment of choice comes 7 cycles before the chosen record's first word on the port, and a record takes part when it
-was committed at least 2 cycles before it. No choice is made while a ring is still loading a committed header into
-its head registers, so the order rule holds against every record that the drain could have seen.
+The drain chooses the next record once every word of the current record has been read from its SRAM and at most six
+of them are still to leave the port, and never less than 3 cycles after the previous choice. The choice comes at the
+latest 7 cycles before the chosen record's first word on the port, and exactly then when the drain was idle. A
+record takes part when it was committed at least 2 cycles before the
+choice. While ``drain_ready`` is low, a chosen record waits, and a record committed after the choice goes to a later
+choice even if it is older. No choice is made while a ring is still loading a committed header into its head
+registers, so the order rule holds against every record that the drain could have seen.
 
 With ``drain_ready`` held high, when the next record's header is already in its head registers five cycles before
 the last word of the current record, at most one cycle without ``drain_valid`` falls between the two records. A
