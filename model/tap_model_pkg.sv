@@ -18,6 +18,7 @@ package tap_model_pkg;
   localparam real CUT_START_NS = 48.0;
   localparam real STAMP_TOL_NS = 9.0;
   localparam real STEP_BACK_NS = 165000.0;
+  localparam real RX_CYCLE_NS = 8.0;
 
   // The drain may hold up to PREFETCH_WORDS words of a record that the ring still counts as
   // used, so the bench only calls a drop certain beyond that margin.
@@ -306,8 +307,11 @@ package tap_model_pkg;
       return record_words(bytes.size());
     endfunction
 
+    // The commit bound counts from the last byte with the GAP of reset. A longer GAP ends the frame
+    // later, and the bound then counts from the same distance before the end.
     function real commit_deadline();
-      return t_last_byte + COMMIT_NS;
+      real reset_gap_end = t_end - real'(((stream < 4) ? 8 : 16) + 1) * RX_CYCLE_NS;
+      return ((ended && reset_gap_end > t_last_byte) ? reset_gap_end : t_last_byte) + COMMIT_NS;
     endfunction
 
     function string describe();

@@ -943,15 +943,29 @@ module harrisite_tap_tb;
       axi_call(request);
     endtask
 
-    // settings take effect once STATUS bit 0 is clear
+    // settings writes and resets so far, each of which may start a copy
+    function int settings_events();
+      return history.settings.size() + history.rx_assert.size() + history.core_assert.size();
+    endfunction
+
+    // Settings take effect once STATUS bit 0 is clear. With every copy loaded, the bit must stay
+    // clear until the next settings write or reset.
     task wait_settings(real timeout_ns = 300000.0);
       bit [31:0] data;
       real limit = $realtime + timeout_ns;
+      int events;
       axi_cycles(2);
       do begin
+        events = settings_events();
         reg_read(12'h00C, data);
       end while (data[0] && $realtime < limit);
       if (data[0]) fail("STATUS bit 0 stays set");
+      for (int i = 0; i < 4 && !data[0]; i++) begin
+        axi_cycles(3 * i);
+        reg_read(12'h00C, data);
+        if (data[0] && settings_events() == events)
+          fail("STATUS bit 0 set again with no settings write or reset since it read 0");
+      end
       wait_until($realtime + COPY_NS);
     endtask
 

@@ -91,7 +91,7 @@ endtask
 // framing, errors, oversize and ring overflow
 task test_framing();
   tap_wire_item item;
-  watchdog_ns = 600000.0;
+  watchdog_ns = 1000000.0;
   set_enables(8'hFF);
   wait_settings();
 
@@ -232,7 +232,107 @@ task test_framing();
   reg_write(12'h030, 16);
   wait_settings();
   send(0, make_frame(0, 64));
+  wait_wire_idle();
+
+  gap_sweep();
+  gap_change_in_frame();
   settle("framing");
+endtask
+
+task restore_gaps();
+  for (int s = 0; s < STREAMS; s++) reg_write(12'h020 + 4 * s, (s < 4) ? 8 : 16);
+  wait_settings();
+endtask
+
+// A frame of the stream with an idle of exactly gap cycles, which it keeps, and one with an idle
+// of gap + 1, which ends it there. The lengths that the model forms are kept for the check.
+task send_gap_pair(int s, int gap, ref int expected[STREAMS][$]);
+  int length = (s < 4) ? 64 : 40;
+  for (int extra = 0; extra < 2; extra++) begin
+    tap_wire_item item = make_frame(s, length);
+    int index = random.range(4, length - 8);
+    item.idle_after[index] = gap + extra;
+    item.gap_after = gap + 20 + random.below(8);
+    send(s, item);
+    expected[s].push_back(extra ? index + 1 : length);
+  end
+endtask
+
+function void check_gap_frames(string where, int first[STREAMS], int expected[STREAMS][$]);
+  for (int s = 0; s < STREAMS; s++) begin
+    int count = history.frames[s].size() - first[s];
+    if (count != expected[s].size()) begin
+      fail($sformatf("bench: %s formed %0d frames on stream %0d, the stimulus means %0d", where, count, s,
+                     expected[s].size()));
+      continue;
+    end
+    foreach (expected[s][k])
+      if (history.frames[s][first[s] + k].bytes.size() != expected[s][k])
+        fail($sformatf("bench: %s formed %s, the stimulus means %0d bytes", where,
+                       history.frames[s][first[s] + k].describe(), expected[s][k]));
+  end
+endfunction
+
+// Every bit of every GAP register, set and clear, at the boundary. The 100BASE-T1 streams take
+// only gaps of 9 or more, which their byte spacing needs.
+task gap_sweep();
+  int fast_gaps[10] = '{1, 2, 4, 8, 16, 32, 64, 128, 8'h55, 8'hAA};
+  int slow_gaps[10] = '{16, 32, 64, 128, 8'h0F, 8'h55, 8'hAA, 8'hFF, 9, 8'h3C};
+  int first[STREAMS];
+  int expected[STREAMS][$];
+  for (int s = 0; s < STREAMS; s++) first[s] = history.frames[s].size();
+  for (int round = 0; round < 10; round++) begin
+    int gaps[STREAMS];
+    for (int s = 0; s < STREAMS; s++) begin
+      gaps[s] = (s < 4) ? fast_gaps[(round + 3 * s) % 10] : slow_gaps[(round + 3 * s) % 10];
+      reg_write(12'h020 + 4 * s, gaps[s]);
+    end
+    wait_settings();
+    for (int s = 0; s < STREAMS; s++) send_gap_pair(s, gaps[s], expected);
+    wait_wire_idle();
+  end
+  check_gap_frames("gap sweep", first, expected);
+  restore_gaps();
+endtask
+
+// GAP written twice during a long frame on every stream. The frame keeps the gap that it started
+// with through an idle longer than both new values, and the next frames take the newer one.
+task gap_change_in_frame();
+  int passing[STREAMS];
+  int newest[STREAMS];
+  int first[STREAMS];
+  int expected[STREAMS][$];
+  bit [31:0] status;
+  for (int s = 0; s < STREAMS; s++) begin
+    int length = (s < 4) ? 2000 : 200;
+    first[s] = history.frames[s].size();
+    passing[s] = (s < 4) ? 3 : 10;
+    newest[s] = (s < 4) ? 5 : 12;
+    send(s, make_frame(s, length));
+    expected[s].push_back(length);
+  end
+  for (int s = 0; s < STREAMS; s++) while (!rx_model[s].in_frame) @(posedge rx_clk);
+  for (int s = 0; s < STREAMS; s++) reg_write(12'h020 + 4 * s, passing[s]);
+  for (int s = 0; s < STREAMS; s++) reg_write(12'h020 + 4 * s, newest[s]);
+  reg_read(12'h00C, status);
+  if (!status[0]) fail("STATUS bit 0 clear while every stream is inside a frame that began before the write");
+  wait_until($realtime + COPY_NS);
+
+  for (int s = 0; s < STREAMS; s++) begin
+    tap_wire_item item = wire_item[s];
+    if (item == null || wire_index[s] + 4 > item.bytes.size()) begin
+      fail($sformatf("bench: the long frame of stream %0d ended before the GAP writes were loaded", s));
+      continue;
+    end
+    item.idle_after[wire_index[s] + 2] = (s < 4) ? 8 : 16;
+  end
+  wait_wire_idle();
+  wait_settings();
+
+  for (int s = 0; s < STREAMS; s++) send_gap_pair(s, newest[s], expected);
+  wait_wire_idle();
+  check_gap_frames("gap change in a frame", first, expected);
+  restore_gaps();
 endtask
 
 // Runts of 1 to 8 bytes with a start 31, 32 or 33 cycles after their own, on every stream at
@@ -457,7 +557,55 @@ task test_filter();
   reg_write(12'h110, 32'h00F);
   check_rule_enabled();
   filter_frames(12, 6);
+  wait_wire_idle();
+
+  filter_walk();
   settle("filter");
+endtask
+
+// Walking bits. Every rule takes a mask of alternate bits, then of the others. For each mask bit a
+// frame differs from the rule's value in that bit alone and must miss the rule, and one frame
+// differs in every bit outside the mask and must hit it.
+task filter_walk();
+  bit [63:0] masks[2] = '{64'h5555555555555555, 64'hAAAAAAAAAAAAAAAA};
+  int offset = history.settings_now().offset;
+  int frames = 0;
+  int hits = 0;
+  foreach (masks[p]) begin
+    bit [63:0] values[RULES];
+    tap_rules rules;
+    wait_wire_idle();
+    wait_until($realtime + COMMIT_NS);
+    for (int n = 0; n < RULES; n++) begin
+      values[n] = {random.word32(), random.word32()};
+      set_rule(n, values[n], masks[p], 1);
+    end
+    check_rule_enabled();
+    rules = history.rules_now();
+
+    for (int n = 0; n < RULES; n++) begin
+      for (int b = -1; b < 64; b++) begin
+        bit [63:0] window;
+        int s;
+        tap_wire_item item;
+        int decision;
+        if (b >= 0 && !masks[p][b]) continue;
+        window = (b < 0) ? values[n] ^ ~masks[p] : values[n] ^ (64'h1 << b);
+        s = (frames % 10 == 9) ? 4 + (frames / 10) % 4 : frames % 4;
+        item = make_frame(s, (s < 4) ? 64 : offset + 12);
+        plant_window(item, offset, window, '1);
+        decision = rules.decide(item.bytes, offset);
+        if ((b < 0) != (decision == n))
+          fail($sformatf("bench: walking bit %0d of rule %0d plants a window that the rules decide as %0d", b, n,
+                         decision));
+        if (decision == n) hits++;
+        send(s, item);
+        frames++;
+      end
+    end
+  end
+  wait_wire_idle();
+  note($sformatf("walking bits: %0d frames, %0d of them match their rule", frames, hits));
 endtask
 
 // a long 100BASE-T1 frame with short frames around it, ties and held drains
@@ -562,7 +710,7 @@ endtask
 task test_rx_reset();
   int phases[16] = '{0, 1, 2, 3, 6, 7, 8, 9, 15, 16, 17, 40, -1, -4, -12, -40};
   bit [31:0] data;
-  watchdog_ns = 800000.0;
+  watchdog_ns = 1500000.0;
   set_enables(8'hFF);
   reg_write(12'h020, 12);
   reg_write(12'h008, 20);
@@ -594,6 +742,8 @@ task test_rx_reset();
     settle($sformatf("rx reset at phase %0d", phases[k]));
   end
 
+  rx_reset_after_end();
+
   reg_expect(12'h004, 8'hFF, " (CONTROL)");
   reg_expect(12'h008, 20, " (FILTER_OFFSET)");
   check_rule_enabled();
@@ -607,6 +757,40 @@ task test_rx_reset();
     send(0, item);
   end
   settle("rx reset");
+endtask
+
+// rx_rst_n from 0 to 400 ns after the last byte of frames that end in the same cycle on every
+// stream, so that several wait for their filter decisions when the reset comes. Each of these
+// frames is delivered whole or dropped and counted once, and the frames after the reset are whole.
+task rx_reset_after_end();
+  int offset = history.settings_now().offset;
+  set_rule(1, 64'h0000_0000_0000_0042, 64'h0000_0000_0000_00FF, 1);
+  set_rule(2, 64'h0000_0000_0000_0000, 64'h0000_0000_0000_0000, random.chance(50));
+  check_rule_enabled();
+  for (int k = 0; k < 40; k++) begin
+    int reference = k % 4;
+    real delay = 10.0 * real'(k) + 10.0 * real'(random.below(100)) / 100.0;
+    tap_frame cut[STREAMS];
+    int delivered = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      tap_wire_item item = make_frame(s, (s < 4) ? 631 : 64);
+      if (random.chance(50)) plant_window(item, offset, 64'h42, 64'hFF);
+      send(s, item);
+    end
+    while (wire_item[reference] == null) @(posedge rx_clk);
+    while (wire_item[reference] != null) @(posedge rx_clk);
+    @(posedge rx_clk);
+    for (int s = 0; s < STREAMS; s++) cut[s] = history.frames[s][$];
+    wait_until($realtime + delay);
+    reset_pin(1, RESET_NS);
+    for (int s = 0; s < STREAMS; s++) send(s, make_frame(s, (s < 4) ? random.range(64, 200) : 64));
+    settle($sformatf("rx reset %0.1f ns after the last byte", delay));
+    for (int s = 0; s < STREAMS; s++) if (cut[s].outcome == OUT_DELIVERED) delivered++;
+    note($sformatf("rx reset %0.1f ns after the last byte of stream %0d: %0d of 8 frames delivered", delay,
+                   reference, delivered));
+  end
+  set_rule(2, 64'h0, 64'h0, 0);
+  check_rule_enabled();
 endtask
 
 // core_rst_n alone: traffic, held drain, and every cycle of an AXI access
