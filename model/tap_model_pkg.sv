@@ -18,7 +18,6 @@ package tap_model_pkg;
   localparam real CUT_START_NS = 48.0;
   localparam real STAMP_TOL_NS = 9.0;
   localparam real STEP_BACK_NS = 165000.0;
-  localparam real RX_CYCLE_NS = 8.0;
 
   // The drain may hold up to PREFETCH_WORDS words of a record that the ring still counts as
   // used, so the bench only calls a drop certain beyond that margin.
@@ -307,11 +306,10 @@ package tap_model_pkg;
       return record_words(bytes.size());
     endfunction
 
-    // The commit bound counts from the last byte with the GAP of reset. A longer GAP ends the frame
-    // later, and the bound then counts from the same distance before the end.
+    // The commit bound counts from the frame's end, which is GAP + 1 cycles after the last byte or
+    // the start that cut the frame. A frame still open has no bound yet.
     function real commit_deadline();
-      real reset_gap_end = t_end - real'(((stream < 4) ? 8 : 16) + 1) * RX_CYCLE_NS;
-      return ((ended && reset_gap_end > t_last_byte) ? reset_gap_end : t_last_byte) + COMMIT_NS;
+      return ended ? t_end + COMMIT_NS : 1.0e18;
     endfunction
 
     function string describe();
@@ -595,6 +593,8 @@ package tap_model_pkg;
     real t_appear;
     real t_first;
     real t_last;
+    // the seventh word from the end left the port, or -1e18 for a record of six words or fewer
+    real t_six_left = -1.0e18;
     int ready_low_before;
   endclass
 

@@ -79,3 +79,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["u_core_reset.stage2_q", "gen_stream[*].u_ingress.rx_running_q"]
 reason = "each domain's synchronized reset bridged into the other domain of every ingress, through its own reset synchronizer"
+
+# The kit's extra DRC rules run on one core and take over an hour on this die; a release leaves them out too.
+[decks]
+extra_rules = false

@@ -383,6 +383,7 @@ module harrisite_tap_tb;
   bit held_first;
   bit held_last;
   int ready_low_count = 0;
+  real word_times[$];
   real t_last_word = 0.0;
   int records_seen = 0;
   int records_cut = 0;
@@ -422,12 +423,14 @@ module harrisite_tap_tb;
         record_open.t_appear = $realtime;
         record_open.ready_low_before = ready_low_count;
         record_expected_words = 0;
+        word_times.delete();
       end
       if (drain_ready) begin
         int index = record_open.words.size();
         words_moved++;
         if (index > 0 && drain_first) fail("drain_first inside a record");
         record_open.words.push_back(drain_data);
+        word_times.push_back($realtime);
         if (index == 0) record_open.t_first = $realtime;
         if (index == 1) record_expected_words = record_words(drain_data[47:32]);
         if (index >= 1 && (drain_last !== (index + 1 == record_expected_words)))
@@ -435,6 +438,7 @@ module harrisite_tap_tb;
                          record_expected_words));
         if (drain_last || (index >= 1 && index + 1 >= record_expected_words) || index > 300) begin
           record_open.t_last = $realtime;
+          if (index >= 6) record_open.t_six_left = word_times[index - 6];
           t_last_word = $realtime;
           records_seen++;
           board.take_record(record_open);

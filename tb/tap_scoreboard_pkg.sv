@@ -348,6 +348,7 @@ package tap_scoreboard_pkg;
     // Drain order, step back and idle cycles over the records since the last core reset. Commit
     // times are known only by their bound, so a record counts as committed at its deadline.
     function void check_port();
+      real earliest_choice = 0.0;
       real suffix_commit[$];
       real stream_commit[$][STREAMS];
       int earliest_index[$];
@@ -369,7 +370,7 @@ package tap_scoreboard_pkg;
       for (int i = 0; i < port.size(); i++) begin
         tap_frame x = port[i];
         tap_record rx = port_records[i];
-        real choice = rx.t_appear - 7.0 * core_period_ns;
+        real latest_choice = rx.t_appear - 7.0 * core_period_ns;
         real idle_from = -1.0e18;
         real due;
 
@@ -398,12 +399,27 @@ package tap_scoreboard_pkg;
                          (idle_from > 0.0) ? idle_from : 0.0, rx.t_appear, port[earliest_index[i]].describe(),
                          suffix_commit[i]));
 
-        // records committed 2 cycles before the choice take part in it
+        // Earliest choice. The first record after a reset was chosen by an idle drain, exactly 7
+        // cycles before its first word. A later one waits for the seventh word from the end of the
+        // record before it to leave, and for 3 cycles after the previous choice.
+        if (i == 0) begin
+          earliest_choice = latest_choice;
+        end else begin
+          earliest_choice += 3.0 * core_period_ns;
+          if (port_records[i - 1].t_six_left > earliest_choice) earliest_choice = port_records[i - 1].t_six_left;
+        end
+        if (earliest_choice > latest_choice + 0.5 * core_period_ns)
+          fail($sformatf("drain: %s reached the port %0.1f cycles after its choice could first be made, fewer than 7",
+                         x.describe(), (rx.t_appear - earliest_choice) / core_period_ns));
+
+        // The choice of this record can come no earlier than earliest_choice, so an older record due
+        // complete 2 cycles before that took part in it, and a correct drain sends it first.
         for (int j = i + 1; j < port.size(); j++) begin
           tap_frame y = port[j];
-          if (y.commit_deadline() + 2.0 * core_period_ns <= choice && key_less(y, x)) begin
-            fail($sformatf("drain order: %s left before %s, which was complete and has the older stamp %0d.%09d < %0d.%09d",
-                           x.describe(), y.describe(), y.sec_dut, y.ns_dut, x.sec_dut, x.ns_dut));
+          if (y.commit_deadline() + 2.0 * core_period_ns <= earliest_choice && key_less(y, x)) begin
+            fail($sformatf("drain order: %s left before %s, which was due complete by %0.3f ns, before the choice at %0.3f ns at the earliest, and has the older stamp %0d.%09d < %0d.%09d",
+                           x.describe(), y.describe(), y.commit_deadline(), earliest_choice, y.sec_dut, y.ns_dut,
+                           x.sec_dut, x.ns_dut));
             break;
           end
           checked_order++;
