@@ -1,4 +1,4 @@
-# Layout through placement
+# Layout
 
 ifndef PNR
 include tools/pnr.mk
@@ -27,6 +27,8 @@ export RESULTS_DIR := $(PNR_DIR)
 export LOG_DIR := $(PNR_DIR)/logs
 export REPORTS_DIR := $(PNR_DIR)/reports
 export POST_PLACE_TCL := $(PNR_PLACE_HOOK)
+export PRE_CTS_TCL := $(PNR_CTS_HOOK)
+export POST_ROUTE_TCL := $(PNR_ROUTE_HOOK)
 
 OPENROAD := openroad -exit -no_splash -threads 8
 
@@ -62,10 +64,60 @@ $(PNR_DIR)/reports/5_place.png: flow/picture.tcl $(PNR_DIR)/5_place.odb
 	PICTURE_DEF=$(PNR_DIR)/5_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(LOG_DIR)/picture.log flow/picture.tcl > /dev/null
 
-.PHONY: floorplan pdn place check-floorplan check-floorplan-case
+$(PNR_DIR)/6_cts.odb: flow/cts.tcl flow/settings/cts.tcl flow/report.tcl $(PNR_DIR)/5_place.odb $(PNR_CTS_HOOK) $(FLOW_COMMON)
+	$(call pnr_stage,6_cts,flow/cts.tcl)
+
+$(PNR_DIR)/7_grt.odb: flow/route_global.tcl flow/settings/route.tcl flow/report.tcl $(PNR_DIR)/6_cts.odb $(FLOW_COMMON)
+	$(call pnr_stage,7_grt,flow/route_global.tcl)
+
+$(PNR_DIR)/8_route.odb: flow/route_detail.tcl flow/settings/route.tcl flow/report.tcl $(PNR_DIR)/7_grt.odb $(PNR_ROUTE_HOOK) $(FLOW_COMMON)
+	$(call pnr_stage,8_route,flow/route_detail.tcl)
+
+$(PNR_DIR)/8_shift.odb: flow/route_shift.tcl flow/settings/route.tcl flow/report.tcl $(PNR_DIR)/8_route.odb $(FLOW_COMMON)
+	$(call pnr_stage,8_shift,flow/route_shift.tcl)
+
+$(PNR_DIR)/9_final.odb: flow/finish.tcl flow/settings/finish.tcl flow/report.tcl $(PNR_DIR)/8_shift.odb $(FLOW_COMMON)
+	$(call pnr_stage,9_final,flow/finish.tcl)
+
+$(PNR_DIR)/final.gds: flow/stream.py $(PNR_DIR)/9_final.odb
+	$(PYTHON_EXE) flow/stream.py $(PNR_DIR)/final.def $(KIT) $@ > $(LOG_DIR)/stream.log 2>&1 || { tail -20 $(LOG_DIR)/stream.log; exit 1; }
+
+$(PNR_DIR)/reports/%.png: flow/picture.tcl $(PNR_DIR)/%.odb
+	@mkdir -p $(REPORTS_DIR)
+	PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(LOG_DIR)/picture_$*.log flow/picture.tcl > /dev/null
+
+# Hold buffers within 8% of the standard-cell area, and nothing on the chip's TopMetal2
+check-hold-buffers: $(PNR_DIR)/9_final.odb
+	tclsh scripts/hold_buffers.tcl $(PNR_DIR)/final.def $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  $(foreach stage,6_cts 7_grt 8_route 8_shift,-log $(LOG_DIR)/$(stage).log) > $(REPORTS_DIR)/hold_buffers.txt; \
+	  status=$$?; cat $(REPORTS_DIR)/hold_buffers.txt; exit $$status
+
+check-topmetal2: $(PNR_DIR)/final.gds
+	tclsh scripts/check_topmetal2.tcl $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+
+# Each check must fail its bad case
+check-hold-buffers-case:
+	@if tclsh scripts/hold_buffers.tcl tests/cases/hold_buffers_heavy.def $(SC_LEF) > /dev/null; then \
+	  echo "hold buffer check passed a bad case"; exit 1; fi
+	@echo "hold buffer check failed the bad case, as it must"
+
+check-topmetal2-case:
+	@if tclsh scripts/check_topmetal2.tcl tests/cases/topmetal2_wire.def > /dev/null; then \
+	  echo "TopMetal2 check passed a DEF with a TopMetal2 wire"; exit 1; fi
+	@if tclsh scripts/check_topmetal2.tcl tests/cases/topmetal2_shape.gds > /dev/null; then \
+	  echo "TopMetal2 check passed a GDS with a TopMetal2 shape"; exit 1; fi
+	@echo "TopMetal2 check failed both bad cases, as it must"
+
+.PHONY: floorplan pdn place cts route final gds check-floorplan check-floorplan-case
+.PHONY: check-hold-buffers check-hold-buffers-case check-topmetal2 check-topmetal2-case
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/3_pdn.odb
 place: $(PNR_DIR)/5_place.odb $(PNR_DIR)/reports/5_place.png
+cts: $(PNR_DIR)/6_cts.odb
+route: $(PNR_DIR)/8_shift.odb
+final: $(PNR_DIR)/9_final.odb
+gds: $(PNR_DIR)/final.gds
 
 check-floorplan: $(PNR_DIR)/5_place.odb
 	CHECK_DEF=$(PNR_DIR)/5_place.def CHECK_FLOORPLAN_DEF=$(PNR_DIR)/2_scan_swap.def CHECK_CHAINS=$(PNR_DIR)/chains.txt \

@@ -141,7 +141,7 @@ foreach {clock count} $scan(chains) {
   }
   # lsort is stable, so sorting by place in the strip and then by strip keeps the serpentine
   set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
   set total [llength $ordered]
