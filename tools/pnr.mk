@@ -1,3 +1,5 @@
 # Place and route tool
 PNR := laypnr -exit -threads 8 -no_splash
 PNR_PLACE_HOOK := tools/pnr_place.tcl
+PNR_CTS_HOOK := tools/pnr_cts.tcl
+PNR_ROUTE_HOOK := tools/pnr_route.tcl
