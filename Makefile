@@ -32,3 +32,23 @@ ci-checks: place check-floorplan check-floorplan-case test-cells reset-x reset-x
 
 ci-early: $(PNR_DIR)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_place.def --out $(BUILD)/signoff/early
+
+# Drain latency from commit to the first word on the port, and its failing case
+.PHONY: drain-latency drain-latency-bad
+drain-latency:
+	sh tests/drain_latency/run.sh
+
+drain-latency-bad:
+	@if sh tests/drain_latency/run.sh tests/cases/drain_latency_late_port.args > $(BUILD)/drain_latency_bad.log 2>&1; then \
+	  cat $(BUILD)/drain_latency_bad.log; echo "drain latency check passed a late port"; exit 1; fi
+	@echo "drain latency check failed the late port, as it must"
+
+# The project's own checks of the final layout and the design, beside sign-off
+.PHONY: own-checks signoff
+own-checks: test-cells reset-x reset-x-bad drain-latency drain-latency-bad scan-shift scan-shift-bad \
+  check-hold-buffers check-hold-buffers-case check-topmetal2 check-topmetal2-case utilization utilization-bad
+
+# Every level from a clean checkout to GDS, the whole sign-off, then the own checks
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	$(MAKE) own-checks
