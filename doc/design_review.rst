@@ -49,7 +49,8 @@ assertion or flow step that covers it, and its result at the commit that the REA
        byte count, an incomplete window matches no rule, each frame gets exactly one decision, and a rule is
        applied as a whole from shadow registers.
      - ``test=filter``; the crossing report lists the settings copy as a qualified crossing.
-     - Bench passed at ``8808915``. The crossing report is part of the full sign-off run, not yet run.
+     - Passed: bench at ``8808915``, and sign-off's crossing check at ``e8c2b61`` lists the settings copy as
+       qualified data.
    * - R5
      - A 1518-byte 100BASE-T1 frame starting at t = 0 commits at 121.5 us, after short frames stamped 1 to 121 us
        have left, and the port's order was not defined.
@@ -93,8 +94,8 @@ assertion or flow step that covers it, and its result at the commit that the REA
      - Ingress 4 to 7 move to the middle band, rules live in the filter, and the bands are sized from the first
        synthesis.
      - The floorplan check's band density after global placement (at most 65%) and the global-route congestion map.
-     - Passed at placement: west 48.3%, middle 51.7%, east 36.8% (``runs/place_1.rst``). A trial global route
-       overflowed; see the runs.
+     - Passed at placement (west 48.3%, middle 51.7%, east 36.8%). The congestion came from a chain-order fault in
+       the stitch, fixed in ``route_1``.
    * - R10
      - The state that the plan named came to about 40,000 instances, with 8-entry FIFOs alone at 4,096 flip-flops.
      - medium
@@ -108,8 +109,8 @@ assertion or flow step that covers it, and its result at the commit that the REA
      - Each SRAM clock pin is tapped near the root to arrive about 1 ns early, and plain ``sg13g2_buf_2`` cover the
        rest.
      - Hold at the SRAM pins at both corners after the clock tree; the hold-buffer area script.
-     - Hold met at both corners after the clock tree in the first tree run; the hold-buffer area script is not yet
-       written.
+     - Passed at ``e8c2b61``: the SRAM clock leads by 0.74 to 0.87 ns at the slow corner (short of 1 ns), hold is met
+       at both corners in sign-off, and hold buffers are 6.52% of cell area.
    * - R12
      - Metal1 followpins and Metal5 straps both run east-west, so rows between the straps had no path to the
        supply.
@@ -117,7 +118,7 @@ assertion or flow step that covers it, and its result at the commit that the REA
      - Stacked vias from Metal1 to TopMetal1 at every crossing with the TopMetal1 straps, and Metal5 only as a macro
        grid over each SRAM's supply band.
      - ``check_power_grid`` after the grid stage; the static IR run.
-     - ``check_power_grid`` clean at placement; static IR not yet run.
+     - Passed at ``e8c2b61``: sign-off's grid check, and a static drop of 0.113%.
 
 Second round
 ------------
@@ -149,8 +150,7 @@ A second reading of the plan found four more cases.
      - The integration notes allow 0.4 ns of skew between the two ports in either direction, and the constraints
        add it to the uncertainty of every path between the two clocks, for setup and hold.
      - Setup and hold in ``func`` at both corners with that latency; a path report of a core-to-axi path.
-     - Setup and hold met with the skew at placement and after the tree; the sign-off run at both corners is not yet
-       run.
+     - Passed at ``e8c2b61``: sign-off's setup and hold in ``func`` at slow, typical and fast carry the 0.4 ns.
    * - S3
      - Nothing could set the PTP time, so the seconds counted from reset, and a servo that only trims the
        increment needs thousands of seconds to remove a 0.5 s phase error.

@@ -34,3 +34,13 @@ Runs
      -
      - 77,708
      - 1,250,858 at the floorplan
+   * - :doc:`route_1`
+     - ``e8c2b61``
+     - GDS and whole sign-off
+     - +0.108 ns (sign-off)
+     - 0
+     - +0.095 ns (sign-off)
+     - 14 gcell edges over adjusted capacity, all with free tracks
+     - 0
+     - 83,392
+     - 1,491,823
