@@ -31,6 +31,12 @@ model: model-tool $(MODEL_BUILD)/ring_messages_one.m $(MODEL_BUILD)/ring_pipelin
 
 # Seeded errors: the drain loads a head up to the write pointer, and a commit fills the head register
 # while header word 1 still goes out.
-model-bad: model-tool
-	sh model/run_model.sh tests/cases/ring_messages_bad.m ring_messages_bad "drain reads a word that is not committed"
-	sh model/run_model.sh tests/cases/ring_pipeline_bad.m ring_pipeline_bad "header word 1"
+# Each model with a seeded error, which must be found
+$(MODEL_BUILD)/%_bad.m: $(MODEL_DIR)/%.m tests/cases/%_bad.patch
+	@mkdir -p $(MODEL_BUILD)
+	cp $< $@
+	patch -s $@ < tests/cases/$*_bad.patch
+
+model-bad: model-tool $(MODEL_BUILD)/ring_messages_bad.m $(MODEL_BUILD)/ring_pipeline_bad.m
+	sh model/run_model.sh $(MODEL_BUILD)/ring_messages_bad.m ring_messages_bad "drain reads a word that is not committed"
+	sh model/run_model.sh $(MODEL_BUILD)/ring_pipeline_bad.m ring_pipeline_bad "header word 1"
