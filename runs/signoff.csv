@@ -1,0 +1,17 @@
+name,figure,value
+harrisite_tap,bench_cycles,40129
+harrisite_tap,bench_frames_lost,0
+harrisite_tap,bench_line_rate_gbps,4.4
+harrisite_tap,cell_area_um2,1.49182e+06
+harrisite_tap,core_area_um2,4.54783e+06
+harrisite_tap,die_area_um2,4.62128e+06
+harrisite_tap,excepted_endpoints,5254
+harrisite_tap,exceptions,26
+harrisite_tap,hold_slack_ns,0.094521
+harrisite_tap,max_delays_ns,10
+harrisite_tap,period_ns,8.695
+harrisite_tap,power_mw,104.787
+harrisite_tap,setup_slack_ns,0.10821
+harrisite_tap,synth_cells,60620
+harrisite_tap,timed_endpoints,70543
+harrisite_tap,wire_length_um,7.30138e+06
