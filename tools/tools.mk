@@ -57,3 +57,8 @@ eqcheck-scan: $(SCAN_NETLIST) $(SYNTH_DIR)/harrisite_tap.reference_noscan.v
 	  -reference $(SYNTH_DIR)/harrisite_tap.reference_noscan.v -scan -wall $(EQCHECK_WALL)
 	cd $(EQCHECK_SCAN_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	@tail -1 $(EQCHECK_SCAN_DIR)/run.log
+
+# Neutral names for the equivalence targets
+.PHONY: equiv equiv-scan
+equiv: eqcheck
+equiv-scan: eqcheck-scan
