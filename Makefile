@@ -28,7 +28,7 @@ ci-signoff:
 
 # The flow through global placement, the equivalence of its netlist with the RTL, and the own checks
 ci-checks: place check-floorplan check-floorplan-case test-cells reset-x reset-x-bad
-	$(MAKE) eqcheck-scan SCAN_NETLIST=$(PNR_DIR)/5_place.v
+	$(MAKE) equiv-scan SCAN_NETLIST=$(PNR_DIR)/5_place.v
 
 ci-early: $(PNR_DIR)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_place.def --out $(BUILD)/signoff/early
