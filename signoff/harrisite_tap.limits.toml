@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling: twice the planned 33,000 placed instances
+# Planned synthesized cells; the size check allows 1.5 times this
 cells = 66000
 
 [limits]
@@ -79,3 +79,15 @@ max = 0
 [[goal]]
 figure = "bench_line_rate_gbps"
 min = 4.4
+
+# Outline fixed at RTL freeze: 53% utilization of the frozen netlist, 1.6:1, long side east-west
+[[goal]]
+figure = "die_area_um2"
+min = 4575000
+max = 4622000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.58
+max = 1.62
