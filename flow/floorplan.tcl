@@ -35,27 +35,18 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set netlist_cell_area $cell_area
-if {[info exists ::env(FLOORPLAN_CELL_AREA)] && $::env(FLOORPLAN_CELL_AREA) ne ""} {
-  set cell_area $::env(FLOORPLAN_CELL_AREA)
-  puts "Floorplan: cell area taken as $cell_area um2 from FLOORPLAN_CELL_AREA, netlist has $netlist_cell_area um2"
-}
-
 # Outline
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set rows [expr {int(round(sqrt($core_area / $floorplan(aspect)) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($floorplan(aspect) * $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_lx $floorplan(margin_x)
-set core_ly $floorplan(margin_y)
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 [expr {$core_ux + $floorplan(margin_x)}] [expr {$core_uy + $floorplan(margin_y)}]] \
-  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+lassign $floorplan(core) core_lx core_ly core_ux core_uy
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set rows [expr {int(round($core_height / $row_height))}]
+set sites [expr {int(round($core_width / $site_width))}]
+if {abs($rows * $row_height - $core_height) > 0.001 || abs($sites * $site_width - $core_width) > 0.001} {
+  error "the core box $floorplan(core) is not a whole number of rows and sites"
+}
+initialize_floorplan -site CoreSite -die_area $floorplan(die) -core_area $floorplan(core)
 
 # Tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -64,14 +55,12 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
-# Band widths from the units' areas
+# Bands beside the SRAM columns, and the areas of the units that they hold
 set macro_master [$db findMaster $floorplan(macro_cell)]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 set halo $floorplan(halo)
 set spare_width [expr {$core_width - 2 * $macro_width - 4 * $halo}]
-set weights {}
-set unit_total 0.0
 foreach band $floorplan(band_names) {
   set unit_area($band) 0.0
 }
@@ -87,25 +76,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach band $floorplan(band_names) {
-  lappend weights $unit_area($band)
-  set unit_total [expr {$unit_total + $unit_area($band)}]
+lassign $floorplan(band_widths) west_width middle_width east_width
+if {abs($west_width + $middle_width + $east_width - $spare_width) > 0.001} {
+  error [format "the bands %s do not fill the %.2f um left beside the SRAM columns" $floorplan(band_widths) $spare_width]
 }
-if {$unit_total == 0.0} {
-  set weights $floorplan(band_nominal)
-  puts "Floorplan: no unit area in the bands, so their widths follow the nominal $weights"
-}
-set weight_total [expr [join $weights +]]
-set band_width {}
-foreach weight $weights {
-  lappend band_width [expr {floor($spare_width * $weight / $weight_total / $site_width) * $site_width}]
-}
-lassign $band_width west_width middle_width east_width
-set east_width [expr {$spare_width - $west_width - $middle_width}]
 foreach band $floorplan(band_names) width [list $west_width $middle_width $east_width] {
   if {$width < $floorplan(band_minimum)} {
-    error [format "the %s band would be %.1f um wide, under %.0f um; band unit areas %s" $band $width \
-      $floorplan(band_minimum) $weights]
+    error [format "the %s band is %.1f um wide, under %.0f um" $band $width $floorplan(band_minimum)]
   }
 }
 
@@ -285,6 +262,7 @@ place_pins -hor_layers $floorplan(pin_layer_horizontal) -ver_layers $floorplan(p
 
 # Figures
 set figures [open [report_file floorplan.txt] w]
+puts $figures [format "die               %.2f x %.2f um" [lindex $floorplan(die) 2] [lindex $floorplan(die) 3]]
 puts $figures [format "core              %.2f x %.2f um (%d rows of %d sites)" $core_width $core_height $rows $sites]
 puts $figures [format "cell area         %.0f um2 (%d flip-flops at scan size)" $cell_area $flop_count]
 puts $figures [format "macro area        %.0f um2" $macro_area]

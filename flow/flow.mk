@@ -12,9 +12,8 @@ PNR_DIR ?= $(BUILD)/pnr
 NETLIST ?= $(BUILD)/synth/$(DESIGN_NAME).v
 SDC_FILE ?= constraints/$(DESIGN_NAME).sdc
 DONT_USE_FILE ?= $(BUILD)/cells/dont_use.txt
-FLOORPLAN_CELL_AREA ?=
 
-export DESIGN_NAME NETLIST SDC_FILE DONT_USE_FILE FLOORPLAN_CELL_AREA
+export DESIGN_NAME NETLIST SDC_FILE DONT_USE_FILE
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef

@@ -1,10 +1,9 @@
 # Floorplan settings, read by the floorplan stage and by the floorplan check
 
-# Outline
+# Outline, fixed at the RTL freeze from the frozen netlist (the plan's Size section derives it)
+set floorplan(die) {0 0 2716.80 1701.00}
+set floorplan(core) {9.60 7.56 2707.20 1693.44}
 set floorplan(utilization) 0.53
-set floorplan(aspect) 1.6
-set floorplan(margin_x) 9.60
-set floorplan(margin_y) 7.56
 
 # SRAM columns, streams from the top down
 set floorplan(macro_cell) RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -19,6 +18,7 @@ set floorplan(north_height) 180
 set floorplan(band_names) {west middle east}
 set floorplan(band_nominal) {350 350 200}
 set floorplan(band_minimum) 150
+set floorplan(band_widths) {411.36 442.08 195.20}
 set floorplan(band_density) 0.65
 
 # Units that size each band, as instance name patterns
