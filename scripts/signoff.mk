@@ -112,3 +112,32 @@ utilization-bad: scripts/utilization.tcl tests/cases/utilization_no_rows.def
 	fi
 	@grep -q "has no rows" $(OWN_DIR)/utilization_bad.log || { echo "utilization-bad: failed for another reason"; exit 1; }
 	@echo "utilization-bad: a DEF without rows failed, as expected"
+
+# Worst setup endpoints by clock and class at the slow corner, on sign-off's own parasitics and Liberty, with
+# sign-off's slack of each endpoint beside the report's
+PATHS_RUN ?= $(BUILD)/signoff/full
+PATHS_CORNER := slow_1p08V_125C
+PATHS_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(PATHS_CORNER).lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(PATHS_CORNER).lib
+
+.PHONY: timing-paths
+timing-paths:
+	@mkdir -p $(REPORTS_DIR)
+	for mode in func shift; do \
+	  PATHS_DEF=$(PNR_DIR)/final.def PATHS_SPEF=$(PATHS_RUN)/parasitics/$(PATHS_CORNER).spef PATHS_SDC=constraints/$$mode.sdc \
+	  PATHS_LIBS="$(PATHS_LIBS)" PATHS_OUT=$(REPORTS_DIR)/paths_$${mode}.raw \
+	    $(OPENROAD) -log $(LOG_DIR)/paths_$$mode.log scripts/timing_paths.tcl > /dev/null || exit 1; \
+	  python3 scripts/join_slack.py $(REPORTS_DIR)/paths_$${mode}.raw $(PATHS_RUN)/timing/$$mode/$(PATHS_CORNER)/sta.tsv \
+	    > $(REPORTS_DIR)/paths_$$mode.txt || exit 1; \
+	done
+	cat $(REPORTS_DIR)/paths_func.txt $(REPORTS_DIR)/paths_shift.txt
+
+# Hold buffers of the final layout by endpoint class and by the stage that inserted them
+HOLD_STAGE_DEFS := $(foreach stage,6_cts 7_grt 8_route 8_shift 9_final,$(stage):$(PNR_DIR)/$(stage).def)
+
+.PHONY: hold-classes
+hold-classes: $(PNR_DIR)/9_final.odb
+	@mkdir -p $(REPORTS_DIR)
+	HOLD_DEF=$(PNR_DIR)/final.def HOLD_STAGES="$(HOLD_STAGE_DEFS)" HOLD_OUT=$(REPORTS_DIR)/hold_classes.txt \
+	  $(OWN_OPENROAD) -log $(LOG_DIR)/hold_classes.log scripts/hold_classes.tcl > /dev/null || { tail -5 $(LOG_DIR)/hold_classes.log; exit 1; }
+	cat $(REPORTS_DIR)/hold_classes.txt
