@@ -52,3 +52,14 @@ own-checks: test-cells reset-x reset-x-bad drain-latency drain-latency-bad scan-
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
 	$(MAKE) own-checks
+
+# The whole sign-off with the kit's extra DRC rules, which run on one core for over an hour
+SIGNOFF_EXTRA_CONFIG := $(BUILD)/signoff/harrisite_tap_extra.toml
+
+.PHONY: signoff-extra
+signoff-extra: gds
+	@mkdir -p $(BUILD)/signoff
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = .*/patience = 10/' \
+	  -e '1i name = "harrisite_tap"' $(SIGNOFF_CONFIG) > $(SIGNOFF_EXTRA_CONFIG)
+	grep -qx 'extra_rules = true' $(SIGNOFF_EXTRA_CONFIG)
+	signoff run $(SIGNOFF_EXTRA_CONFIG) --out $(BUILD)/signoff/extra
