@@ -102,7 +102,7 @@ of the replica that has the start-of-frame path's latency subtracted.
 
 Outline. The first estimate is 0.95 mm2 of standard cells and 8 x 150,102 um2 = 1.20 mm2 of SRAM, 2.15 mm2 in all.
 At a starting utilization of 53% the core is 4.06 mm2, and a 1.6:1 rectangle gives about 2,550 x 1,590 um. The
-outline is set again from the measured area at RTL freeze (see the run records).
+outline was set again from the frozen netlist and is now fixed (see Size).
 
 Memories and the read path
 --------------------------
@@ -111,10 +111,15 @@ The SRAM's clock-to-output is 6.4 to 6.7 ns at the slow corner, against a period
 uncertainty and a 5% derate. ``A_DOUT`` therefore goes straight into 64 capture flip-flops placed along the macro's
 pin edge, with nothing between. Its data and mask inputs need a hold time of 1.0 to 1.05 ns at the slow corner even
 with sharp slews, while a launching flip-flop gives about 0.34 ns of clock-to-output. We tap each SRAM's clock pin
-near the root of the tree, so that it arrives about 1 ns before the flip-flops that launch its inputs. That turns
-the 0.7 ns hold shortfall into a small margin, and it gives the read path the same 1 ns of setup. Plain
-``sg13g2_buf_2`` cells cover what is left, about three a bit if the lead is only 0.5 ns, since the cell list has no
+near the root of the tree, so that it arrives ahead of the flip-flops that launch its inputs, and the read path
+gains the same lead in setup. Plain ``sg13g2_buf_2`` cells cover the hold that is left, since the cell list has no
 delay cells.
+
+We planned a lead of about 1 ns at the slow corner. The layout gives 0.74 to 0.87 ns at slow and 0.20 to 0.33 ns at
+fast, where the hold check binds (0.41 ns of hold at the data inputs). The SRAM branch reaches the macros at 0.84
+to 0.96 ns, about as early as the port's driver and the channel wire allow, and a larger lead would need a longer
+register tree. The plan is restated with these figures: 4,294 hold buffers at the SRAM inputs cover the rest, 3.1%
+of the standard-cell area, within the 8% that the specification allows for all hold buffers (run ``margins_1``).
 
 Clocks, resets and modes
 ------------------------
@@ -307,3 +312,38 @@ over the estimate of 0.95 mm2. RULES was set to its lower bound of 4 after the f
 2,300 cells, and the planned size is corrected to these figures rather than padding or cutting the design. The
 clock tree, ``scan_en`` tree, port buffers, tie cells and repairs add about 15,000 instances in layout (see the run
 records).
+
+Fixed outline
+~~~~~~~~~~~~~
+
+The outline was derived once from the frozen netlist of ``8808915`` and is now a fixed figure of the floorplan
+settings, which the chip builds around. The netlist has 1,209,479 um2 of standard cells, with every flip-flop
+counted at its scan size since the flow swaps them in, and the SRAMs 1,200,819 um2, 2,410,298 um2 in all. At 53%
+that asks for a core of 4,547,732 um2, and in a 1.6:1 rectangle of whole rows (3.78 um) and sites (0.48 um) the core
+is 446 rows by 5,620 sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - box
+     - lower left (um)
+     - upper right (um)
+     - size (um)
+   * - die
+     - 0, 0
+     - 2,716.80, 1,701.00
+     - 2,716.80 x 1,701.00 (4,621,277 um2, aspect 1.597)
+   * - core
+     - 9.60, 7.56
+     - 2,707.20, 1,693.44
+     - 2,697.60 x 1,685.88 (4,547,830 um2)
+
+The margins of 9.60 and 7.56 um between core and die hold the supply ring. The core gives a starting utilization of
+53.0% for the frozen netlist (``build/pnr/reports/floorplan.txt``). The bands beside the SRAM columns are fixed
+too, at 411.36 um (west), 442.08 um (middle) and 195.20 um (east), in proportion to the 222,293, 239,000 and
+105,246 um2 of the units that they hold.
+
+The block specification's 33,000 placed instances is an estimate. The planned size stands at the synthesized count
+above: 60,628 cells in the unit table (60,620 after the flow removes synthesis buffers and before the scan swap).
+The final layout places 83,392 cells, as the hold multiplexers of enabled flip-flops, the clock tree, the
+``scan_en`` tree, hold buffers and repairs add to them (run records ``synth_1`` and ``route_1``).
