@@ -9,6 +9,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
+include tb/sweep.mk
 include model/model.mk
 include scripts/signoff.mk
 

@@ -1304,6 +1304,7 @@ module harrisite_tap_tb;
     endtask
 
     `include "harrisite_tap_tests.svh"
+    `include "harrisite_tap_sweep.svh"
 
   endclass
 

@@ -1328,9 +1328,10 @@ task load_now_against_pps();
   if (hits == 0) fail("bench: no load now landed on the edge of a 1PPS event");
 endtask
 
-// all three resets, alone and together, at phases around frame starts and settings copies
+// All three resets, alone and together, at phases around frame starts and settings copies, then
+// the directed sweep through the cycles of three crossings
 task test_resets();
-  watchdog_ns = 800000.0;
+  watchdog_ns = 3000000.0;
   set_enables(8'hFF);
   random_rules(4);
   wait_settings();
@@ -1362,6 +1363,7 @@ task test_resets();
     end
     wait_wire_idle();
   end
+  reset_sweep();
   set_enables(8'hFF);
   wait_settings();
   ready_mode = READY_ALWAYS;
