@@ -1,38 +1,66 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``harrisite_tap``. The ports and registers are specified in the
-interface page. The views are built by ``make handoff`` (see the README).
+These notes are for the chip team that places ``harrisite_tap`` as a hard block. The ports and registers are
+specified in the interface page. ``make handoff`` builds the views listed in the README into ``build/handoff``.
+Every figure below comes from the run named beside it, on the layout of the commit that the README gives.
 
-Placement and supplies
-----------------------
+Outline and pins
+----------------
 
-The block is a rectangle of 1.6:1, long side east-west. Its supplies ``VDD`` and ``VSS`` are the TopMetal1 vertical
-straps, which the chip joins from TopMetal2. The block draws nothing on TopMetal2, and the chip may route over it
-there. Signals use Metal1 to Metal5. The static drop inside the block is held within 3% of the supply, measured with
-the block's own straps fed as its pins. In a hierarchy the drops add, so the chip's grid must leave the block that
-share.
+The block is a rectangle of 2,716.80 x 1,701.00 um, long side east-west, with its origin at the lower left corner.
+The core is 2,697.60 x 1,685.88 um at (9.60, 7.56). The eight SRAMs stand in two columns of four, and the signal
+pins sit on the four edges as the picture shows (generated from the final DEF by ``make pin-map``).
+
+.. image:: images/pin_map.svg
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
+     - layer
    * - west
-     - ``rx_*``, ``rx_clk``, ``rx_rst_n``; streams 0, 1, 4 and 5 at the upper channel, 2, 3, 6 and 7 at the lower one
+     - ``rx_data``, ``rx_valid``, ``rx_start``, ``rx_error``, ``rx_clk``, ``rx_rst_n``; streams 0, 1, 4 and 5 at
+       the upper channel, 2, 3, 6 and 7 at the lower one, the clock and reset between them
+     - Metal3
    * - east
-     - ``drain_*``, at mid-height
+     - ``drain_*``, within 100 um of mid-height
+     - Metal3
    * - north
      - ``s_axi_*``, ``pps_in``, ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``
+     - Metal2
    * - south
-     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - Metal2
+
+Every signal port has a buffer inside the block. Signals use Metal1 to Metal5 only.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the block's TopMetal1 straps, which are also its supply pins. They run north-south over the
+whole core height (y = 6.93 to 1,694.07 um), 2.20 um wide, each net on a 75.6 um pitch, so that the two nets
+alternate every 37.8 um. The ``VSS`` straps are centred at x = 29.6 + 75.6 k um (36 straps, k = 0 to 35) and the
+``VDD`` straps at x = 67.4 + 75.6 k um (35 straps, k = 0 to 34). Below them the block has its own grid: Metal1 rails
+under every row joined by stacked vias to TopMetal1, and Metal5 straps over each SRAM's supply pins.
+
+The chip joins the straps from TopMetal2, which the block leaves empty, with TopVia2 where its own TopMetal2 lines
+cross a strap of the same net. TopMetal2 lines wider than 5.0 um that run parallel for more than 50 um must keep
+5.0 um apart (the kit's rule TM2.bR), against 2.0 um otherwise (TM2.b).
+
+At the workload's 104.8 mW (typical corner, all eight streams at line rate) the block's own static drop is 1.35 mV
+on ``VDD`` (0.113%) and 1.24 mV on ``VSS`` (0.103%) of 1.2 V, with every strap fed at its full length (sign-off,
+``route_1``). The block specification allows 3% in all, so 2.89% of the supply is left to the chip's grid and
+bumps on each rail.
 
 Clocks
 ------
 
+``core_clk`` (8.695 ns) and ``axi_clk`` (17.39 ns) enter on the north edge, ``rx_clk`` (8.0 ns) on the west edge.
 ``axi_clk`` must be the chip's divide-by-two of ``core_clk``, rising with every other rising edge of ``core_clk``.
 Paths between the two clocks are timed as synchronous. The block was closed with ``axi_clk`` arriving at its port
-within the skew window below of the ``core_clk`` edge that it follows. The chip must hold the two ports inside that
+within the window below of the ``core_clk`` edge that it follows. The chip must hold the two ports inside that
 window at every corner, or the register bus can fail hold at any frequency.
 
 .. list-table::
@@ -45,32 +73,71 @@ window at every corner, or the register bus can fail hold at any frequency.
    * - ``axi_clk`` at its port after ``core_clk``, latest
      - +0.4 ns
 
-``rx_clk`` is asynchronous to both. ``pps_in`` is asynchronous and passes a two-flop synchronizer. Each of its high
-and low phases must last at least three ``core_clk`` cycles (26 ns).
-
-Port timing
------------
+The insertion delay from each clock port to its registers, for the chip's balancing, is the mean arrival at the
+registers as sign-off measures it (``route_1``):
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - clock
+     - registers
+     - slow (1.08 V, 125 C)
+     - typical (1.2 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - ``core_clk``
+     - 8,406
+     - 1.751 ns
+     - 1.120 ns
+     - 0.758 ns
+   * - ``rx_clk``
+     - 4,458
+     - 2.034 ns
+     - 1.303 ns
+     - 0.879 ns
+   * - ``axi_clk``
+     - 110
+     - 1.519 ns
+     - 0.971 ns
+     - 0.670 ns
+
+The SRAM clock pins hang on a separate branch from the ``core_clk`` port and see the clock 0.84 to 0.96 ns after
+it at slow. The port timing below already counts from the mean arrival, so a chip that balances its clock to these
+figures sees the budgets as stated.
+
+``rx_clk`` is asynchronous to both other clocks. ``pps_in`` is asynchronous and passes a two-flop synchronizer.
+Each of its high and low phases must last at least three ``core_clk`` cycles (26 ns).
+
+Port timing
+-----------
+
+The budgets are the delay outside the block, counted from the clock's mean arrival at the block's registers.
+Every port is timed with a ``sg13g2_buf_4`` driver and a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
      - clock
      - delay outside the block
-   * - ``rx_*``
+   * - west
+     - ``rx_data``, ``rx_valid``, ``rx_start``, ``rx_error``
      - ``rx_clk``
-     - 3.2 ns input
-   * - ``drain_*``
+     - 3.2 ns input (40%)
+   * - east
+     - ``drain_*``
      - ``core_clk``
-     - 5.65 ns input and output, because the memory writer sits across the die
-   * - ``s_axi_*``
+     - 5.65 ns input and output (65%), because the memory writer sits across the die
+   * - north
+     - ``s_axi_*``
      - ``axi_clk``
-     - 7.8 ns input and output
-   * - every port in ``shift``
+     - 7.8 ns input and output (45%)
+   * - every edge, ``shift``
+     - every port
      - the chain's clock at 20 MHz
-     - 20 ns input and output
+     - 20 ns input and output (40%)
 
-Every port is timed with a ``sg13g2_buf_4`` driver and a 10 fF load.
+The hand-off SDC files state these as numbers. The Liberty views carry the same arcs at each corner.
 
 Memory writer
 -------------
@@ -80,9 +147,59 @@ timestamps on the port can step back by up to one maximum-length 100BASE-T1 fram
 writer must not assume rising timestamps. It may hold ``drain_ready`` low for any time. The rings then fill, and
 frames that do not fit are dropped whole and counted.
 
-Resets and test
----------------
+Resets
+------
 
-Each reset must be held low for at least 200 ns with every clock running. In the ``shift`` mode ``test_mode`` and
-``scan_en`` are 1 and all three clocks run at 20 MHz. Chain 0 is clocked by ``axi_clk``, chains 1 to 5 by
-``rx_clk`` and chains 6 to 15 by ``core_clk``.
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. Each must be held low
+for at least 200 ns with every clock running. The resets need no order: each domain's reset is bridged into the
+other domains that it holds, and the receive side of a stream waits for both its resets to end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+   * - ``core_rst_n``
+     - every register, counter, rule and ring, local time and the drain port; holds the receive side of every
+       stream until both resets end
+   * - ``rx_rst_n``
+     - the receive side of every stream; a frame in progress is dropped and counted
+   * - ``axi_rst_n``
+     - the AXI4-Lite slave only; a transaction under way gets no response
+
+During ``core_rst_n`` or ``axi_rst_n`` the slave holds its ready outputs low, and it accepts a transaction within 16
+``axi_clk`` cycles after both end. After ``core_rst_n`` or ``rx_rst_n`` each stream loads its settings again
+before it logs the next frame. The interface page gives the details.
+
+Scan
+----
+
+In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1, the clock gates are held open through their test pin,
+the reset synchronizers are bypassed, and all three clocks run at 20 MHz in step. The sixteen chains are stitched by
+location after placement, each within one clock, with no lockup latch needed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length (flip-flops)
+   * - 0
+     - ``axi_clk``
+     - 110
+   * - 1 to 5
+     - ``rx_clk``
+     - 891 or 892
+   * - 6 to 15
+     - ``core_clk``
+     - 840 or 841
+
+Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. In ``func`` both controls must be 0. The chain order is in
+``build/pnr/chains.txt``, and ``make scan-shift`` shifts a pattern through every chain of the routed netlist.
+
+What was not checked
+--------------------
+
+The kit's density rules were not run, since the block carries no metal fill. The stricter antenna deck that the
+closing notes of sign-off describe was not run: the block has no hardened sub-block, and the SRAMs' LEF carries the
+antenna gate areas that the router and sign-off read. Flat timing of the block inside the chip was not run.

@@ -141,3 +141,8 @@ hold-classes: $(PNR_DIR)/9_final.odb
 	HOLD_DEF=$(PNR_DIR)/final.def HOLD_STAGES="$(HOLD_STAGE_DEFS)" HOLD_OUT=$(REPORTS_DIR)/hold_classes.txt \
 	  $(OWN_OPENROAD) -log $(LOG_DIR)/hold_classes.log scripts/hold_classes.tcl > /dev/null || { tail -5 $(LOG_DIR)/hold_classes.log; exit 1; }
 	cat $(REPORTS_DIR)/hold_classes.txt
+
+# Pin map of the final layout for the integration notes (committed as doc/images/pin_map.svg)
+.PHONY: pin-map
+pin-map: $(PNR_DIR)/9_final.odb
+	python3 scripts/pin_map.py $(PNR_DIR)/final.def doc/images/pin_map.svg
