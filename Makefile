@@ -12,6 +12,7 @@ include tb/tb.mk
 include tb/sweep.mk
 include model/model.mk
 include scripts/signoff.mk
+include flow/handoff.mk
 
 # Netlist of the placed design
 $(PNR_DIR)/5_place.v: flow/write_netlist.tcl $(PNR_DIR)/5_place.odb

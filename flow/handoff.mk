@@ -1,0 +1,161 @@
+# Hand-off views of the final layout
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_ODB := $(PNR_DIR)/9_final.odb
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func shift
+HANDOFF_RC_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+HANDOFF_RC_SCALE := typ_1p20V_25C 1.0 slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88
+STA := sta -no_splash -exit -threads 8
+
+# The SRAM's fast view is characterized at -55 C
+handoff_sram_corner = $(subst fast_1p32V_m40C,fast_1p32V_m55C,$(1))
+handoff_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(KIT)/sg13g2_sram/lib/$(SRAM)_$(call handoff_sram_corner,$(1)).lib
+
+HANDOFF_GDS := $(HANDOFF_DIR)/harrisite_tap.gds
+HANDOFF_NETLIST := $(HANDOFF_DIR)/harrisite_tap.v
+HANDOFF_PG_NETLIST := $(HANDOFF_DIR)/harrisite_tap_pg.v
+HANDOFF_LEF := $(HANDOFF_DIR)/harrisite_tap.lef
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/harrisite_tap_$(corner).spef)
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/harrisite_tap_$(corner).lib)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/harrisite_tap_$(mode).sdc)
+HANDOFF_CELLS := $(HANDOFF_DIR)/approved_cells.txt $(HANDOFF_DIR)/dont_use_cells.txt
+HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) $(HANDOFF_LEF) $(HANDOFF_SPEFS) \
+  $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_CELLS)
+
+# One step: its command line is kept for the manifest, under the name of each file that it writes
+define handoff_step
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/commands
+	@start=$$(date +%s); \
+	$(2) || { tail -20 $(HANDOFF_WORK)/logs/$(3).log 2>/dev/null; exit 1; }; \
+	echo "handoff $(3) done in $$(( $$(date +%s) - start )) s"
+	@$(foreach file,$(1),echo '$(strip $(2))' > $(HANDOFF_WORK)/commands/$(notdir $(file));)
+endef
+
+$(HANDOFF_GDS): $(PNR_DIR)/final.gds
+	$(call handoff_step,$@,cp $< $@,gds)
+
+$(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) &: flow/handoff_netlist.tcl flow/settings/finish.tcl $(HANDOFF_ODB)
+	$(call handoff_step,$(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST),HANDOFF_ODB=$(HANDOFF_ODB) \
+	  HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_PG_NETLIST=$(HANDOFF_PG_NETLIST) \
+	  $(PNR) -log $(HANDOFF_WORK)/logs/netlist.log flow/handoff_netlist.tcl > /dev/null,netlist)
+
+$(HANDOFF_LEF): flow/handoff_lef.tcl $(HANDOFF_ODB)
+	$(call handoff_step,$@,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_LEF=$@ \
+	  $(PNR) -log $(HANDOFF_WORK)/logs/lef.log flow/handoff_lef.tcl > /dev/null,lef)
+
+# The extraction that sign-off runs reads the DEF. The router's own read about 6% more capacitance on the
+# median net of this layout, so the open tool extracts the views.
+$(HANDOFF_SPEFS) &: flow/handoff_spef.tcl $(HANDOFF_ODB)
+	$(call handoff_step,$(HANDOFF_SPEFS),HANDOFF_DEF=$(PNR_DIR)/final.def HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_RC_SCALE="$(HANDOFF_RC_SCALE)" \
+	  $(OPENROAD) -log $(HANDOFF_WORK)/logs/spef.log flow/handoff_spef.tcl > /dev/null,spef)
+
+# Each mode's constraints as written, with the driving cell no longer bound to the slow library, so that the file
+# reads at any corner; the timing model's copy has no driving cell at all
+$(HANDOFF_DIR)/harrisite_tap_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl $(HANDOFF_ODB) $(HANDOFF_SPEFS) \
+  constraints/functional.sdc
+	$(call handoff_step,$@,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs,$(corner))") \
+	  HANDOFF_MODE_SDC=$< HANDOFF_SDC=$(HANDOFF_WORK)/$*_written.sdc \
+	  $(PNR) -log $(HANDOFF_WORK)/logs/sdc_$*.log flow/handoff_sdc.tcl > /dev/null \
+	  && sed -e "s/^set_driving_cell -library [^ ]* /set_driving_cell /" $(HANDOFF_WORK)/$*_written.sdc > $@ \
+	  && grep -v "^set_driving_cell " $@ > $(HANDOFF_WORK)/$*_model.sdc,sdc_$*)
+
+$(HANDOFF_WORK)/func_model.sdc: $(HANDOFF_DIR)/harrisite_tap_func.sdc
+	@test -f $@
+
+# One session a corner, one after another
+$(HANDOFF_DIR)/harrisite_tap_%.lib: flow/handoff_liberty.tcl $(HANDOFF_ODB) $(HANDOFF_WORK)/func_model.sdc \
+  $(HANDOFF_DIR)/harrisite_tap_%.spef
+	$(call handoff_step,$@,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/harrisite_tap_$*.spef \
+	  HANDOFF_LIB=$@ $(PNR) -log $(HANDOFF_WORK)/logs/liberty_$*.log flow/handoff_liberty.tcl > /dev/null,liberty_$*)
+
+$(HANDOFF_DIR)/approved_cells.txt: $(CELLS_DIR)/approved.txt
+	$(call handoff_step,$@,cp $< $@,cells)
+
+$(HANDOFF_DIR)/dont_use_cells.txt: $(CELLS_DIR)/dont_use.txt
+	$(call handoff_step,$@,cp $< $@,cells)
+
+$(HANDOFF_DIR)/MANIFEST.txt: flow/handoff_manifest.py $(HANDOFF_FILES)
+	python3 flow/handoff_manifest.py --dir $(HANDOFF_DIR) --commands $(HANDOFF_WORK)/commands \
+	  --commit "$$(git describe --always --dirty)" --command "make handoff" $(notdir $(HANDOFF_FILES)) > $@.part
+	mv $@.part $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+
+# Own check of the views: the abstract against the final DEF and netlists, each Liberty against the block's own
+# timing at its corner, and each written SDC read back without the sign-off helper, at every corner
+VIEWS_DIR := $(HANDOFF_WORK)/check
+VIEWS_TOLERANCE_PS := 10
+VIEWS_LEF_CASES := tests/cases/views_pin_edge.txt tests/cases/views_pin_missing.txt
+VIEWS_LIBERTY_CASE := tests/cases/views_setup_off.txt
+VIEWS_SDC_CASE := tests/cases/views_sdc_helper.sdc
+VIEWS_CASE_CORNER := slow_1p08V_125C
+
+# The block's own port timing at one corner
+$(VIEWS_DIR)/%.tsv: scripts/check_views_sta.tcl $(HANDOFF_NETLIST) $(HANDOFF_DIR)/harrisite_tap_%.spef \
+  $(HANDOFF_WORK)/func_model.sdc
+	@mkdir -p $(VIEWS_DIR)
+	VIEWS_LIBS="$(call handoff_libs,$*)" VIEWS_NETLIST=$(HANDOFF_NETLIST) VIEWS_SDC=$(HANDOFF_WORK)/func_model.sdc \
+	  VIEWS_SPEF=$(HANDOFF_DIR)/harrisite_tap_$*.spef VIEWS_OUT=$@.part \
+	  $(STA) scripts/check_views_sta.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+	mv $@.part $@
+
+# One read-back session: SDC, corner, log
+define views_readback
+VIEWS_LIBS="$(call handoff_libs,$(2))" VIEWS_NETLIST=$(HANDOFF_NETLIST) VIEWS_SDC=$(1) VIEWS_AGAIN=$(3).sdc \
+  $(STA) scripts/check_views_sdc.tcl > $(3) 2>&1
+endef
+
+.PHONY: check-views check-views-lef check-views-liberty check-views-sdc check-views-case
+check-views: check-views-lef check-views-liberty check-views-sdc
+
+check-views-lef: scripts/check_views.py $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST)
+	python3 scripts/check_views.py lef --lef $(HANDOFF_LEF) --def $(PNR_DIR)/final.def \
+	  --netlist $(HANDOFF_NETLIST) --pg-netlist $(HANDOFF_PG_NETLIST)
+
+check-views-liberty: scripts/check_views.py $(HANDOFF_LIBS) $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/$(corner).tsv)
+	python3 scripts/check_views.py liberty --sdc $(HANDOFF_WORK)/func_model.sdc --tolerance-ps $(VIEWS_TOLERANCE_PS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--view $(corner) $(HANDOFF_DIR)/harrisite_tap_$(corner).lib $(VIEWS_DIR)/$(corner).tsv)
+
+check-views-sdc: scripts/check_views.py scripts/check_views_sdc.tcl $(HANDOFF_SDCS) $(HANDOFF_NETLIST)
+	@mkdir -p $(VIEWS_DIR)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call views_readback,$(HANDOFF_DIR)/harrisite_tap_$(mode).sdc,$(corner),$(VIEWS_DIR)/readback_$(mode)_$(corner).log) || true;))
+	python3 scripts/check_views.py sdc $(foreach mode,$(HANDOFF_MODES),--mode $(mode) $(HANDOFF_DIR)/harrisite_tap_$(mode).sdc \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/readback_$(mode)_$(corner).log))
+
+# Each bad view must fail for the reason that its case names
+check-views-case: scripts/check_views.py scripts/check_views_sdc.tcl $(VIEWS_LEF_CASES) $(VIEWS_LIBERTY_CASE) \
+  $(VIEWS_SDC_CASE) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) $(VIEWS_DIR)/$(VIEWS_CASE_CORNER).tsv
+	@mkdir -p $(VIEWS_DIR)/cases
+	@for case in $(VIEWS_LEF_CASES); do \
+	  name=$(VIEWS_DIR)/cases/$$(basename $$case .txt); \
+	  python3 scripts/check_views.py edit $$case $(HANDOFF_LEF) $$name.lef > /dev/null || exit 1; \
+	  if python3 scripts/check_views.py lef --lef $$name.lef --def $(PNR_DIR)/final.def --netlist $(HANDOFF_NETLIST) \
+	    --pg-netlist $(HANDOFF_PG_NETLIST) > $$name.log; then \
+	    echo "check-views-case: $$case passed"; exit 1; fi; \
+	  grep -qF "$$(sed -n 's/^expect //p' $$case)" $$name.log \
+	    || { cat $$name.log; echo "check-views-case: $$case failed for another reason"; exit 1; }; \
+	  grep "^FAIL" $$name.log; echo "check-views-case: $$case failed, as it must"; \
+	done
+	@name=$(VIEWS_DIR)/cases/$$(basename $(VIEWS_LIBERTY_CASE) .txt); \
+	python3 scripts/check_views.py edit $(VIEWS_LIBERTY_CASE) $(HANDOFF_DIR)/harrisite_tap_$(VIEWS_CASE_CORNER).lib \
+	  $$name.lib > /dev/null || exit 1; \
+	if python3 scripts/check_views.py liberty --sdc $(HANDOFF_WORK)/func_model.sdc --tolerance-ps $(VIEWS_TOLERANCE_PS) \
+	  --view $(VIEWS_CASE_CORNER) $$name.lib $(VIEWS_DIR)/$(VIEWS_CASE_CORNER).tsv > $$name.log; then \
+	  echo "check-views-case: $(VIEWS_LIBERTY_CASE) passed"; exit 1; fi; \
+	grep -qF "$$(sed -n 's/^expect //p' $(VIEWS_LIBERTY_CASE))" $$name.log \
+	  || { cat $$name.log; echo "check-views-case: $(VIEWS_LIBERTY_CASE) failed for another reason"; exit 1; }; \
+	grep "^FAIL" $$name.log; echo "check-views-case: $(VIEWS_LIBERTY_CASE) failed, as it must"
+	@name=$(VIEWS_DIR)/cases/$$(basename $(VIEWS_SDC_CASE) .sdc); \
+	$(call views_readback,$(VIEWS_SDC_CASE),$(VIEWS_CASE_CORNER),$$name.readback.log); \
+	if python3 scripts/check_views.py sdc --mode case $(VIEWS_SDC_CASE) $$name.readback.log > $$name.log; then \
+	  echo "check-views-case: $(VIEWS_SDC_CASE) passed"; exit 1; fi; \
+	grep -qF "$$(sed -n 's/^# expect //p' $(VIEWS_SDC_CASE))" $$name.log \
+	  || { cat $$name.log; echo "check-views-case: $(VIEWS_SDC_CASE) failed for another reason"; exit 1; }; \
+	grep "^FAIL" $$name.log; echo "check-views-case: $(VIEWS_SDC_CASE) failed, as it must"

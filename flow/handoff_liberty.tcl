@@ -1,0 +1,12 @@
+# Timing model of the block at one corner
+
+# One corner a session, as sign-off times them, so that no other corner's library or parasitics reach the model.
+# Its SDC has no driving cell: the written lines name the slow library's buffer, and the chip's own drivers set
+# the input slew on the model's tables.
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(HANDOFF_ODB)
+read_sdc $::env(HANDOFF_MODEL_SDC)
+read_spef $::env(HANDOFF_SPEF)
+write_timing_model -library_name harrisite_tap_$::env(HANDOFF_CORNER) -cell_name harrisite_tap $::env(HANDOFF_LIB)
