@@ -48,12 +48,21 @@ drain-latency-bad:
 # The project's own checks of the final layout and the design, beside sign-off
 .PHONY: own-checks signoff
 own-checks: test-cells reset-x reset-x-bad drain-latency drain-latency-bad scan-shift scan-shift-bad \
-  check-hold-buffers check-hold-buffers-case check-topmetal2 check-topmetal2-case utilization utilization-bad
+  check-hold-buffers check-hold-buffers-case check-topmetal2 check-topmetal2-case utilization utilization-bad \
+  reset-sweep-bad handoff check-views check-views-case
 
-# Every level from a clean checkout to GDS, the whole sign-off, then the own checks
+# Every level from a clean checkout to GDS, the whole sign-off, then the own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same run.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) own-checks
+
+# The release bars on the signed-off layout and its views
+.PHONY: release
+release: handoff
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release
 
 # The whole sign-off with the kit's extra DRC rules, which run on one core for over an hour
 SIGNOFF_EXTRA_CONFIG := $(BUILD)/signoff/harrisite_tap_extra.toml
