@@ -29,7 +29,8 @@ if {![llength $barred]} { error "no cells in $dont_use_file" }
 set_dont_use $barred
 
 # Design
-read_rtl -top $top {*}$files
+# The RTL checks set their flags in the actions of assertions, which are dropped with the assertions.
+read_rtl -top $top -ignore_assertions {*}$files
 
 # Registers keep their names and stored polarity, for the equivalence check and the sign-off comparison with the RTL.
 set_register_policy keep

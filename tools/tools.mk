@@ -32,7 +32,7 @@ $(SYNTH_DIR)/harrisite_tap.v: tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) constrai
 # Reference without the scan outputs, for a netlist whose chains are stitched
 $(SYNTH_DIR)/harrisite_tap.reference_noscan.v: $(RTL_FILES)
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH) ref --top harrisite_tap $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out -o $@ $(RTL_FILES)
+	$(SYNTH) ref --top harrisite_tap $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out --ignore-assertions -o $@ $(RTL_FILES)
 
 .PHONY: synth eqcheck eqcheck-scan
 synth: $(SYNTH_DIR)/harrisite_tap.v
