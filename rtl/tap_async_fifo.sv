@@ -114,8 +114,16 @@ module tap_async_fifo #(
     end
   end
 
+  // Checks
+  // They wait until the write reset has been seen low at a clock edge, because a random start leaves the
+  // pointers and the reset synchronizers unknown until the reset pins reach them. The flag is written only in
+  // an assertion's pass action, so synthesis drops it with the assertions.
+  bit reset_seen = 1'b0;
+
+  a_reset_seen: assert property (@(posedge write_clk) 1'b1) begin if (!$sampled(write_reset_n)) reset_seen = 1'b1; end
+
   // A write that meets a full FIFO would lose a word of the frame
-  a_write_full: assert property (@(posedge write_clk) write |-> !full)
+  a_write_full: assert property (@(posedge write_clk) disable iff (!write_reset_n || !reset_seen) write |-> !full)
     else $error("FIFO write while full");
 
 endmodule

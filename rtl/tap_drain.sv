@@ -300,25 +300,32 @@ module tap_drain (
   assign idle_commit = pair_valid == 4'd0 && head_pending == 8'd0 && !pending_any && !reading && take == 8'd0
                     && !taken_before && owed == 4'd0 && !drain_valid;
 
-  a_commit_latency: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  // The checks wait until the core reset has been seen low at a clock edge, because a random start leaves the
+  // reset synchronizer released for the first edges. The flag is written only in an assertion's pass action, so
+  // synthesis drops it with the assertions.
+  bit reset_seen = 1'b0;
+
+  a_reset_seen: assert property (@(posedge core_clk) 1'b1) begin if (!$sampled(core_reset_n)) reset_seen = 1'b1; end
+
+  a_commit_latency: assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     $past(idle_commit && $onehot(head_valid), 7) |-> first_word || $past(first_word, 1) || $past(first_word, 2) || $past(first_word, 3)
                              || $past(first_word, 4) || $past(first_word, 5) || $past(first_word, 6))
     else $error("drain: first word more than 7 cycles after a commit");
 
   // With a head shown five cycles before a record's last word, the next record follows with at most one idle cycle.
-  a_turnaround: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_turnaround: assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     $past(drain_valid && drain_ready && drain_last, 2) && $past(waiting, 7) |-> first_word || $past(first_word, 1))
     else $error("drain: more than one idle cycle between records");
 
-  a_gather_onehot: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_gather_onehot: assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     $onehot0(emit_valid))
     else $error("drain: two writers send at once");
 
-  a_take_or_issue: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_take_or_issue: assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     !(fire && issue))
     else $error("drain: take and read request together");
 
-  a_buffer_room: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_buffer_room: assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     !(gather_valid && buffer_count == 3'(DEPTH)) && owed <= 4'(CREDITS))
     else $error("drain: output buffer overflow");
 

@@ -440,11 +440,18 @@ module tap_ingress #(
   assign sof_number = sof_number_q;
 
   // FIFO write checks
-  a_one_entry: assert property (@(posedge frame_clk) disable iff (!rx_hold_n)
+  // They wait until the hold has been seen low at a frame clock edge, because a random start leaves the reset
+  // synchronizers released for the first edges. The flag is written only in an assertion's pass action, so
+  // synthesis drops it with the assertions.
+  bit reset_seen = 1'b0;
+
+  a_reset_seen: assert property (@(posedge frame_clk) 1'b1) begin if (!$sampled(rx_hold_n)) reset_seen = 1'b1; end
+
+  a_one_entry: assert property (@(posedge frame_clk) disable iff (!rx_hold_n || !reset_seen)
     fifo_write |-> (trailer_write != word_write) && (trailer_select == trailer_write))
     else $error("stream %0d: data word and trailer on one edge, or the wrong one selected", STREAM);
 
-  a_held_start: assert property (@(posedge frame_clk) disable iff (!rx_hold_n)
+  a_held_start: assert property (@(posedge frame_clk) disable iff (!rx_hold_n || !reset_seen)
     start_now |-> !word_pending_q && !trailer_pending_q)
     else $error("stream %0d: frame start with entries of the last frame waiting", STREAM);
 

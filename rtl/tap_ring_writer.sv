@@ -535,36 +535,43 @@ module tap_ring_writer #(
   assign emit_data      = ({64{emit_header0}} & entry_word0) | ({64{emit_header1}} & entry_word1)
                         | ({64{emit_data_word}} & capture);
 
+  // The checks wait until the core reset has been seen low at a clock edge, because a random start leaves the
+  // reset synchronizer released for the first edges. The flag is written only in an assertion's pass action, so
+  // synthesis drops it with the assertions.
+  bit reset_seen = 1'b0;
+
+  a_reset_seen: assert property (@(posedge core_clk) 1'b1) begin if (!$sampled(core_reset_n)) reset_seen = 1'b1; end
+
   // Timestamp queue checks
-  a_stamp_overflow: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_stamp_overflow: assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     (|(stamp_push & stamp_valid & ~stamp_pop)) == 1'b0)
     else $error("stream %0d: timestamp queue overflow", STREAM);
 
-  a_stamp_underflow: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_stamp_underflow: assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     (|(stamp_pop & ~stamp_valid)) == 1'b0)
     else $error("stream %0d: timestamp queue underflow", STREAM);
 
   // The stamp taken at a commit or drop belongs to the frame's own start.
-  a_stamp_number: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_stamp_number: assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     stamp_pop == 2'b00 || stamp_number[frame_number[0]] == frame_number)
     else $error("stream %0d: timestamp of another frame", STREAM);
 
   // Frame order from the ingress
-  a_frame_order: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_frame_order: assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     !(live & tag_data & (tag_first == in_frame)) && !(live & tag_trailer & in_frame & (fifo_tag[8:7] != frame_number)))
     else $error("stream %0d: FIFO entry out of frame order", STREAM);
 
   // The drain takes only a loaded head, once the last record's reads are done, and asks for no more words than the
   // record has.
-  a_take_valid: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_take_valid: assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     !take || (entry_valid && data_left == 8'd0 && read_credit == 4'd0))
     else $error("stream %0d: take without a head", STREAM);
 
-  a_read_count: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_read_count: assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     {4'd0, read_credit_next} <= data_left_next)
     else $error("stream %0d: more read requests than words", STREAM);
 
-  a_drops_owed: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_drops_owed: assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     4'(drops_owed) + 4'(new_drops) <= 4'd7)
     else $error("stream %0d: drop pulses overflow", STREAM);
 
