@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
 include tb/sweep.mk
+include tests/internal/internal.mk
 include model/model.mk
 include scripts/signoff.mk
 include flow/handoff.mk

@@ -510,6 +510,37 @@ SLVERR, and a read so answered returns zero. The register that it addressed is t
 that is already valid on the port when the core reset comes keeps its OKAY, since AXI does not let a valid response
 change.
 
+Clock gates
+-----------
+
+Each stream has two clock gates, placed in the RTL. Neither shows at the ports, since every flip-flop behind a
+closed gate would keep its value anyway. In functional operation a gate is open while one of the conditions in the
+table holds, and closed otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - what it clocks
+     - open while
+   * - ``gen_stream[s].u_ingress.u_clock_gate``
+     - ``rx_clk``
+     - the frame logic of stream *s* and the write side of its FIFO
+     - the enable that the stream has loaded (see Receive settings) is set, a frame is open, the receive side is held
+       by a reset (until the first ``rx_clk`` edge after it), or a last word or trailer waits for room in the FIFO
+   * - ``gen_stream[s].u_writer.u_write_gate``
+     - ``core_clk``
+     - the write side of ring writer *s*: frame state, filter request, timestamp queue and counter pulses
+     - CONTROL bit *s* is set, a frame is in progress, a filter request waits for its decision, a timestamp is queued,
+       drop counts are owed, a counter pulse is out, the FIFO shows an entry, a start of frame arrives, or the core
+       side is held by ``rx_rst_n``
+
+So a stream whose enable is clear has both gates closed once its last frame is logged and counted. Frames on its
+pins keep them closed, because the pin and byte registers that discard them run on the free ``rx_clk``. The read
+side of the writer (head register, SRAM reads and words towards the drain) runs on the free ``core_clk``, so records
+already committed still leave the port. In the ``shift`` mode ``scan_en`` holds every gate open.
+
 Scan
 ----
 
