@@ -50,7 +50,8 @@ drain-latency-bad:
 .PHONY: own-checks signoff
 own-checks: test-cells reset-x reset-x-bad drain-latency drain-latency-bad scan-shift scan-shift-bad \
   check-hold-buffers check-hold-buffers-case check-topmetal2 check-topmetal2-case utilization utilization-bad \
-  reset-sweep-bad handoff check-views check-views-case
+  reset-sweep-bad bench-assert-bad bench-random bench-random-bad bench-sim-random internal-bench internal-bench-bad \
+  handoff check-views check-views-case
 
 # Every level from a clean checkout to GDS, the whole sign-off, then the own checks.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same run.
