@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was worked through in concrete cases by reviewers who had only the requirements and the plan. Each
-fault below was shown with a failing case and has been fixed in the plan. The last column names the testbench run,
+Working the plan through in concrete cases, with only the requirements and the plan at hand, found the faults
+below. Each was shown with a failing case and has been fixed in the plan. The last column names the testbench run,
 assertion or flow step that covers it, and its result at the commit that the README names.
 
 .. list-table::
