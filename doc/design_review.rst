@@ -23,7 +23,7 @@ assertion or flow step that covers it, and its result at the commit that the REA
      - The drain prepares the next record while the current one goes out, with at most one idle cycle between
        records.
      - ``test=short`` and ``test=workload`` (frames lost 0); the drain's idle-cycle assertion.
-     - Passed (bench at ``8808915``): frames lost 0 at 4.40 Gb/s. The Murphi cycle model showed the one-idle-cycle
+     - Passed (sign-off's bench at ``182b31b``): frames lost 0 at 4.40 Gb/s. The Murphi cycle model showed the one-idle-cycle
        rule fails when the next header is read back from a ring, and the interface page was restated.
    * - R2
      - The PHY cluster gives no end-of-frame flag, so a plan that relied on one never ends a frame.
@@ -31,7 +31,7 @@ assertion or flow step that covers it, and its result at the commit that the REA
      - A frame ends after more than the stream's gap count of idle cycles (8 at 1000BASE-T1, 16 at 100BASE-T1) or at
        the next ``rx_start``, which truncates the old frame.
      - ``test=framing``: both rates, minimum gaps, 9-cycle byte spacing, a start inside a frame.
-     - Passed (bench at ``8808915``).
+     - Passed (sign-off's bench at ``182b31b``).
    * - R3
      - Back-to-back 64-byte frames with all streams reaching the filter together: frame *k* commits after frame
        *k*\ +1's start has reached the writer, and a single capture register gives it the wrong timestamp.
@@ -39,7 +39,7 @@ assertion or flow step that covers it, and its result at the commit that the REA
      - The start travels as a 2-bit Gray frame number, also carried in the frame's first FIFO entry; each writer has
        a two-entry timestamp queue indexed by it.
      - ``test=short`` checks every timestamp within 9 ns; the writer's queue overflow and underflow assertions.
-     - Passed (bench at ``8808915``), stamps within -4.6 to +5.4 ns over eight seeds.
+     - Passed (sign-off's bench at ``182b31b``). Stamps were within -4.6 to +5.4 ns over eight seeds at ``8808915``.
    * - R4
      - Software moves the filter offset from 255 to 256 under traffic. Nine bits cross together and a frame's window
        is cut in the wrong place or never. Frames shorter than offset + 8 had no defined result, and a rule written
@@ -49,7 +49,7 @@ assertion or flow step that covers it, and its result at the commit that the REA
        byte count, an incomplete window matches no rule, each frame gets exactly one decision, and a rule is
        applied as a whole from shadow registers.
      - ``test=filter``; the crossing report lists the settings copy as a qualified crossing.
-     - Passed: bench at ``8808915``, and sign-off's crossing check at ``e8c2b61`` lists the settings copy as
+     - Passed: sign-off's bench at ``182b31b``, and its crossing check there lists the settings copy as
        qualified data.
    * - R5
      - A 1518-byte 100BASE-T1 frame starting at t = 0 commits at 121.5 us, after short frames stamped 1 to 121 us
@@ -58,7 +58,7 @@ assertion or flow step that covers it, and its result at the commit that the REA
      - The order is the oldest start timestamp among records committed at the moment of choice, and timestamps on
        the port can step back by at most one maximum-length 100BASE-T1 frame time.
      - ``test=order``.
-     - Passed (bench at ``8808915``).
+     - Passed (sign-off's bench at ``182b31b``).
    * - R6
      - Stream 5 is disabled while the drain is on word 50 of its record. The writer's gated clock froze the SRAM
        port and head registers and the drain stalled for every ring. Re-enabling mid-frame joined two half frames.
@@ -67,7 +67,7 @@ assertion or flow step that covers it, and its result at the commit that the REA
        while anything is pending, the receive gate opens and closes only between frames, and bytes are discarded
        until ``rx_start`` after an enable.
      - ``test=enable``; the drain's 64-cycle progress assertion.
-     - Passed (bench at ``8808915``).
+     - Passed (sign-off's bench at ``182b31b``).
    * - R7
      - ``rx_rst_n`` alone clears a Gray write pointer and the core side pulls stale words. ``core_rst_n`` alone
        leaves the receive side writing, and after release a frame tail becomes a record with a false start.
@@ -75,8 +75,10 @@ assertion or flow step that covers it, and its result at the commit that the REA
      - Each reset, synchronized into the other domain, holds both FIFO halves and the start path until both sides
        are released. The ingress then waits for ``rx_start``, and the minimum reset length covers the other side's
        synchronizer.
-     - ``test=rx_reset``, ``test=core_reset``, ``test=resets``.
-     - Passed (bench at ``8808915``).
+     - ``test=rx_reset``, ``test=core_reset``, ``test=resets``, whose directed sweep lands each reset, alone and all
+       three together, in every cycle of the settings copy, the register transfer and a FIFO word's crossing.
+     - Passed (sign-off's bench at ``182b31b``). ``make reset-sweep-bad`` shows a core reset that keeps the old
+       receive enable failing the sweep, which every other run passes.
    * - R8
      - ``core_rst_n`` after the AXI slave accepted a read leaves RVALID low or returns reset data as OKAY.
        ``axi_rst_n`` near a core edge can write the wrong register. A core reset with ``drain_ready`` low leaves a
@@ -86,7 +88,7 @@ assertion or flow step that covers it, and its result at the commit that the REA
        domain samples are cleared synchronously. A core reset truncates a record on the port, and the next
        ``drain_first`` starts a new one.
      - ``test=core_reset``, ``test=axi``.
-     - Passed (bench at ``8808915``).
+     - Passed (sign-off's bench at ``182b31b``).
    * - R9
      - Eight ingress units and the filter in a 300 um west band needed about 0.45 mm2 in 0.38 mm2, while the other
        bands were 20% full.
@@ -109,8 +111,9 @@ assertion or flow step that covers it, and its result at the commit that the REA
      - Each SRAM clock pin is tapped near the root to arrive about 1 ns early, and plain ``sg13g2_buf_2`` cover the
        rest.
      - Hold at the SRAM pins at both corners after the clock tree; the hold-buffer area script.
-     - Passed at ``e8c2b61``: the SRAM clock leads by 0.74 to 0.87 ns at the slow corner (short of 1 ns), hold is met
-       at both corners in sign-off, and hold buffers are 6.52% of cell area.
+     - Passed at ``182b31b``: hold is met at every corner in sign-off, and hold buffers are 6.52% of cell area. The
+       SRAM clock leads by 0.74 to 0.87 ns at slow and 0.20 to 0.33 ns at fast, short of the planned 1 ns, and the
+       plan is restated with these figures; 4,294 buffers at the SRAM inputs cover the rest (``margins_1``).
    * - R12
      - Metal1 followpins and Metal5 straps both run east-west, so rows between the straps had no path to the
        supply.
@@ -118,7 +121,7 @@ assertion or flow step that covers it, and its result at the commit that the REA
      - Stacked vias from Metal1 to TopMetal1 at every crossing with the TopMetal1 straps, and Metal5 only as a macro
        grid over each SRAM's supply band.
      - ``check_power_grid`` after the grid stage; the static IR run.
-     - Passed at ``e8c2b61``: sign-off's grid check, and a static drop of 0.113%.
+     - Passed at ``182b31b``: sign-off's grid check, and a static drop of 0.113%.
 
 Second round
 ------------
@@ -142,7 +145,7 @@ A second reading of the plan found four more cases.
      - After either reset ends, each ingress loads the whole settings copy from the core registers again, on the
        ungated receive clock, and discards bytes until it is loaded.
      - ``test=rx_reset`` and ``test=core_reset`` check frames and the gap count after the reset.
-     - Passed (bench at ``8808915``).
+     - Passed (sign-off's bench at ``182b31b``).
    * - S2
      - The chip's divider makes ``axi_clk`` reach its port up to 0.34 ns after ``core_clk``. The block was timed
        with both edges at zero, so a core-to-axi path with zero hold slack fails by 0.29 ns.
@@ -150,7 +153,7 @@ A second reading of the plan found four more cases.
      - The integration notes allow 0.4 ns of skew between the two ports in either direction, and the constraints
        add it to the uncertainty of every path between the two clocks, for setup and hold.
      - Setup and hold in ``func`` at both corners with that latency; a path report of a core-to-axi path.
-     - Passed at ``e8c2b61``: sign-off's setup and hold in ``func`` at slow, typical and fast carry the 0.4 ns.
+     - Passed at ``182b31b``: sign-off's setup and hold in ``func`` at slow, typical and fast carry the 0.4 ns.
    * - S3
      - Nothing could set the PTP time, so the seconds counted from reset, and a servo that only trims the
        increment needs thousands of seconds to remove a 0.5 s phase error.
@@ -158,7 +161,7 @@ A second reading of the plan found four more cases.
      - SET registers are loaded as a whole at the next 1PPS event with the synchronizer's 26 ns included, or at
        once. The servo starts from there.
      - ``test=time``.
-     - Passed (bench at ``8808915``).
+     - Passed (sign-off's bench at ``182b31b``).
    * - S4
      - The plan did not say whether a frame that matches no rule is logged, nor which rule a frame matching two
        reports.
@@ -166,4 +169,4 @@ A second reading of the plan found four more cases.
      - Every frame is logged. The header reports the lowest-numbered matching rule, or 15 for no match, and no
        counter changes for a mismatch.
      - ``test=filter``.
-     - Passed (bench at ``8808915``).
+     - Passed (sign-off's bench at ``182b31b``).

@@ -44,3 +44,23 @@ Runs
      - 0
      - 83,392
      - 1,491,823
+   * - :doc:`margins_1`
+     - ``888a9ba``
+     - GDS (identical to ``route_1``), timing and hold-buffer reports
+     - +0.108 ns (sign-off)
+     - 0
+     - +0.095 ns (sign-off)
+     - as ``route_1``
+     - 0
+     - 83,392
+     - 1,491,823
+   * - :doc:`signoff_2`
+     - ``182b31b``
+     - clean checkout to GDS, whole sign-off: SIGNOFF PASS
+     - +0.108 ns (sign-off)
+     - 0
+     - +0.095 ns (sign-off)
+     - as ``route_1``
+     - 0
+     - 83,392
+     - 1,491,823

@@ -5,6 +5,7 @@ harrisite_tap,bench_line_rate_gbps,4.4
 harrisite_tap,cell_area_um2,1.49182e+06
 harrisite_tap,core_area_um2,4.54783e+06
 harrisite_tap,die_area_um2,4.62128e+06
+harrisite_tap,die_aspect,1.59718
 harrisite_tap,excepted_endpoints,5254
 harrisite_tap,exceptions,26
 harrisite_tap,hold_slack_ns,0.094521
