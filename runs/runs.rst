@@ -64,3 +64,13 @@ Runs
      - 0
      - 83,392
      - 1,491,823
+   * - :doc:`signoff_extra_1`
+     - ``8e94cab``
+     - whole sign-off with the kit's extra DRC rules: 862 rules, 0 markers
+     - +0.108 ns (sign-off)
+     - 0
+     - +0.095 ns (sign-off)
+     - as ``route_1``
+     - 0
+     - 83,392
+     - 1,491,823
