@@ -137,7 +137,12 @@ Every port is timed with a ``sg13g2_buf_4`` driver and a 10 fF load.
      - the chain's clock at 20 MHz
      - 20 ns input and output (40%)
 
-The hand-off SDC files state these as numbers. The Liberty views carry the same arcs at each corner.
+The hand-off SDC files state these as numbers. The Liberty views carry the same arcs at each corner, written from
+the block's ``func`` timing with the same SPEF, and agree with the block's own timing within 7.9 ps (``make
+check-views``, run ``signoff_2``). Their setup and hold figures include the block's 5% early and late derates, but
+their delay arcs (clock to output and the clock pins' insertion) carry none, so the chip's timer must derate the
+block instance as it derates its own cells. The views model ``func`` only. The SDC files name an internal register
+clock pin as the reference of each budget, so they time the block's own netlist and SPEF, not the Liberty view.
 
 Memory writer
 -------------

@@ -74,3 +74,13 @@ Runs
      - 0
      - 83,392
      - 1,491,823
+   * - :doc:`release_1`
+     - ``182b31b``
+     - release bars: SIGNOFF PASS, hand-off views built
+     - +0.108 ns (sign-off)
+     - 0
+     - +0.095 ns (sign-off)
+     - as ``route_1``
+     - 0
+     - 83,392
+     - 1,491,823
