@@ -3,7 +3,8 @@ Integration notes
 
 These notes are for the chip team that places ``harrisite_tap`` as a hard block. The ports and registers are
 specified in the interface page. ``make handoff`` builds the views listed in the README into ``build/handoff``.
-Every figure below comes from the run named beside it, on the layout of the commit that the README gives.
+Every figure below comes from the run named beside it, on the layout of release 1.0 (commit ``182b31b``). The
+outline, pins, straps and chains are those of its final DEF, as run ``signoff_2`` built it.
 
 Outline and pins
 ----------------
@@ -51,7 +52,7 @@ cross a strap of the same net. TopMetal2 lines wider than 5.0 um that run parall
 
 At the workload's 104.8 mW (typical corner, all eight streams at line rate) the block's own static drop is 1.35 mV
 on ``VDD`` (0.113%) and 1.24 mV on ``VSS`` (0.103%) of 1.2 V, with every strap fed at its full length (sign-off,
-``route_1``). The block specification allows 3% in all, so 2.89% of the supply is left to the chip's grid and
+``signoff_2``). The block specification allows 3% in all, so 2.89% of the supply is left to the chip's grid and
 bumps on each rail.
 
 Clocks
@@ -74,7 +75,7 @@ window at every corner, or the register bus can fail hold at any frequency.
      - +0.4 ns
 
 The insertion delay from each clock port to its registers, for the chip's balancing, is the mean arrival at the
-registers as sign-off measures it (``route_1``):
+registers as sign-off measures it (``signoff_2``):
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +102,8 @@ registers as sign-off measures it (``route_1``):
      - 0.670 ns
 
 The SRAM clock pins hang on a separate branch from the ``core_clk`` port and see the clock 0.84 to 0.96 ns after
-it at slow. The port timing below already counts from the mean arrival, so a chip that balances its clock to these
-figures sees the budgets as stated.
+it at slow (the flow's final report, ``9_final_tree.txt``). The port timing below already counts from the mean
+arrival, so a chip that balances its clock to these figures sees the budgets as stated.
 
 ``rx_clk`` is asynchronous to both other clocks. ``pps_in`` is asynchronous and passes a two-flop synchronizer.
 Each of its high and low phases must last at least three ``core_clk`` cycles (26 ns).
