@@ -5,6 +5,9 @@ EQUIV := eqcheck
 include tools/sim.mk
 include tools/pnr.mk
 
+# Hook of the timing ECO: the router options that keep the logic and the clock tree
+PNR_ECO_HOOK := tools/eco_repair.tcl
+
 # Cell list and its check, which the synthesis rule needs
 include scripts/cells.mk
 
