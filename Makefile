@@ -13,6 +13,7 @@ include tb/sweep.mk
 include tests/internal/internal.mk
 include model/model.mk
 include scripts/signoff.mk
+include eco/eco.mk
 include flow/handoff.mk
 
 # Netlist of the placed design
@@ -49,22 +50,29 @@ drain-latency-bad:
 # The project's own checks of the final layout and the design, beside sign-off
 .PHONY: own-checks signoff
 own-checks: test-cells reset-x reset-x-bad drain-latency drain-latency-bad scan-shift scan-shift-bad \
-  check-hold-buffers check-hold-buffers-case check-topmetal2 check-topmetal2-case utilization utilization-bad \
+  eco-check-hold-buffers check-hold-buffers-case eco-check-topmetal2 check-topmetal2-case utilization utilization-bad \
   reset-sweep-bad bench-assert-bad bench-random bench-random-bad bench-sim-random internal-bench internal-bench-bad \
   handoff check-views check-views-case
 
-# Every level from a clean checkout to GDS, the whole sign-off, then the own checks.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same run.
+# Every level from a clean checkout: the 1.0 layout and its whole sign-off as released, the ECO of release 1.1
+# and its whole sign-off on the kit's libraries, one after the other, then the own checks of the ECO's layout.
+# SIGNOFF_FLAGS=--record renews each configuration's rows of runs/signoff.csv from the same run.
 SIGNOFF_FLAGS ?=
 
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
+	$(MAKE) eco
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco
 	$(MAKE) own-checks
 
-# The release bars on the signed-off layout and its views
-.PHONY: release
+# The release bars on the released layout (1.1, the ECO's) and its views
+.PHONY: release release-1.0
 release: handoff
-	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release
+	signoff run $(ECO_CONFIG) --release --out $(BUILD)/signoff/release
+
+# The release bars of 1.0, as it was released
+release-1.0: gds
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release_1.0
 
 # The whole sign-off with the kit's extra DRC rules, which run on one core for over an hour
 SIGNOFF_EXTRA_CONFIG := $(BUILD)/signoff/harrisite_tap_extra.toml

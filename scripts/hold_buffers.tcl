@@ -1,16 +1,17 @@
 # Usage: tclsh scripts/hold_buffers.tcl FILE.def CELLS.lef ... [-log STAGE.log] [-prefix hold] [-limit 8]
+# -prefix may be given more than once (the ECO's hold buffers are eco_hold*); the default is hold alone.
 # Fails if the buffers of hold repair take more than the limit, in percent of the standard-cell area
 
 set defs {}
 set lefs {}
 set logs {}
-set prefix hold
+set prefixes {}
 set limit 8.0
 for {set i 0} {$i < [llength $argv]} {incr i} {
   set arg [lindex $argv $i]
   switch -- $arg {
     -log {lappend logs [lindex $argv [incr i]]}
-    -prefix {set prefix [lindex $argv [incr i]]}
+    -prefix {lappend prefixes [lindex $argv [incr i]]}
     -limit {set limit [lindex $argv [incr i]]}
     default {
       if {[file extension $arg] eq ".def"} {
@@ -24,6 +25,9 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
 if {[llength $defs] != 1 || [llength $lefs] == 0} {
   puts stderr "usage: hold_buffers.tcl FILE.def CELLS.lef ... \[-log STAGE.log\] \[-prefix hold\] \[-limit 8\]"
   exit 2
+}
+if {[llength $prefixes] == 0} {
+  set prefixes {hold}
 }
 
 # Cell sizes and classes
@@ -72,7 +76,13 @@ while {[gets $stream line] >= 0} {
   }
   incr cells
   set cell_area [expr {$cell_area + $area($master)}]
-  if {[string match $prefix* $name] && [string match *buf* $master]} {
+  set held 0
+  foreach prefix $prefixes {
+    if {[string match $prefix* $name]} {
+      set held 1
+    }
+  }
+  if {$held && [string match *buf* $master]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area($master)}]
   }
@@ -101,7 +111,7 @@ foreach path $logs {
 
 set share [expr {100.0 * $hold_area / $cell_area}]
 set text [format "%d hold buffers (prefix %s), %.0f um2 of %.0f um2 in %d standard cells: %.2f %%, limit %.1f %%" \
-  $hold_count $prefix $hold_area $cell_area $cells $share $limit]
+  $hold_count [join $prefixes ", "] $hold_area $cell_area $cells $share $limit]
 if {[llength $logs] > 0} {
   append text [format "; logs report %d inserted" $logged]
 }

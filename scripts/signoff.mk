@@ -7,7 +7,8 @@ OWN_LEFS := $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(OWN_KIT)/sg13g2_stdc
 OWN_OPENROAD := openroad -exit -no_splash -threads 4
 
 # Scan shift
-SCAN_SHIFT_NETLIST ?= $(BUILD)/pnr/final.v
+# The released layout is the ECO's (release 1.1); its scan chains are those of the 1.0 layout, which the ECO keeps
+SCAN_SHIFT_NETLIST ?= $(BUILD)/eco/final.v
 SCAN_SHIFT_PLACE_NETLIST := $(OWN_DIR)/5_place.v
 SCAN_SHIFT_CHAINS ?= $(BUILD)/pnr/chains.txt
 SCAN_SHIFT_SEED ?= 1
@@ -89,8 +90,8 @@ scan-shift-place: $(SCAN_SHIFT_PLACE_NETLIST) $(SCAN_SHIFT_INPUTS)
 scan-shift-place-bad: $(SCAN_SHIFT_PLACE_NETLIST) $(SCAN_SHIFT_INPUTS) $(SCAN_SHIFT_CASES)
 	$(call scan_shift_bad,$(SCAN_SHIFT_PLACE_NETLIST),place)
 
-# Utilization of the final layout, else of the latest stage
-UTILIZATION_DEF ?= $(firstword $(wildcard $(BUILD)/pnr/final.def) $(lastword $(sort $(wildcard $(BUILD)/pnr/[0-9]_*.def))))
+# Utilization of the ECO's final layout, else of the 1.0 layout, else of the latest stage
+UTILIZATION_DEF ?= $(firstword $(wildcard $(BUILD)/eco/final.def $(BUILD)/pnr/final.def) $(lastword $(sort $(wildcard $(BUILD)/pnr/[0-9]_*.def))))
 
 # One reading: DEF and log, with the figures printed
 define utilization_run
@@ -115,22 +116,26 @@ utilization-bad: scripts/utilization.tcl tests/cases/utilization_no_rows.def
 
 # Worst setup endpoints by clock and class at the slow corner, on sign-off's own parasitics and Liberty, with
 # sign-off's slack of each endpoint beside the report's
+# PATHS_RUN, PATHS_DEF, PATHS_LIBS and PATHS_DIR choose the run, the layout, the library and the report folder;
+# the defaults are those of the 1.0 sign-off, which read the platform's copy of the Liberty.
 PATHS_RUN ?= $(BUILD)/signoff/full
+PATHS_DEF ?= $(PNR_DIR)/final.def
+PATHS_DIR ?= $(REPORTS_DIR)
 PATHS_CORNER := slow_1p08V_125C
-PATHS_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(PATHS_CORNER).lib \
+PATHS_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(PATHS_CORNER).lib \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(PATHS_CORNER).lib
 
 .PHONY: timing-paths
 timing-paths:
-	@mkdir -p $(REPORTS_DIR)
+	@mkdir -p $(PATHS_DIR)
 	for mode in func shift; do \
-	  PATHS_DEF=$(PNR_DIR)/final.def PATHS_SPEF=$(PATHS_RUN)/parasitics/$(PATHS_CORNER).spef PATHS_SDC=constraints/$$mode.sdc \
-	  PATHS_LIBS="$(PATHS_LIBS)" PATHS_OUT=$(REPORTS_DIR)/paths_$${mode}.raw \
-	    $(OPENROAD) -log $(LOG_DIR)/paths_$$mode.log scripts/timing_paths.tcl > /dev/null || exit 1; \
-	  python3 scripts/join_slack.py $(REPORTS_DIR)/paths_$${mode}.raw $(PATHS_RUN)/timing/$$mode/$(PATHS_CORNER)/sta.tsv \
-	    > $(REPORTS_DIR)/paths_$$mode.txt || exit 1; \
+	  PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(PATHS_RUN)/parasitics/$(PATHS_CORNER).spef PATHS_SDC=constraints/$$mode.sdc \
+	  PATHS_LIBS="$(PATHS_LIBS)" PATHS_OUT=$(PATHS_DIR)/paths_$${mode}.raw \
+	    $(OPENROAD) -log $(PATHS_DIR)/paths_$$mode.log scripts/timing_paths.tcl > /dev/null || exit 1; \
+	  python3 scripts/join_slack.py $(PATHS_DIR)/paths_$${mode}.raw $(PATHS_RUN)/timing/$$mode/$(PATHS_CORNER)/sta.tsv \
+	    > $(PATHS_DIR)/paths_$$mode.txt || exit 1; \
 	done
-	cat $(REPORTS_DIR)/paths_func.txt $(REPORTS_DIR)/paths_shift.txt
+	cat $(PATHS_DIR)/paths_func.txt $(PATHS_DIR)/paths_shift.txt
 
 # Hold buffers of the final layout by endpoint class and by the stage that inserted them
 HOLD_STAGE_DEFS := $(foreach stage,6_cts 7_grt 8_route 8_shift 9_final,$(stage):$(PNR_DIR)/$(stage).def)
