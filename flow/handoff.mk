@@ -1,8 +1,10 @@
-# Hand-off views of the final layout
+# Hand-off views of the final layout: release 1.1, the ECO's database, on the kit's installed libraries
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_ODB := $(PNR_DIR)/9_final.odb
+HANDOFF_ODB := $(ECO_DIR)/4_final.odb
+HANDOFF_DEF := $(ECO_DIR)/final.def
+HANDOFF_LAYOUT_GDS := $(ECO_DIR)/final.gds
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 HANDOFF_RC_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
@@ -18,7 +20,7 @@ HANDOFF_NETLIST := $(HANDOFF_DIR)/harrisite_tap.v
 HANDOFF_PG_NETLIST := $(HANDOFF_DIR)/harrisite_tap_pg.v
 HANDOFF_LEF := $(HANDOFF_DIR)/harrisite_tap.lef
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/harrisite_tap_$(corner).spef)
-HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/harrisite_tap_$(corner).lib)
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/harrisite_tap_$(mode)_$(corner).lib))
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/harrisite_tap_$(mode).sdc)
 HANDOFF_CELLS := $(HANDOFF_DIR)/approved_cells.txt $(HANDOFF_DIR)/dont_use_cells.txt
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) $(HANDOFF_LEF) $(HANDOFF_SPEFS) \
@@ -33,7 +35,7 @@ define handoff_step
 	@$(foreach file,$(1),echo '$(strip $(2))' > $(HANDOFF_WORK)/commands/$(notdir $(file));)
 endef
 
-$(HANDOFF_GDS): $(PNR_DIR)/final.gds
+$(HANDOFF_GDS): $(HANDOFF_LAYOUT_GDS)
 	$(call handoff_step,$@,cp $< $@,gds)
 
 $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) &: flow/handoff_netlist.tcl flow/settings/finish.tcl $(HANDOFF_ODB)
@@ -48,7 +50,7 @@ $(HANDOFF_LEF): flow/handoff_lef.tcl $(HANDOFF_ODB)
 # The extraction that sign-off runs reads the DEF. The router's own read about 6% more capacitance on the
 # median net of this layout, so the open tool extracts the views.
 $(HANDOFF_SPEFS) &: flow/handoff_spef.tcl $(HANDOFF_ODB)
-	$(call handoff_step,$(HANDOFF_SPEFS),HANDOFF_DEF=$(PNR_DIR)/final.def HANDOFF_DIR=$(HANDOFF_DIR) \
+	$(call handoff_step,$(HANDOFF_SPEFS),HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_RC_SCALE="$(HANDOFF_RC_SCALE)" \
 	  $(OPENROAD) -log $(HANDOFF_WORK)/logs/spef.log flow/handoff_spef.tcl > /dev/null,spef)
 
@@ -63,15 +65,19 @@ $(HANDOFF_DIR)/harrisite_tap_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl $(HAN
 	  && sed -e "s/^set_driving_cell -library [^ ]* /set_driving_cell /" $(HANDOFF_WORK)/$*_written.sdc > $@ \
 	  && grep -v "^set_driving_cell " $@ > $(HANDOFF_WORK)/$*_model.sdc,sdc_$*)
 
-$(HANDOFF_WORK)/func_model.sdc: $(HANDOFF_DIR)/harrisite_tap_func.sdc
+$(HANDOFF_WORK)/%_model.sdc: $(HANDOFF_DIR)/harrisite_tap_%.sdc
 	@test -f $@
 
-# One session a corner, one after another
-$(HANDOFF_DIR)/harrisite_tap_%.lib: flow/handoff_liberty.tcl $(HANDOFF_ODB) $(HANDOFF_WORK)/func_model.sdc \
+# One session a mode and corner, one after another
+define handoff_liberty_rule
+$(HANDOFF_DIR)/harrisite_tap_$(1)_%.lib: flow/handoff_liberty.tcl $(HANDOFF_ODB) $(HANDOFF_WORK)/$(1)_model.sdc \
   $(HANDOFF_DIR)/harrisite_tap_%.spef
-	$(call handoff_step,$@,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" \
-	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/harrisite_tap_$*.spef \
-	  HANDOFF_LIB=$@ $(PNR) -log $(HANDOFF_WORK)/logs/liberty_$*.log flow/handoff_liberty.tcl > /dev/null,liberty_$*)
+	$$(call handoff_step,$$@,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* \
+	  HANDOFF_LIBS="$$(call handoff_libs,$$*)" HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(1)_model.sdc \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/harrisite_tap_$$*.spef HANDOFF_LIB=$$@ \
+	  $(PNR) -log $(HANDOFF_WORK)/logs/liberty_$(1)_$$*.log flow/handoff_liberty.tcl > /dev/null,liberty_$(1)_$$*)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_liberty_rule,$(mode))))
 
 $(HANDOFF_DIR)/approved_cells.txt: $(CELLS_DIR)/approved.txt
 	$(call handoff_step,$@,cp $< $@,cells)
@@ -96,14 +102,17 @@ VIEWS_LIBERTY_CASE := tests/cases/views_setup_off.txt
 VIEWS_SDC_CASE := tests/cases/views_sdc_helper.sdc
 VIEWS_CASE_CORNER := slow_1p08V_125C
 
-# The block's own port timing at one corner
-$(VIEWS_DIR)/%.tsv: scripts/check_views_sta.tcl $(HANDOFF_NETLIST) $(HANDOFF_DIR)/harrisite_tap_%.spef \
-  $(HANDOFF_WORK)/func_model.sdc
+# The block's own port timing at one corner, in one mode
+define views_figures_rule
+$(VIEWS_DIR)/$(1)_%.tsv: scripts/check_views_sta.tcl $(HANDOFF_NETLIST) $(HANDOFF_DIR)/harrisite_tap_%.spef \
+  $(HANDOFF_WORK)/$(1)_model.sdc
 	@mkdir -p $(VIEWS_DIR)
-	VIEWS_LIBS="$(call handoff_libs,$*)" VIEWS_NETLIST=$(HANDOFF_NETLIST) VIEWS_SDC=$(HANDOFF_WORK)/func_model.sdc \
-	  VIEWS_SPEF=$(HANDOFF_DIR)/harrisite_tap_$*.spef VIEWS_OUT=$@.part \
-	  $(STA) scripts/check_views_sta.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
-	mv $@.part $@
+	VIEWS_LIBS="$$(call handoff_libs,$$*)" VIEWS_NETLIST=$(HANDOFF_NETLIST) VIEWS_SDC=$(HANDOFF_WORK)/$(1)_model.sdc \
+	  VIEWS_SPEF=$(HANDOFF_DIR)/harrisite_tap_$$*.spef VIEWS_OUT=$$@.part \
+	  $(STA) scripts/check_views_sta.tcl > $(VIEWS_DIR)/$(1)_$$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1)_$$*.log; exit 1; }
+	mv $$@.part $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call views_figures_rule,$(mode))))
 
 # One read-back session: SDC, corner, log
 define views_readback
@@ -115,12 +124,16 @@ endef
 check-views: check-views-lef check-views-liberty check-views-sdc
 
 check-views-lef: scripts/check_views.py $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST)
-	python3 scripts/check_views.py lef --lef $(HANDOFF_LEF) --def $(PNR_DIR)/final.def \
+	python3 scripts/check_views.py lef --lef $(HANDOFF_LEF) --def $(HANDOFF_DEF) \
 	  --netlist $(HANDOFF_NETLIST) --pg-netlist $(HANDOFF_PG_NETLIST)
 
-check-views-liberty: scripts/check_views.py $(HANDOFF_LIBS) $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/$(corner).tsv)
-	python3 scripts/check_views.py liberty --sdc $(HANDOFF_WORK)/func_model.sdc --tolerance-ps $(VIEWS_TOLERANCE_PS) \
-	  $(foreach corner,$(HANDOFF_CORNERS),--view $(corner) $(HANDOFF_DIR)/harrisite_tap_$(corner).lib $(VIEWS_DIR)/$(corner).tsv)
+# Each mode's models against the block's own timing in that mode
+check-views-liberty: scripts/check_views.py $(HANDOFF_LIBS) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/$(mode)_$(corner).tsv))
+	$(foreach mode,$(HANDOFF_MODES),echo "mode $(mode):" && \
+	  python3 scripts/check_views.py liberty --sdc $(HANDOFF_WORK)/$(mode)_model.sdc --tolerance-ps $(VIEWS_TOLERANCE_PS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--view $(corner) $(HANDOFF_DIR)/harrisite_tap_$(mode)_$(corner).lib \
+	    $(VIEWS_DIR)/$(mode)_$(corner).tsv) &&) true
 
 check-views-sdc: scripts/check_views.py scripts/check_views_sdc.tcl $(HANDOFF_SDCS) $(HANDOFF_NETLIST)
 	@mkdir -p $(VIEWS_DIR)
@@ -131,27 +144,30 @@ check-views-sdc: scripts/check_views.py scripts/check_views_sdc.tcl $(HANDOFF_SD
 
 # Each bad view must fail for the reason that its case names
 check-views-case: scripts/check_views.py scripts/check_views_sdc.tcl $(VIEWS_LEF_CASES) $(VIEWS_LIBERTY_CASE) \
-  $(VIEWS_SDC_CASE) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) $(VIEWS_DIR)/$(VIEWS_CASE_CORNER).tsv
+  $(VIEWS_SDC_CASE) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) \
+  $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/$(mode)_$(VIEWS_CASE_CORNER).tsv)
 	@mkdir -p $(VIEWS_DIR)/cases
 	@for case in $(VIEWS_LEF_CASES); do \
 	  name=$(VIEWS_DIR)/cases/$$(basename $$case .txt); \
 	  python3 scripts/check_views.py edit $$case $(HANDOFF_LEF) $$name.lef > /dev/null || exit 1; \
-	  if python3 scripts/check_views.py lef --lef $$name.lef --def $(PNR_DIR)/final.def --netlist $(HANDOFF_NETLIST) \
+	  if python3 scripts/check_views.py lef --lef $$name.lef --def $(HANDOFF_DEF) --netlist $(HANDOFF_NETLIST) \
 	    --pg-netlist $(HANDOFF_PG_NETLIST) > $$name.log; then \
 	    echo "check-views-case: $$case passed"; exit 1; fi; \
 	  grep -qF "$$(sed -n 's/^expect //p' $$case)" $$name.log \
 	    || { cat $$name.log; echo "check-views-case: $$case failed for another reason"; exit 1; }; \
 	  grep "^FAIL" $$name.log; echo "check-views-case: $$case failed, as it must"; \
 	done
-	@name=$(VIEWS_DIR)/cases/$$(basename $(VIEWS_LIBERTY_CASE) .txt); \
-	python3 scripts/check_views.py edit $(VIEWS_LIBERTY_CASE) $(HANDOFF_DIR)/harrisite_tap_$(VIEWS_CASE_CORNER).lib \
+	@for mode in $(HANDOFF_MODES); do \
+	name=$(VIEWS_DIR)/cases/$$(basename $(VIEWS_LIBERTY_CASE) .txt)_$$mode; \
+	python3 scripts/check_views.py edit $(VIEWS_LIBERTY_CASE) $(HANDOFF_DIR)/harrisite_tap_$${mode}_$(VIEWS_CASE_CORNER).lib \
 	  $$name.lib > /dev/null || exit 1; \
-	if python3 scripts/check_views.py liberty --sdc $(HANDOFF_WORK)/func_model.sdc --tolerance-ps $(VIEWS_TOLERANCE_PS) \
-	  --view $(VIEWS_CASE_CORNER) $$name.lib $(VIEWS_DIR)/$(VIEWS_CASE_CORNER).tsv > $$name.log; then \
-	  echo "check-views-case: $(VIEWS_LIBERTY_CASE) passed"; exit 1; fi; \
+	if python3 scripts/check_views.py liberty --sdc $(HANDOFF_WORK)/$${mode}_model.sdc --tolerance-ps $(VIEWS_TOLERANCE_PS) \
+	  --view $(VIEWS_CASE_CORNER) $$name.lib $(VIEWS_DIR)/$${mode}_$(VIEWS_CASE_CORNER).tsv > $$name.log; then \
+	  echo "check-views-case: $(VIEWS_LIBERTY_CASE) passed in $$mode"; exit 1; fi; \
 	grep -qF "$$(sed -n 's/^expect //p' $(VIEWS_LIBERTY_CASE))" $$name.log \
-	  || { cat $$name.log; echo "check-views-case: $(VIEWS_LIBERTY_CASE) failed for another reason"; exit 1; }; \
-	grep "^FAIL" $$name.log; echo "check-views-case: $(VIEWS_LIBERTY_CASE) failed, as it must"
+	  || { cat $$name.log; echo "check-views-case: $(VIEWS_LIBERTY_CASE) failed for another reason in $$mode"; exit 1; }; \
+	grep "^FAIL" $$name.log; echo "check-views-case: $(VIEWS_LIBERTY_CASE) failed in $$mode, as it must"; \
+	done
 	@name=$(VIEWS_DIR)/cases/$$(basename $(VIEWS_SDC_CASE) .sdc); \
 	$(call views_readback,$(VIEWS_SDC_CASE),$(VIEWS_CASE_CORNER),$$name.readback.log); \
 	if python3 scripts/check_views.py sdc --mode case $(VIEWS_SDC_CASE) $$name.readback.log > $$name.log; then \

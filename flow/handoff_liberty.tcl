@@ -1,4 +1,4 @@
-# Timing model of the block at one corner
+# Timing model of the block in one mode at one corner
 
 # One corner a session, as sign-off times them, so that no other corner's library or parasitics reach the model.
 # Its SDC has no driving cell: the written lines name the slow library's buffer, and the chip's own drivers set
@@ -9,4 +9,4 @@ foreach lib $::env(HANDOFF_LIBS) {
 read_db $::env(HANDOFF_ODB)
 read_sdc $::env(HANDOFF_MODEL_SDC)
 read_spef $::env(HANDOFF_SPEF)
-write_timing_model -library_name harrisite_tap_$::env(HANDOFF_CORNER) -cell_name harrisite_tap $::env(HANDOFF_LIB)
+write_timing_model -library_name harrisite_tap_$::env(HANDOFF_MODE)_$::env(HANDOFF_CORNER) -cell_name harrisite_tap $::env(HANDOFF_LIB)
