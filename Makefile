@@ -29,6 +29,7 @@ ci: ci-signoff ci-checks ci-early
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
+	signoff run $(ECO_CONFIG) --only lock --out $(BUILD)/signoff/ci_eco
 
 # The flow through global placement, the equivalence of its netlist with the RTL, and the own checks
 ci-checks: place check-floorplan check-floorplan-case test-cells reset-x reset-x-bad

@@ -90,3 +90,4 @@ eco-check-hold-buffers: $(ECO_DIR)/4_final.odb
 
 eco-check-topmetal2: $(ECO_DIR)/final.gds
 	tclsh scripts/check_topmetal2.tcl $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
+

@@ -16,3 +16,20 @@ harrisite_tap,setup_slack_ns,0.10821
 harrisite_tap,synth_cells,60620
 harrisite_tap,timed_endpoints,70543
 harrisite_tap,wire_length_um,7.30138e+06
+harrisite_tap-eco,bench_cycles,40129
+harrisite_tap-eco,bench_frames_lost,0
+harrisite_tap-eco,bench_line_rate_gbps,4.4
+harrisite_tap-eco,cell_area_um2,1.49183e+06
+harrisite_tap-eco,core_area_um2,4.54783e+06
+harrisite_tap-eco,die_area_um2,4.62128e+06
+harrisite_tap-eco,die_aspect,1.59718
+harrisite_tap-eco,excepted_endpoints,5254
+harrisite_tap-eco,exceptions,26
+harrisite_tap-eco,hold_slack_ns,0.061707
+harrisite_tap-eco,max_delays_ns,10
+harrisite_tap-eco,period_ns,8.695
+harrisite_tap-eco,power_mw,105.615
+harrisite_tap-eco,setup_slack_ns,0.249584
+harrisite_tap-eco,synth_cells,60620
+harrisite_tap-eco,timed_endpoints,70543
+harrisite_tap-eco,wire_length_um,7.30061e+06
