@@ -170,3 +170,20 @@ A second reading of the plan found four more cases.
        counter changes for a mismatch.
      - ``test=filter``.
      - Passed (sign-off's bench at ``182b31b``).
+   * - S5
+     - Release 1.0 was signed off on sign-off's default copy of the standard-cell Liberty (revision 0.1.3), while
+       synthesis, every layout stage and the hand-off views read the kit's installed library (revision 0.1.4). The
+       worst path, stream 4's FIFO read select into ``u_filter.window_q[25]``, read +0.108 ns in sign-off and
+       +0.027 ns in the flow's own timing on the installed library: the block was signed off on a library that it
+       was not built with.
+     - high
+     - Release 1.1 is signed off on the kit's installed Liberty and the SRAM's kit views at all three corners (the
+       configuration ``harrisite_tap-eco``). A timing ECO on the routed 1.0 database takes two hold buffers that
+       hold no longer needs out of the ``drain_ready`` trunk and resizes six cells, with unchanged cells locked and
+       only the touched nets routed again.
+     - The before-run on the installed library (``eco_before_1``: +0.027 ns), the ECO's whole sign-off with its
+       goal of +0.10 ns at slow in every mode (``eco_3``), the clean rebuild (``signoff_3``) and the release run
+       (``release_2``).
+     - Passed at ``530e5f9``: setup +0.250 ns at slow and hold +0.062 ns at fast on the installed library; the
+       clean rebuild ended SIGNOFF PASS on both configurations (``signoff_3``) and the release run SIGNOFF PASS
+       with nothing open (``release_2``).

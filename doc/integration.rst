@@ -3,8 +3,14 @@ Integration notes
 
 These notes are for the chip team that places ``harrisite_tap`` as a hard block. The ports and registers are
 specified in the interface page. ``make handoff`` builds the views listed in the README into ``build/handoff``.
-Every figure below comes from the run named beside it, on the layout of release 1.0 (commit ``182b31b``). The
-outline, pins, straps and chains are those of its final DEF, as run ``signoff_2`` built it.
+Every figure below comes from the run named beside it, on the layout of release 1.1, the timing ECO of release
+1.0's routed database, signed off on the kit's installed libraries (run ``signoff_3``; the commit is in the
+README). The ECO kept the outline, pins, straps, clock tree and scan chains of release 1.0 (commit ``182b31b``), so
+those are the same in both releases.
+
+Release 1.0 was signed off on sign-off's default copy of the standard-cell Liberty, revision 0.1.3, and release
+1.1 on the kit's installed Liberty, revision 0.1.4, with the SRAM's kit views, which is what synthesis, the layout
+and the views were built with. Use release 1.1.
 
 Outline and pins
 ----------------
@@ -50,9 +56,9 @@ The chip joins the straps from TopMetal2, which the block leaves empty, with Top
 cross a strap of the same net. TopMetal2 lines wider than 5.0 um that run parallel for more than 50 um must keep
 5.0 um apart (the kit's rule TM2.bR), against 2.0 um otherwise (TM2.b).
 
-At the workload's 104.8 mW (typical corner, all eight streams at line rate) the block's own static drop is 1.35 mV
-on ``VDD`` (0.113%) and 1.24 mV on ``VSS`` (0.103%) of 1.2 V, with every strap fed at its full length (sign-off,
-``signoff_2``). The block specification allows 3% in all, so 2.89% of the supply is left to the chip's grid and
+At the workload's 105.6 mW (typical corner, all eight streams at line rate) the block's own static drop is 1.38 mV
+on ``VDD`` (0.115%) and 1.26 mV on ``VSS`` (0.105%) of 1.2 V, with every strap fed at its full length (sign-off,
+``signoff_3``). The block specification allows 3% in all, so 2.88% of the supply is left to the chip's grid and
 bumps on each rail.
 
 Clocks
@@ -75,7 +81,7 @@ window at every corner, or the register bus can fail hold at any frequency.
      - +0.4 ns
 
 The insertion delay from each clock port to its registers, for the chip's balancing, is the mean arrival at the
-registers as sign-off measures it (``signoff_2``):
+registers as sign-off measures it on the kit's library (``signoff_3``):
 
 .. list-table::
    :header-rows: 1
@@ -87,9 +93,9 @@ registers as sign-off measures it (``signoff_2``):
      - fast (1.32 V, -40 C)
    * - ``core_clk``
      - 8,406
-     - 1.751 ns
-     - 1.120 ns
-     - 0.758 ns
+     - 1.750 ns
+     - 1.119 ns
+     - 0.757 ns
    * - ``rx_clk``
      - 4,458
      - 2.034 ns
@@ -97,7 +103,7 @@ registers as sign-off measures it (``signoff_2``):
      - 0.879 ns
    * - ``axi_clk``
      - 110
-     - 1.519 ns
+     - 1.518 ns
      - 0.971 ns
      - 0.670 ns
 
@@ -138,12 +144,14 @@ Every port is timed with a ``sg13g2_buf_4`` driver and a 10 fF load.
      - the chain's clock at 20 MHz
      - 20 ns input and output (40%)
 
-The hand-off SDC files state these as numbers. The Liberty views carry the same arcs at each corner, written from
-the block's ``func`` timing with the same SPEF, and agree with the block's own timing within 7.9 ps (``make
-check-views``, run ``signoff_2``). Their setup and hold figures include the block's 5% early and late derates, but
-their delay arcs (clock to output and the clock pins' insertion) carry none, so the chip's timer must derate the
-block instance as it derates its own cells. The views model ``func`` only. The SDC files name an internal register
-clock pin as the reference of each budget, so they time the block's own netlist and SPEF, not the Liberty view.
+The hand-off SDC files state these as numbers. The Liberty views carry the same arcs at each corner, one file for
+each mode: ``harrisite_tap_func_CORNER.lib`` from the block's ``func`` timing and ``harrisite_tap_shift_CORNER.lib``
+from its ``shift`` timing, with the same SPEF, for the chip to time its scan chains through the block. Each agrees
+with the block's own timing in its mode within 7.9 ps (``make check-views``, run ``signoff_3``). Their setup and
+hold figures include the block's 5% early and late derates, but their delay arcs (clock to output and the clock
+pins' insertion) carry none, so the chip's timer must derate the block instance as it derates its own cells. The
+SDC files name an internal register clock pin as the reference of each budget, so they time the block's own
+netlist and SPEF, not the Liberty view.
 
 Memory writer
 -------------
