@@ -113,8 +113,8 @@ The worst of each class in ``func`` at slow:
      - +5.687 ns
      - stream 3's ``A_REN``
 
-The accumulator's add-and-wrap loop has +1.254 ns in sign-off at ``u_time.accumulator[47]`` (+1.311 ns in our
-session). The drain reaches ``drain_valid`` with +0.569 ns, and the registers reach the ports ``drain_data`` and
+The accumulator's add-and-wrap loop has +1.254 ns in sign-off at ``u_time.accumulator[47]`` (+1.311 ns in
+``make eco-paths-before``). The drain reaches ``drain_valid`` with +0.569 ns, and the registers reach the ports ``drain_data`` and
 ``drain_valid`` with +1.619 and +1.871 ns. In ``shift`` every class has over 21 ns.
 
 Two classes lie under the ECO's goal of +0.10 ns or close to it:

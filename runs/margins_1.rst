@@ -12,7 +12,7 @@ Setup by class
 RC) and the same Liberty that sign-off reads, one mode at a time, and sorts the ten worst endpoints of each capturing
 clock into classes by their pins' names. Beside each slack it prints sign-off's own worst slack at that endpoint,
 from sign-off's timing facts. The two agree to the picosecond on register paths. On paths from an input port,
-sign-off reads up to 0.05 ns more slack than our session, and we give sign-off's figure below.
+sign-off reads up to 0.05 ns more slack than ``make timing-paths``, and we give sign-off's figure below.
 
 The worst endpoints of ``func`` at the slow corner, sign-off's slack:
 
@@ -72,7 +72,7 @@ The worst endpoint of each class in ``func`` (slow, sign-off's slack at the endp
      - ``u_time.stamp_ns[1]`` to ``scan_out[11]`` (period 50 ns)
 
 Named paths in ``func`` at slow: the accumulator's add-and-wrap loop (``u_time.accumulator`` to itself) has
-+1.544 ns in our session, and sign-off's worst slack at its endpoint ``u_time.accumulator[47]`` is +1.487 ns. The
++1.544 ns in ``make timing-paths``, and sign-off's worst slack at its endpoint ``u_time.accumulator[47]`` is +1.487 ns. The
 drain reaches its ``drain_data`` registers with +0.194 ns and its ``drain_valid`` register with +0.650 ns, both from
 ``drain_ready``, and the registers reach the ports ``drain_data`` and ``drain_valid`` with +1.620 and +1.886 ns
 against the 5.65 ns output budget.
@@ -114,5 +114,5 @@ The full reports are ``margins_1/paths_func.txt``, ``margins_1/paths_shift.txt``
 What was not run
 ----------------
 
-The report is our own STA session, not a sign-off check. Only the slow corner was read for setup. The class of a
+The report comes from ``make timing-paths`` (OpenSTA), not from a sign-off check. Only the slow corner was read for setup. The class of a
 path comes from its pin names, which a renamed instance would misplace.
