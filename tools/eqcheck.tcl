@@ -11,6 +11,9 @@ set netlist ""
 set reference ""
 set stages ""
 set scan 0
+set hold_scan_enable 0
+set clock_gates 0
+set race_hold 0
 set wall 1800
 for {set i 0} {$i < [llength $argv]} {incr i} {
     switch -- [lindex $argv $i] {
@@ -19,6 +22,9 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
         -reference { set reference [lindex $argv [incr i]] }
         -stages { set stages [lindex $argv [incr i]] }
         -scan { set scan 1 }
+        -hold-scan-enable { set hold_scan_enable 1 }
+        -clock-gates { set clock_gates 1 }
+        -race-hold { set race_hold 1 }
         -wall { set wall [lindex $argv [incr i]] }
         default { fail "unexpected argument [lindex $argv $i]" }
     }
@@ -75,8 +81,11 @@ set job [list \
     "registers: free" \
     "mode: strict" \
     "control_rule: off"]
-if {$scan} { lappend job "constants: {scan_en: 0}" }
+if {$scan || $hold_scan_enable} { lappend job "constants: {scan_en: 0}" }
 if {$stages ne ""} { lappend job "hints: \['in/stages'\]" }
+if {$clock_gates} { lappend job "clock_gates: as_enables" }
+# Gates that a reset holds open differ only at a clock edge on which that reset ends, which recovery timing excludes
+if {$race_hold} { lappend job "race: hold" }
 lappend job "threads: 4" "budget_wall_s: $wall" "report_json: report.json" "log_file: eqcheck.log"
 
 set handle [open $real/job.yaml w]

@@ -65,3 +65,6 @@ eqcheck-scan: $(SCAN_NETLIST) $(SYNTH_DIR)/harrisite_tap.reference_noscan.v
 .PHONY: equiv equiv-scan
 equiv: eqcheck
 equiv-scan: eqcheck-scan
+
+# Release 1.2: synthesis with register clock gating
+include tools/lowpower.mk

@@ -1,0 +1,2 @@
+source tools/pnr_place.tcl
+source flow/lowpower_place.tcl
