@@ -86,8 +86,12 @@ set_false_path -hold -from [get_ports pps_in]
 # The resets are asserted asynchronously and released through the reset synchronizers, so only a bound of one rx
 # period is kept on their wires.
 set reset_ports [get_ports {core_rst_n rx_rst_n axi_rst_n}]
-set_max_delay $rx_period -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+if {![info exists reset_bridge_bound] || $reset_bridge_bound} {
+    set_max_delay $rx_period -ignore_clock_latency -from $reset_ports
+    set_false_path -hold -from $reset_ports
+} else {
+    set_input_delay 0.0 -clock core_clk $reset_ports
+}
 
 # Crossings between rx_clk and core_clk
 # Each path below ends at a synchronizer's first stage or at data that a synchronized signal qualifies, so setup
@@ -128,8 +132,13 @@ set_max_delay $rx_period -ignore_clock_latency -from [get_cells *${s}u_settings$
 set_false_path -hold -from [get_cells *${s}u_settings${s}acknowledge_q*] -to [get_cells *${s}u_settings${s}u_acknowledge_sync${s}stage1_q*]
 
 # Bridged core reset, the asynchronous clear of each ingress's rx-side reset synchronizer
-set_max_delay $rx_period -ignore_clock_latency -from [get_cells u_core_reset${s}stage2_q*] -to [get_cells *u_ingress${s}u_core_reset_bridge${s}stage*]
-set_false_path -hold -from [get_cells u_core_reset${s}stage2_q*] -to [get_cells *u_ingress${s}u_core_reset_bridge${s}stage*]
+# The synthesis of release 1.2 leaves this bound and that of the reset ports out (reset_bridge_bound 0): its clock
+# gating takes a reset whose source lies under an exception as untimed, and then gates none of the registers that
+# this reset clears.
+if {![info exists reset_bridge_bound] || $reset_bridge_bound} {
+    set_max_delay $rx_period -ignore_clock_latency -from [get_cells u_core_reset${s}stage2_q*] -to [get_cells *u_ingress${s}u_core_reset_bridge${s}stage*]
+    set_false_path -hold -from [get_cells u_core_reset${s}stage2_q*] -to [get_cells *u_ingress${s}u_core_reset_bridge${s}stage*]
+}
 
 # Bridged rx reset, the running flag of each ingress into its core-side synchronizer
 set_max_delay $rx_period -ignore_clock_latency -from [get_cells *u_ingress${s}rx_running_q*] -to [get_cells *u_ingress${s}u_rx_reset_bridge${s}stage1_q*]

@@ -26,8 +26,11 @@ foreach inst [$block getInsts] {
 
 # Register tree
 clock_tree_synthesis -sink_clustering_size $cts(cluster_size) -max_skew $cts(max_skew) -max_slew $cts(max_slew) \
-  -root_buf $cts(root_buffer) -buf_list $cts(buffers)
+  -root_buf $cts(root_buffer) -buf_list $cts(buffers) {*}[expr {[info exists cts(options)] ? $cts(options) : {}}]
 repair_clock_tree -max_skew $cts(max_skew) -max_slew $cts(max_slew)
+if {[info exists ::env(POST_TREE_TCL)] && $::env(POST_TREE_TCL) ne ""} {
+  source $::env(POST_TREE_TCL)
+}
 
 # SRAM branch
 set clock_net [$block findNet $cts(sram_clock)]
@@ -82,7 +85,7 @@ puts "Clock delay: $delay_count buffers ahead of the $cts(delayed_clock) tree"
 # its registers and takes the fence that it then stands in.
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} {
+  if {![string match [expr {[info exists cts(leaf_buffers)] ? $cts(leaf_buffers) : "clkbuf_leaf_*"}] [$inst getName]]} {
     continue
   }
   set xs {}

@@ -31,13 +31,17 @@ export POST_ROUTE_TCL := $(PNR_ROUTE_HOOK)
 
 OPENROAD := openroad -exit -no_splash -threads 8
 
-FLOW_COMMON := flow/load.tcl tools/pnr.mk $(SDC_FILE) $(DONT_USE_FILE)
+FLOW_OVERRIDES ?=
+POST_TREE_TCL ?=
+export FLOW_OVERRIDES POST_TREE_TCL
+
+FLOW_COMMON := flow/load.tcl tools/pnr.mk $(SDC_FILE) $(DONT_USE_FILE) $(FLOW_OVERRIDES)
 
 # One stage: its log, and its run time in times.txt
 define pnr_stage
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	@start=$$(date +%s); \
-	$(PNR) -log $(LOG_DIR)/$(1).log $(2) > /dev/null || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }; \
+	$(3) $(PNR) -log $(LOG_DIR)/$(1).log $(2) > /dev/null || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/times.txt; \
 	echo "$(1) done in $$(( $$(date +%s) - start )) s"
 	tclsh scripts/check_cells.tcl $(PNR_DIR)/$(1).def > $(REPORTS_DIR)/$(1)_cells.txt || { cat $(REPORTS_DIR)/$(1)_cells.txt; exit 1; }
@@ -66,8 +70,11 @@ $(PNR_DIR)/reports/5_place.png: flow/picture.tcl $(PNR_DIR)/5_place.odb
 $(PNR_DIR)/6_cts.odb: flow/cts.tcl flow/settings/cts.tcl flow/report.tcl $(PNR_DIR)/5_place.odb $(PNR_CTS_HOOK) $(FLOW_COMMON)
 	$(call pnr_stage,6_cts,flow/cts.tcl)
 
-$(PNR_DIR)/7_grt.odb: flow/route_global.tcl flow/settings/route.tcl flow/report.tcl $(PNR_DIR)/6_cts.odb $(FLOW_COMMON)
-	$(call pnr_stage,7_grt,flow/route_global.tcl)
+# Global route starts from the clock tree, or from the last stage that a release adds after it
+GRT_INPUT ?= 6_cts
+
+$(PNR_DIR)/7_grt.odb: flow/route_global.tcl flow/settings/route.tcl flow/report.tcl $(PNR_DIR)/$(GRT_INPUT).odb $(FLOW_COMMON)
+	$(call pnr_stage,7_grt,flow/route_global.tcl,STAGE_INPUT=$(PNR_DIR)/$(GRT_INPUT).odb)
 
 $(PNR_DIR)/8_route.odb: flow/route_detail.tcl flow/settings/route.tcl flow/report.tcl $(PNR_DIR)/7_grt.odb $(PNR_ROUTE_HOOK) $(FLOW_COMMON)
 	$(call pnr_stage,8_route,flow/route_detail.tcl)

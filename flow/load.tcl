@@ -24,6 +24,11 @@ proc load_design {input} {
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
 
+  # Settings of another release over those of this flow
+  if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {
+    uplevel #0 [list source $::env(FLOW_OVERRIDES)]
+  }
+
   # Cell list
   set names {}
   set stream [open $::env(DONT_USE_FILE)]
@@ -38,6 +43,14 @@ proc load_design {input} {
     error "no cells in $::env(DONT_USE_FILE)"
   }
   set_dont_use $names
+}
+
+# Database that a stage starts from: the one before it, or STAGE_INPUT where a release adds stages
+proc stage_input {name} {
+  if {[info exists ::env(STAGE_INPUT)] && $::env(STAGE_INPUT) ne ""} {
+    return $::env(STAGE_INPUT)
+  }
+  return $::env(RESULTS_DIR)/$name.odb
 }
 
 proc save_stage {name} {

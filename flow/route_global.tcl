@@ -6,7 +6,7 @@ source flow/settings/route.tcl
 source flow/report.tcl
 
 set ::clock_tree_built 1
-load_design $::env(RESULTS_DIR)/6_cts.odb
+load_design [stage_input 6_cts]
 set_propagated_clock [all_clocks]
 
 # Layers and capacity

@@ -1,0 +1,59 @@
+# Release 1.2: the clock-gated netlist laid out anew on the floorplan of 1.0 and 1.1
+
+LP_PNR_DIR := $(LP_DIR)/pnr
+LP_GRT_INPUT ?= 6_spares
+LP_FLOW = $(MAKE) --no-print-directory LOWPOWER=1 PNR_DIR=$(LP_PNR_DIR) NETLIST=$(LP_NETLIST) \
+  FLOW_OVERRIDES=flow/lowpower.tcl GRT_INPUT=$(LP_GRT_INPUT) PNR_PLACE_HOOK=tools/pnr_place_lowpower.tcl PNR_CTS_HOOK=tools/pnr_cts_lowpower.tcl \
+  POST_TREE_TCL=flow/lowpower_tree.tcl
+
+# Stages that release 1.2 adds after the clock tree: scan chains stitched anew by clock gate, and spare cells
+ifeq ($(LOWPOWER),1)
+$(PNR_DIR)/6_restitch.odb: flow/scan_restitch.tcl flow/settings/restitch.tcl flow/settings/scan.tcl $(PNR_DIR)/6_cts.odb \
+  $(FLOW_COMMON)
+	$(call pnr_stage,6_restitch,flow/scan_restitch.tcl)
+
+$(PNR_DIR)/6_spares.odb: flow/spares.tcl flow/settings/spares.tcl $(PNR_DIR)/6_restitch.odb $(FLOW_COMMON)
+	$(call pnr_stage,6_spares,flow/spares.tcl)
+
+$(PNR_DIR)/5_place.odb: flow/lowpower_place.tcl
+$(PNR_DIR)/6_cts.odb: flow/lowpower_cts.tcl flow/lowpower_tree.tcl
+endif
+
+.PHONY: lowpower-place lowpower-cts lowpower-grt lowpower-route lowpower-gds
+lowpower-place: $(LP_NETLIST)
+	$(LP_FLOW) $(LP_PNR_DIR)/5_place.odb $(LP_PNR_DIR)/reports/5_place.png
+
+lowpower-cts: $(LP_NETLIST)
+	$(LP_FLOW) $(LP_PNR_DIR)/6_cts.odb $(LP_PNR_DIR)/reports/6_cts.png
+
+lowpower-grt: $(LP_NETLIST)
+	$(LP_FLOW) $(LP_PNR_DIR)/7_grt.odb $(LP_PNR_DIR)/reports/7_grt.png
+
+lowpower-route: $(LP_NETLIST)
+	$(LP_FLOW) $(LP_PNR_DIR)/8_shift.odb
+
+lowpower-gds: $(LP_NETLIST)
+	$(LP_FLOW) $(LP_PNR_DIR)/final.gds $(LP_PNR_DIR)/reports/9_final.png
+
+# Own checks of release 1.2's layout
+LP_OWN_DIR := $(BUILD)/own_checks_lowpower
+LP_STAGE_LOGS := $(foreach stage,6_cts 6_restitch 7_grt 8_route 8_shift,-log $(LP_PNR_DIR)/logs/$(stage).log)
+
+.PHONY: lowpower-checks lowpower-check-hold-buffers lowpower-check-topmetal2 lowpower-utilization lowpower-scan-shift
+lowpower-check-hold-buffers:
+	@mkdir -p $(LP_OWN_DIR)
+	tclsh scripts/hold_buffers.tcl $(LP_PNR_DIR)/final.def $(SC_LEF) $(ADDITIONAL_LEFS) $(LP_STAGE_LOGS) \
+	  > $(LP_OWN_DIR)/hold_buffers.txt; status=$$?; cat $(LP_OWN_DIR)/hold_buffers.txt; exit $$status
+
+lowpower-check-topmetal2:
+	tclsh scripts/check_topmetal2.tcl $(LP_PNR_DIR)/final.def $(LP_PNR_DIR)/final.gds
+
+lowpower-utilization:
+	$(MAKE) --no-print-directory utilization UTILIZATION_DEF=$(LP_PNR_DIR)/final.def OWN_DIR=$(LP_OWN_DIR)
+
+# Shift through every chain of the final netlist, and the broken chains that must fail
+lowpower-scan-shift:
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_SHIFT_NETLIST=$(LP_PNR_DIR)/final.v \
+	  SCAN_SHIFT_CHAINS=$(LP_PNR_DIR)/chains.txt OWN_DIR=$(LP_OWN_DIR)
+
+lowpower-checks: lowpower-check-hold-buffers lowpower-check-topmetal2 lowpower-utilization lowpower-scan-shift
