@@ -15,6 +15,7 @@ include model/model.mk
 include scripts/signoff.mk
 include eco/eco.mk
 include flow/handoff.mk
+include flow/lowpower.mk
 
 # Netlist of the placed design
 $(PNR_DIR)/5_place.v: flow/write_netlist.tcl $(PNR_DIR)/5_place.odb
@@ -30,6 +31,7 @@ ci: ci-signoff ci-checks ci-early
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
 	signoff run $(ECO_CONFIG) --only lock --out $(BUILD)/signoff/ci_eco
+	signoff run $(LP_CONFIG) --only lock --out $(BUILD)/signoff/ci_lowpower
 
 # The flow through global placement, the equivalence of its netlist with the RTL, and the own checks
 ci-checks: place check-floorplan check-floorplan-case test-cells reset-x reset-x-bad
@@ -48,30 +50,47 @@ drain-latency-bad:
 	  cat $(BUILD)/drain_latency_bad.log; echo "drain latency check passed a late port"; exit 1; fi
 	@echo "drain latency check failed the late port, as it must"
 
-# The project's own checks of the final layout and the design, beside sign-off
-.PHONY: own-checks signoff
-own-checks: test-cells reset-x reset-x-bad drain-latency drain-latency-bad scan-shift scan-shift-bad \
-  eco-check-hold-buffers check-hold-buffers-case eco-check-topmetal2 check-topmetal2-case utilization utilization-bad \
+# The project's own checks of the design and of release 1.2's layout, beside sign-off
+.PHONY: own-checks own-checks-1.1 signoff signoff-1.1
+own-checks: test-cells reset-x reset-x-bad drain-latency drain-latency-bad \
   reset-sweep-bad bench-assert-bad bench-random bench-random-bad bench-sim-random internal-bench internal-bench-bad \
-  handoff check-views check-views-case
+  check-hold-buffers-case check-topmetal2-case utilization-bad lowpower-checks \
+  handoff check-views check-views-case check-lef-pins check-lef-pins-case
 
-# Every level from a clean checkout: the 1.0 layout and its whole sign-off as released, the ECO of release 1.1
-# and its whole sign-off on the kit's libraries, one after the other, then the own checks of the ECO's layout.
-# SIGNOFF_FLAGS=--record renews each configuration's rows of runs/signoff.csv from the same run.
+# The same on release 1.1's layout, the ECO's, with its views in a folder of their own
+own-checks-1.1: test-cells reset-x reset-x-bad drain-latency drain-latency-bad scan-shift scan-shift-bad \
+  eco-check-hold-buffers check-hold-buffers-case eco-check-topmetal2 check-topmetal2-case utilization utilization-bad \
+  reset-sweep-bad bench-assert-bad bench-random bench-random-bad bench-sim-random internal-bench internal-bench-bad
+	$(MAKE) HANDOFF_RELEASE=1.1 handoff check-views check-views-case
+
+# Release 1.2 from a clean checkout: its synthesis and layout, its whole sign-off on the kit's libraries, the own
+# checks of its layout and its views. The 1.0 final DEF, whose ports, pins and outline 1.2 keeps, is built too.
+# SIGNOFF_FLAGS=--record renews the configuration's row of runs/signoff.csv from the same run.
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+signoff: gds lowpower-gds
+	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lowpower
+	$(MAKE) own-checks
+
+# Release 1.1 as it was signed off: the 1.0 layout and its whole sign-off as released, the ECO and its whole
+# sign-off, one after the other, the own checks of the ECO's layout, and its GDS against release 1.1's manifest
+signoff-1.1: gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) eco
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco
-	$(MAKE) own-checks
+	$(MAKE) own-checks-1.1
+	$(MAKE) release-1.1-gds
 
-# The release bars on the released layout (1.1, the ECO's) and its views
-.PHONY: release release-1.0
+# The release bars on the released layout (1.2) and its views
+.PHONY: release release-1.1 release-1.0
 release: handoff
-	signoff run $(ECO_CONFIG) --release --out $(BUILD)/signoff/release
+	signoff run $(LP_CONFIG) --release --out $(BUILD)/signoff/release
 
-# The release bars of 1.0, as it was released
+# The release bars of 1.1 and of 1.0, as they were released
+release-1.1: eco
+	$(MAKE) HANDOFF_RELEASE=1.1 handoff
+	signoff run $(ECO_CONFIG) --release --out $(BUILD)/signoff/release_1.1
+
 release-1.0: gds
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release_1.0
 

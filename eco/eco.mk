@@ -91,3 +91,30 @@ eco-check-hold-buffers: $(ECO_DIR)/4_final.odb
 eco-check-topmetal2: $(ECO_DIR)/final.gds
 	tclsh scripts/check_topmetal2.tcl $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
 
+
+# Release 1.1's GDS, rebuilt, against release 1.1's manifest
+# The stream writes the time of writing into the GDS library and structure headers. The copy takes release 1.1's
+# time in those headers, so that every other byte is compared.
+RELEASE_1_1_GDS_TIME := 2026-12-26T07:17:43
+RELEASE_1_1_MANIFEST := runs/release_2/manifest.txt
+RELEASE_1_1_DIR := $(BUILD)/release_1.1
+
+define release_gds_compare
+mkdir -p $(RELEASE_1_1_DIR) && cp $(ECO_DIR)/final.gds $(RELEASE_1_1_DIR)/$(2).gds \
+  && python3 scripts/gds_stamp.py $(RELEASE_1_1_DIR)/$(2).gds $(1) \
+  && released=$$(awk '$$1 == "harrisite_tap.gds" {print $$3}' $(RELEASE_1_1_MANIFEST)) \
+  && rebuilt=$$(sha256sum $(RELEASE_1_1_DIR)/$(2).gds | cut -d' ' -f1) \
+  && echo "release 1.1 GDS: manifest $$released, rebuilt $$rebuilt" \
+  && test -n "$$released" && test "$$released" = "$$rebuilt"
+endef
+
+.PHONY: release-1.1-gds release-1.1-gds-case
+release-1.1-gds: $(ECO_DIR)/final.gds
+	@$(call release_gds_compare,$(RELEASE_1_1_GDS_TIME),harrisite_tap) || { echo "release-1.1-gds FAIL"; exit 1; }
+	@echo "release-1.1-gds pass: the rebuilt GDS equals release 1.1's byte for byte"
+
+# Stamped with another time, the same GDS must differ
+release-1.1-gds-case: $(ECO_DIR)/final.gds
+	@if $(call release_gds_compare,2026-12-26T07:17:44,case); then \
+	  echo "release-1.1-gds-case: a GDS of another time passed"; exit 1; fi
+	@echo "release-1.1-gds-case: a GDS of another time failed, as it must"

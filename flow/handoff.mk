@@ -1,10 +1,22 @@
-# Hand-off views of the final layout: release 1.1, the ECO's database, on the kit's installed libraries
+# Hand-off views of the final layout on the kit's installed libraries: release 1.2 by default, or release 1.1
+# (the ECO's database) with HANDOFF_RELEASE=1.1, in a folder of its own
 
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_RELEASE ?= 1.2
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_DIR := $(BUILD)/handoff_1.1
+HANDOFF_WORK := $(BUILD)/handoff_1.1_work
 HANDOFF_ODB := $(ECO_DIR)/4_final.odb
 HANDOFF_DEF := $(ECO_DIR)/final.def
 HANDOFF_LAYOUT_GDS := $(ECO_DIR)/final.gds
+else ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_ODB := $(BUILD)/lowpower/pnr/9_final.odb
+HANDOFF_DEF := $(BUILD)/lowpower/pnr/final.def
+HANDOFF_LAYOUT_GDS := $(BUILD)/lowpower/pnr/final.gds
+else
+$(error HANDOFF_RELEASE is 1.1 or 1.2, not $(HANDOFF_RELEASE))
+endif
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 HANDOFF_RC_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
@@ -87,7 +99,7 @@ $(HANDOFF_DIR)/dont_use_cells.txt: $(CELLS_DIR)/dont_use.txt
 
 $(HANDOFF_DIR)/MANIFEST.txt: flow/handoff_manifest.py $(HANDOFF_FILES)
 	python3 flow/handoff_manifest.py --dir $(HANDOFF_DIR) --commands $(HANDOFF_WORK)/commands \
-	  --commit "$$(git describe --always --dirty)" --command "make handoff" $(notdir $(HANDOFF_FILES)) > $@.part
+	  --commit "$$(git describe --always --dirty)" --command "make handoff HANDOFF_RELEASE=$(HANDOFF_RELEASE)" $(notdir $(HANDOFF_FILES)) > $@.part
 	mv $@.part $@
 
 .PHONY: handoff
@@ -175,3 +187,22 @@ check-views-case: scripts/check_views.py scripts/check_views_sdc.tcl $(VIEWS_LEF
 	grep -qF "$$(sed -n 's/^# expect //p' $(VIEWS_SDC_CASE))" $$name.log \
 	  || { cat $$name.log; echo "check-views-case: $(VIEWS_SDC_CASE) failed for another reason"; exit 1; }; \
 	grep "^FAIL" $$name.log; echo "check-views-case: $(VIEWS_SDC_CASE) failed, as it must"
+
+# The abstract's pins against those of the 1.0 layout, which 1.1 kept: the drop-in must not move a pin
+LEF_PINS_REFERENCE := $(BUILD)/handoff_reference/harrisite_tap.lef
+
+$(LEF_PINS_REFERENCE): flow/handoff_lef.tcl $(PNR_DIR)/9_final.odb
+	@mkdir -p $(dir $@)
+	HANDOFF_ODB=$(PNR_DIR)/9_final.odb HANDOFF_LEF=$@ $(PNR) -log $(dir $@)lef.log flow/handoff_lef.tcl > /dev/null \
+	  || { tail -20 $(dir $@)lef.log; exit 1; }
+
+.PHONY: check-lef-pins check-lef-pins-case
+check-lef-pins: scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(HANDOFF_LEF)
+	python3 scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(HANDOFF_LEF)
+
+check-lef-pins-case: scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(HANDOFF_LEF) tests/cases/lef_pins_shifted.txt
+	@if python3 scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(HANDOFF_LEF) --case tests/cases/lef_pins_shifted.txt \
+	  > $(HANDOFF_WORK)/lef_pins_case.log; then echo "check-lef-pins-case: a moved pin passed"; exit 1; fi
+	@grep -q "^FAIL pin drain_ready differs" $(HANDOFF_WORK)/lef_pins_case.log \
+	  || { cat $(HANDOFF_WORK)/lef_pins_case.log; echo "check-lef-pins-case: failed for another reason"; exit 1; }
+	@echo "check-lef-pins-case: the moved pin drain_ready failed, as it must"
