@@ -3,4 +3,4 @@ source flow/lowpower_cts.tcl
 
 # Banks whose registers lie far apart, such as the register bank's settings of all eight streams, get a copy of
 # their gate at each group of registers
-set cts(options) {-clone_clock_gates}
+lappend cts(options) -clone_clock_gates
