@@ -259,6 +259,9 @@ set_io_pin_constraint -pin_names [port_list $floorplan(south_ports)] \
   -region bottom:$middle_lx-[expr {$middle_lx + $middle_width}]
 place_pins -hor_layers $floorplan(pin_layer_horizontal) -ver_layers $floorplan(pin_layer_vertical) \
   -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+if {[info exists ::env(FLOOR_PINS_DEF)] && $::env(FLOOR_PINS_DEF) ne ""} {
+  source flow/pins_from_def.tcl
+}
 
 # Figures
 set figures [open [report_file floorplan.txt] w]

@@ -33,7 +33,8 @@ OPENROAD := openroad -exit -no_splash -threads 8
 
 FLOW_OVERRIDES ?=
 POST_TREE_TCL ?=
-export FLOW_OVERRIDES POST_TREE_TCL
+FLOOR_PINS_DEF ?=
+export FLOW_OVERRIDES POST_TREE_TCL FLOOR_PINS_DEF
 
 FLOW_COMMON := flow/load.tcl tools/pnr.mk $(SDC_FILE) $(DONT_USE_FILE) $(FLOW_OVERRIDES)
 

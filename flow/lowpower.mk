@@ -2,9 +2,12 @@
 
 LP_PNR_DIR := $(LP_DIR)/pnr
 LP_GRT_INPUT ?= 6_spares
+
+# The pins of the 1.0 layout, which 1.1 kept
+LP_PINS_DEF := $(BUILD)/pnr/final.def
 LP_FLOW = $(MAKE) --no-print-directory LOWPOWER=1 PNR_DIR=$(LP_PNR_DIR) NETLIST=$(LP_NETLIST) \
   FLOW_OVERRIDES=flow/lowpower.tcl GRT_INPUT=$(LP_GRT_INPUT) PNR_PLACE_HOOK=tools/pnr_place_lowpower.tcl PNR_CTS_HOOK=tools/pnr_cts_lowpower.tcl \
-  POST_TREE_TCL=flow/lowpower_tree.tcl
+  POST_TREE_TCL=flow/lowpower_tree.tcl FLOOR_PINS_DEF=$(LP_PINS_DEF)
 
 # Stages that release 1.2 adds after the clock tree: scan chains stitched anew by clock gate, and spare cells
 ifeq ($(LOWPOWER),1)
@@ -15,24 +18,25 @@ $(PNR_DIR)/6_restitch.odb: flow/scan_restitch.tcl flow/settings/restitch.tcl flo
 $(PNR_DIR)/6_spares.odb: flow/spares.tcl flow/settings/spares.tcl $(PNR_DIR)/6_restitch.odb $(FLOW_COMMON)
 	$(call pnr_stage,6_spares,flow/spares.tcl)
 
+$(PNR_DIR)/1_floorplan.odb: flow/pins_from_def.tcl $(LP_PINS_DEF)
 $(PNR_DIR)/5_place.odb: flow/lowpower_place.tcl
 $(PNR_DIR)/6_cts.odb: flow/lowpower_cts.tcl flow/lowpower_tree.tcl
 endif
 
 .PHONY: lowpower-place lowpower-cts lowpower-grt lowpower-route lowpower-gds
-lowpower-place: $(LP_NETLIST)
+lowpower-place: $(LP_NETLIST) $(PNR_DIR)/9_final.odb
 	$(LP_FLOW) $(LP_PNR_DIR)/5_place.odb $(LP_PNR_DIR)/reports/5_place.png
 
-lowpower-cts: $(LP_NETLIST)
+lowpower-cts: $(LP_NETLIST) $(PNR_DIR)/9_final.odb
 	$(LP_FLOW) $(LP_PNR_DIR)/6_cts.odb $(LP_PNR_DIR)/reports/6_cts.png
 
-lowpower-grt: $(LP_NETLIST)
+lowpower-grt: $(LP_NETLIST) $(PNR_DIR)/9_final.odb
 	$(LP_FLOW) $(LP_PNR_DIR)/7_grt.odb $(LP_PNR_DIR)/reports/7_grt.png
 
-lowpower-route: $(LP_NETLIST)
+lowpower-route: $(LP_NETLIST) $(PNR_DIR)/9_final.odb
 	$(LP_FLOW) $(LP_PNR_DIR)/8_shift.odb
 
-lowpower-gds: $(LP_NETLIST)
+lowpower-gds: $(LP_NETLIST) $(PNR_DIR)/9_final.odb
 	$(LP_FLOW) $(LP_PNR_DIR)/final.gds $(LP_PNR_DIR)/reports/9_final.png
 
 # Own checks of release 1.2's layout
@@ -56,4 +60,21 @@ lowpower-scan-shift:
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_SHIFT_NETLIST=$(LP_PNR_DIR)/final.v \
 	  SCAN_SHIFT_CHAINS=$(LP_PNR_DIR)/chains.txt OWN_DIR=$(LP_OWN_DIR)
 
-lowpower-checks: lowpower-check-hold-buffers lowpower-check-topmetal2 lowpower-utilization lowpower-scan-shift
+# Slew and fanout behind every clock gate once the tree is built, the hold buffers by endpoint class and stage, and
+# the insertion of each clock at three corners on sign-off's parasitics, against sign-off's own figures
+LP_SIGNOFF_RUN := $(BUILD)/signoff/lowpower
+
+.PHONY: lowpower-gate-outputs lowpower-hold-report lowpower-insertion
+lowpower-gate-outputs:
+	$(MAKE) --no-print-directory check-gate-outputs GATE_DEF=$(LP_PNR_DIR)/6_cts.def GATE_OUT=$(LP_OWN_DIR)/gate_outputs.txt
+
+lowpower-hold-report:
+	$(MAKE) --no-print-directory hold-report HOLD_REPORT_DEF=$(LP_PNR_DIR)/final.def HOLD_REPORT_OUT=$(LP_OWN_DIR)/hold_report.txt
+
+lowpower-insertion:
+	$(MAKE) --no-print-directory clock-insertion INSERTION_DEF=$(LP_PNR_DIR)/final.def \
+	  INSERTION_SPEF_DIR=$(LP_SIGNOFF_RUN)/parasitics INSERTION_SIGNOFF=$(LP_SIGNOFF_RUN)/report.json \
+	  INSERTION_OUT=$(LP_OWN_DIR)/clock_insertion.txt
+
+lowpower-checks: lowpower-check-hold-buffers lowpower-check-topmetal2 lowpower-utilization lowpower-scan-shift \
+  lowpower-gate-outputs check-gate-outputs-case lowpower-hold-report lowpower-insertion

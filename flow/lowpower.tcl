@@ -1,6 +1,23 @@
 # Settings of release 1.2 over those of the 1.0 flow
 
-# Mean clock arrival at the registers of each clock after the tree, slow corner, in ns: the 1.0 tree's
-# (reports/6_cts_tree.txt of the 1.0 flow), which 1.1 kept. The axi_clk delay of the 1.0 flow is left out.
-set cts(insertion_targets) {rx_clk 2.067 axi_clk 1.674}
+# Mean clock arrival at all registers of each clock after the tree, slow corner, by the placement's estimate, in ns
+# Sign-off, which extracts the routed layout, read the 1.2 trees 0.08 ns (axi_clk) and 0.14 ns (rx_clk) earlier
+# than this estimate (lp_try3), so each target is 1.1's sign-off figure (1.518 and 2.034 ns) plus that offset. The
+# axi_clk delay of the 1.0 flow is left out.
+set cts(insertion_targets) {rx_clk 2.174 axi_clk 1.598}
 set cts(delay_tolerance) 10.0
+
+# Port budgets from a loaded tree
+# The constraints count each port budget from the register nearest the mean clock arrival when they are read, and
+# load_design reads them before any parasitics: on the 1.0 layout the register so picked arrived 0.07 ns before the
+# mean, which read the drain_ready paths 0.08 ns better than sign-off. Stages after the tree read them again on
+# the placement's parasitics.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  estimate_parasitics -placement
+  read_sdc $::env(SDC_FILE)
+}
+
+# buf_4 drives the sink clusters, where eight register clock pins leave its slew well under the limit: with it
+# throughout the tree the workload took 78.3 mW against 86.7 (lp_try3 against lp_try2), but the trees came out
+# 0.06 to 0.13 ns later. The levels above keep the 1.0 flow's buf_8 and buf_16.
+set cts(options) {-sink_clustering_buffer sg13g2_buf_4}

@@ -63,3 +63,21 @@ puts "drain_ready: $trunk trunk nets kept from repairs"
 
 join_fences
 detailed_placement
+
+# Port buffers
+# Timing repair on global routes took the buffer of core_rst_n out and left the port driving its reset logic
+# straight, which every digital port must not do. The buffer at each port is kept from repairs, but for the scan
+# ports, whose buffers the chains are stitched to again after the tree; that stage keeps them.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [string match scan_* [$bterm getName]]} {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {[llength $cells] == 1 && [regexp {^sg13g2_buf_[0-9]+$} [[[lindex $cells 0] getMaster] getName]]} {
+    [lindex $cells 0] setDoNotTouch 1
+    incr kept
+  }
+}
+puts "Ports: $kept port buffers kept from repairs"

@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/settings/scan.tcl
 source flow/settings/restitch.tcl
+source flow/settings/place.tcl
 source flow/report.tcl
 
 set ::clock_tree_built 1
@@ -454,11 +455,34 @@ puts "Restitch: hops across groups $crossings_before before, $crossings_after af
 puts "Restitch: late hops $late_before before, $late_after after"
 puts "Restitch: [tcl::mathop::+ {*}[dict values $removed]] cells of the old hops taken out"
 
+# Electrical repair of the new hops
+# A hop adds its wire to the launching register's Q net, up to 0.4 pF where it is long, which global routing's
+# repair does not always bring back under the limits of slew and capacitance.
+estimate_parasitics -placement
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+join_fences
+detailed_placement
+check_placement -verbose
+
 # Timing with the new hops, which have no hold buffers yet
 estimate_parasitics -placement
 set stream [open [report_file 6_restitch_timing.txt] w]
 timing_summary $stream
 close $stream
+
+# The scan ports' buffers, now stitched, are kept from later repairs like those of the other ports
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set cells [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+  if {[llength $cells] == 1 && [regexp {^sg13g2_buf_[0-9]+$} [[[lindex $cells 0] getMaster] getName]]} {
+    [lindex $cells 0] setDoNotTouch 1
+    incr kept
+  }
+}
+puts "Restitch: $kept scan port buffers kept from repairs"
 
 # Chain list
 set stream [open $::env(RESULTS_DIR)/chains.txt w]
