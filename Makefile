@@ -16,6 +16,9 @@ include scripts/signoff.mk
 include eco/eco.mk
 include flow/handoff.mk
 include flow/lowpower.mk
+include scripts/power.mk
+include scripts/correlation.mk
+include scripts/lowpower_checks.mk
 
 # Netlist of the placed design
 $(PNR_DIR)/5_place.v: flow/write_netlist.tcl $(PNR_DIR)/5_place.odb
