@@ -86,8 +86,13 @@ $(PNR_DIR)/8_shift.odb: flow/route_shift.tcl flow/settings/route.tcl flow/report
 $(PNR_DIR)/9_final.odb: flow/finish.tcl flow/settings/finish.tcl flow/report.tcl $(PNR_DIR)/8_shift.odb $(FLOW_COMMON)
 	$(call pnr_stage,9_final,flow/finish.tcl)
 
+# GDS_TIME, where a release sets it, takes the place of the time of writing in the GDS headers, so that the GDS
+# rebuilds byte for byte
+GDS_TIME ?=
+
 $(PNR_DIR)/final.gds: flow/stream.py $(PNR_DIR)/9_final.odb
 	$(PYTHON_EXE) flow/stream.py $(PNR_DIR)/final.def $(KIT) $@ > $(LOG_DIR)/stream.log 2>&1 || { tail -20 $(LOG_DIR)/stream.log; exit 1; }
+	$(if $(GDS_TIME),python3 scripts/gds_stamp.py $@ $(GDS_TIME))
 
 $(PNR_DIR)/reports/%.png: flow/picture.tcl $(PNR_DIR)/%.odb
 	@mkdir -p $(REPORTS_DIR)

@@ -5,9 +5,12 @@ LP_GRT_INPUT ?= 6_spares
 
 # The pins of the 1.0 layout, which 1.1 kept
 LP_PINS_DEF := $(BUILD)/pnr/final.def
+
+# The time that release 1.2's GDS headers carry
+LP_GDS_TIME := 2026-12-26T12:00:00
 LP_FLOW = $(MAKE) --no-print-directory LOWPOWER=1 PNR_DIR=$(LP_PNR_DIR) NETLIST=$(LP_NETLIST) \
   FLOW_OVERRIDES=flow/lowpower.tcl GRT_INPUT=$(LP_GRT_INPUT) PNR_PLACE_HOOK=tools/pnr_place_lowpower.tcl PNR_CTS_HOOK=tools/pnr_cts_lowpower.tcl \
-  POST_TREE_TCL=flow/lowpower_tree.tcl FLOOR_PINS_DEF=$(LP_PINS_DEF)
+  POST_TREE_TCL=flow/lowpower_tree.tcl FLOOR_PINS_DEF=$(LP_PINS_DEF) GDS_TIME=$(LP_GDS_TIME)
 
 # Stages that release 1.2 adds after the clock tree: scan chains stitched anew by clock gate, and spare cells
 ifeq ($(LOWPOWER),1)
@@ -76,5 +79,37 @@ lowpower-insertion:
 	  INSERTION_SPEF_DIR=$(LP_SIGNOFF_RUN)/parasitics INSERTION_SIGNOFF=$(LP_SIGNOFF_RUN)/report.json \
 	  INSERTION_OUT=$(LP_OWN_DIR)/clock_insertion.txt
 
+# Release 1.1's mean arrival at all registers of each clock, slow, typical and fast, in ns (signoff_3), which the
+# chip balances to: 1.2 must stay within 50 ps at every corner, and its gated registers within 50 ps of the
+# ungated ones at fast
+LP_INSERTION_REFERENCE := core_clk=1.750,1.119,0.757 rx_clk=2.034,1.303,0.879 axi_clk=1.518,0.971,0.670
+
+.PHONY: lowpower-insertion-bounds lowpower-insertion-bounds-case
+lowpower-insertion-bounds: scripts/insertion_bounds.py
+	python3 scripts/insertion_bounds.py $(LP_SIGNOFF_RUN)/report.json $(LP_OWN_DIR)/clock_insertion.txt \
+	  $(addprefix --reference ,$(LP_INSERTION_REFERENCE))
+
+lowpower-insertion-bounds-case: scripts/insertion_bounds.py tests/cases/insertion_reference_shifted.txt
+	@if python3 scripts/insertion_bounds.py $(LP_SIGNOFF_RUN)/report.json $(LP_OWN_DIR)/clock_insertion.txt \
+	  $(addprefix --reference ,$$(grep -v '^#' tests/cases/insertion_reference_shifted.txt)) > $(LP_OWN_DIR)/insertion_case.log; then \
+	  echo "lowpower-insertion-bounds-case: a core_clk 0.1 ns off passed"; exit 1; fi
+	@grep -q "^FAIL core_clk at slow" $(LP_OWN_DIR)/insertion_case.log \
+	  || { cat $(LP_OWN_DIR)/insertion_case.log; echo "lowpower-insertion-bounds-case: failed for another reason"; exit 1; }
+	@echo "lowpower-insertion-bounds-case: a core_clk 0.1 ns off failed, as it must"
+
 lowpower-checks: lowpower-check-hold-buffers lowpower-check-topmetal2 lowpower-utilization lowpower-scan-shift \
-  lowpower-gate-outputs check-gate-outputs-case lowpower-hold-report lowpower-insertion
+  lowpower-gate-outputs check-gate-outputs-case lowpower-hold-report lowpower-insertion lowpower-insertion-bounds \
+  lowpower-insertion-bounds-case
+
+# Insertion of each clock on the routed layout before sign-off: the hand-off extraction, which reads the DEF as
+# sign-off does, and the insertion table on it
+LP_EARLY_SPEF_DIR := $(LP_DIR)/insertion_spef
+
+.PHONY: lowpower-insertion-early
+lowpower-insertion-early:
+	@mkdir -p $(LP_EARLY_SPEF_DIR)
+	HANDOFF_DEF=$(LP_PNR_DIR)/final.def HANDOFF_DIR=$(LP_EARLY_SPEF_DIR) HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) \
+	  HANDOFF_RC_SCALE="$(HANDOFF_RC_SCALE)" $(OPENROAD) -log $(LP_EARLY_SPEF_DIR)/spef.log flow/handoff_spef.tcl > /dev/null
+	for corner in $(HANDOFF_CORNERS); do ln -sf harrisite_tap_$$corner.spef $(LP_EARLY_SPEF_DIR)/$$corner.spef; done
+	$(MAKE) --no-print-directory clock-insertion INSERTION_DEF=$(LP_PNR_DIR)/final.def INSERTION_SPEF_DIR=$(LP_EARLY_SPEF_DIR) \
+	  INSERTION_OUT=$(LP_DIR)/insertion_early.txt

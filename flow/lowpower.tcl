@@ -21,3 +21,22 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # throughout the tree the workload took 78.3 mW against 86.7 (lp_try3 against lp_try2), but the trees came out
 # 0.06 to 0.13 ns later. The levels above keep the 1.0 flow's buf_8 and buf_16.
 set cts(options) {-sink_clustering_buffer sg13g2_buf_4}
+
+# Sink clusters of seven
+# With buf_4 at clusters of eight the core_clk tree came 0.07 ns later than 1.1's at every corner (lp_try4), and
+# 0.05 ns earlier with clusters of six (lowpower_4).
+set cts(cluster_size) 7
+
+# Parasitics of global routes at sign-off's corners
+# Sign-off extracts the slow corner with 12% more capacitance than the nominal rules and the fast corner with 12%
+# less, and takes the technology LEF's via resistance, ten times the platform's. On lowpower_5 the flow read the
+# filter window path from stream 6's read select at +0.69 ns and sign-off at -0.10 ns: on its long wires the
+# weak read multiplexer saw 12% more load at 1.2 ns of slew. Global routes are now priced as sign-off extracts.
+foreach {layer resistance capacitance} {Metal1 8.54576E-03 1e-10 Metal2 2.53519E-03 1.69121E-04
+    Metal3 1.54329E-03 1.82832E-04 Metal4 6.31424E-04 1.66454E-04 Metal5 6.84051E-04 8.57431E-05} {
+  set_layer_rc -corner slow -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.12}]
+  set_layer_rc -corner fast -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 0.88}]
+}
+foreach {via resistance} {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 4.0E-3 TopVia2 2.2E-3} {
+  set_layer_rc -via $via -resistance $resistance
+}

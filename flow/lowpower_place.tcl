@@ -3,7 +3,8 @@
 # FIFO read select drivers
 # Each one-hot select bit fans out to the AND-OR read mux of its entry, about 150 fF, which the smallest inverter
 # drove at 0.78 ns of slew in 1.0 and which set the filter window class. Its flip-flop and the buffers and
-# inverters of its fan-out tree take the larger sizes.
+# inverters of its fan-out tree take the larger sizes, and keep them: the clock tree's repair had sized them down
+# again (lowpower_5).
 set block [ord::get_db_block]
 set resized 0
 foreach inst [$block getInsts] {
@@ -15,6 +16,7 @@ foreach inst [$block getInsts] {
     replace_cell [get_cells [$inst getName]] $larger
     incr resized
   }
+  $inst setDoNotTouch 1
   set nets [list [[$inst findITerm Q] getNet]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
@@ -31,6 +33,7 @@ foreach inst [$block getInsts] {
         replace_cell [get_cells [$load getName]] sg13g2_${kind}_4
         incr resized
       }
+      $load setDoNotTouch 1
       foreach output [$load getITerms] {
         if {[$output isOutputSignal]} {
           lappend nets [$output getNet]

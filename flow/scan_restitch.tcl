@@ -346,11 +346,15 @@ foreach item $chains {
     set data [$inst findITerm SCD]
     set old [$data getNet]
     if {$old ne $previous} {
+      # A register that repairs must keep as it is, such as a FIFO read select, still takes its new scan hop
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       if {$old ne "NULL"} {
         lappend dropped [$old getName]
         $data disconnect
       }
       $data connect $previous
+      $inst setDoNotTouch $kept
       incr reconnected
     }
     set output [$inst findITerm Q]
@@ -374,9 +378,17 @@ foreach item $chains {
   }
   set old [$input getNet]
   if {$old ne $previous} {
+    set owner [expr {$input eq $port ? "" : [$input getInst]}]
+    set kept [expr {$owner eq "" ? 0 : [$owner isDoNotTouch]}]
+    if {$owner ne ""} {
+      $owner setDoNotTouch 0
+    }
     lappend dropped [$old getName]
     $input disconnect
     $input connect $previous
+    if {$owner ne ""} {
+      $owner setDoNotTouch $kept
+    }
   }
 }
 
