@@ -36,8 +36,9 @@ ci-signoff:
 	signoff run $(ECO_CONFIG) --only lock --out $(BUILD)/signoff/ci_eco
 	signoff run $(LP_CONFIG) --only lock --out $(BUILD)/signoff/ci_lowpower
 
-# The flow through global placement, the equivalence of its netlist with the RTL, and the own checks
-ci-checks: place check-floorplan check-floorplan-case test-cells reset-x reset-x-bad
+# The flow through global placement, the equivalence of its netlist with the RTL, release 1.2's synthesis and its
+# equivalence, and the own checks
+ci-checks: place check-floorplan check-floorplan-case test-cells reset-x reset-x-bad lowpower-synth lowpower-equiv
 	$(MAKE) equiv-scan SCAN_NETLIST=$(PNR_DIR)/5_place.v
 
 ci-early: $(PNR_DIR)/5_place.odb
