@@ -19,6 +19,7 @@ include flow/lowpower.mk
 include scripts/power.mk
 include scripts/correlation.mk
 include scripts/lowpower_checks.mk
+include tests/gatesim/gatesim.mk
 
 # Netlist of the placed design
 $(PNR_DIR)/5_place.v: flow/write_netlist.tcl $(PNR_DIR)/5_place.odb
@@ -58,7 +59,7 @@ drain-latency-bad:
 .PHONY: own-checks own-checks-1.1 signoff signoff-1.1
 own-checks: test-cells reset-x reset-x-bad drain-latency drain-latency-bad \
   reset-sweep-bad bench-assert-bad bench-random bench-random-bad bench-sim-random internal-bench internal-bench-bad \
-  check-hold-buffers-case check-topmetal2-case utilization-bad lowpower-checks \
+  check-hold-buffers-case check-topmetal2-case utilization-bad lowpower-checks lowpower-gatesim \
   handoff check-views check-views-case check-lef-pins check-lef-pins-case
 
 # The same on release 1.1's layout, the ECO's, with its views in a folder of their own

@@ -187,3 +187,63 @@ A second reading of the plan found four more cases.
      - Passed at ``530e5f9``: setup +0.250 ns at slow and hold +0.062 ns at fast on the installed library; the
        clean rebuild ended SIGNOFF PASS on both configurations (``signoff_3``) and the release run SIGNOFF PASS
        with nothing open (``release_2``).
+   * - D1
+     - The testbench holds every reset low from time 0, so no reset edge occurs and a register with an asynchronous
+       reset is cleared in simulation only by a clock edge. A gate inferred in front of ``u_regs`` settings, loaded
+       only on a register write, stays shut in reset, and a gate-level run from a random start leaves them random:
+       streams come up enabled and time runs at a random increment.
+     - high
+     - Every inferred gate is held open while its registers' reset is asserted: its ``SCE`` is ``scan_en`` or the
+       reset asserted, through one ``sg13g2_nand2b_1`` for each reset net (``flow/gate_open.tcl``), as the RTL's
+       gates are held open.
+     - Sign-off's ``gatesim`` (the bench on the synthesized and final netlists from three random starts and from
+       all ones); the project's ``make gatesim-random`` on both netlists, and ``make gatesim-random-bad`` on the
+       synthesizer's own netlist, whose gates stay shut in reset and which must fail.
+     - Passed at the commit of the README's Release 1.2 section (``signoff_4``): ``gatesim`` 24 of 24; the own
+       random-start runs pass on both netlists, and the bad netlist fails on the time calibration (``gatesim_1``).
+   * - D2
+     - Chains stitched by place before the tree put neighbours behind different gates; a gated leaf arrives 0.08
+       to 0.12 ns later at fast, and each such shift hop needs two or three ``buf_2``. About 600 such hops use up
+       the room for hold buffers.
+     - high
+     - The chains are stitched again after the tree, ordered by clock gate and then by place
+       (``flow/scan_restitch.tcl``); the gated registers' mean arrival at fast is bounded against the ungated
+       ones'; the 8% is taken of the 1.2 area.
+     - The hold-buffer report by endpoint class and stage (``make lowpower-hold-report``), the 8% check, shift
+       through every chain on the final netlist (``make lowpower-scan-shift``), and the gated-to-ungated bound
+       (``make lowpower-insertion-bounds``).
+     - Passed (``signoff_4``): hops between gate groups 2,917 before the new stitching and 424 after; 6,734 hold buffers, 4.58% of 1.2's cell area (1.1: 9,362 and 6.52%), 335 of them on scan hops (1.1: 2,214);
+       all 16 chains shift; gated registers within 26 ps (``rx_clk`` behind the RTL's gates) and 14 ps (``core_clk`` behind inferred gates) of the ungated at fast.
+   * - D3
+     - ``sg13g2_slgcp_1`` (one drive) behind a 10-bit bank sees fanout 10 against the limit of 8 and about 0.17 ns
+       of slew against 150 ps; a clock of few registers may be left without a tree.
+     - medium
+     - At most eight registers behind each inferred gate; each gate placed among its registers before the tree,
+       and the tree built with the fences lifted, so that its buffers stand by their registers; a flow check of
+       fanout and slew behind every gate after the tree, with its failing case.
+     - ``make lowpower-gate-outputs`` after the tree and ``make check-gate-outputs-case``; sign-off's
+       ``electrical`` and ``clocks``.
+     - Passed (``signoff_4``): 425 gates (16 of the RTL, 409 inferred), each inferred gate clocking 3 to 8 registers, at most 8 loads on any net behind a gate, worst slew behind a gate 72.4 ps at typical after the tree; the bad case of one gate driving 12 registers fails; ``electrical`` and
+       ``clocks`` pass.
+   * - D4
+     - 1.1's +0.250 ns came from its ECO. Gating delays launches into ungated captures, such as the writers'
+       header fields into ``u_drain.pair_key``, and the filter window path starts at the FIFO read select.
+     - high
+     - The writers' header fields and each FIFO's read pointer and read select stay ungated; the read select's
+       flip-flops and inverters are sized up after placement and kept so; the ``drain_ready`` trunk is kept from
+       repairs; global routes are priced as sign-off extracts; the flow's timing is compared with sign-off's by
+       class.
+     - Sign-off's goals of +0.10 ns at slow in both modes; the correlation table (``make correlation``).
+     - Passed (``signoff_4``): setup +0.719 ns in ``func`` and +22.283 ns in ``shift`` at slow, hold +0.044 ns; the router on sign-off's parasitics agrees within 5 ps on every
+       class's worst endpoint but for the output ports (``correlation_2``). ``lowpower_5`` missed by 0.099 ns on
+       the read select path before the last two mends.
+   * - D5
+     - The chip balances to 1.1's insertion delays. Gated branches a gate later move each clock's mean by 0.1 ns or
+       more, and every port budget shifts at the chip.
+     - high
+     - The tree balances gated branches, tapped higher; delay buffers at the ``rx_clk`` and ``axi_clk`` ports;
+       sink clusters sized so that ``core_clk`` comes within bound; each clock's mean stays within 50 ps of 1.1's
+       at each corner.
+     - Sign-off's mean arrival of each clock at three corners beside 1.1's, within 50 ps (``make
+       lowpower-insertion-bounds``); the integration notes.
+     - Passed (``signoff_4``): ``core_clk`` +21, +17 and +16 ps at slow, typical and fast, ``rx_clk`` -26, +7 and +32 ps, ``axi_clk`` -7, -27 and -27 ps.

@@ -91,7 +91,7 @@ lowpower-insertion-bounds: scripts/insertion_bounds.py
 
 lowpower-insertion-bounds-case: scripts/insertion_bounds.py tests/cases/insertion_reference_shifted.txt
 	@if python3 scripts/insertion_bounds.py $(LP_SIGNOFF_RUN)/report.json $(LP_OWN_DIR)/clock_insertion.txt \
-	  $(addprefix --reference ,$$(grep -v '^#' tests/cases/insertion_reference_shifted.txt)) > $(LP_OWN_DIR)/insertion_case.log; then \
+	  $$(grep -v '^#' tests/cases/insertion_reference_shifted.txt | sed 's/^/--reference /') > $(LP_OWN_DIR)/insertion_case.log; then \
 	  echo "lowpower-insertion-bounds-case: a core_clk 0.1 ns off passed"; exit 1; fi
 	@grep -q "^FAIL core_clk at slow" $(LP_OWN_DIR)/insertion_case.log \
 	  || { cat $(LP_OWN_DIR)/insertion_case.log; echo "lowpower-insertion-bounds-case: failed for another reason"; exit 1; }
@@ -113,3 +113,11 @@ lowpower-insertion-early:
 	for corner in $(HANDOFF_CORNERS); do ln -sf harrisite_tap_$$corner.spef $(LP_EARLY_SPEF_DIR)/$$corner.spef; done
 	$(MAKE) --no-print-directory clock-insertion INSERTION_DEF=$(LP_PNR_DIR)/final.def INSERTION_SPEF_DIR=$(LP_EARLY_SPEF_DIR) \
 	  INSERTION_OUT=$(LP_DIR)/insertion_early.txt
+
+# The bench from random starts on the synthesized and the final netlist, whose inferred gates open in reset, and
+# on the synthesizer's own netlist, whose gates stay shut in reset, which must fail
+.PHONY: lowpower-gatesim
+lowpower-gatesim:
+	$(MAKE) --no-print-directory gatesim-random GATESIM_NETLIST=$(LP_NETLIST)
+	$(MAKE) --no-print-directory gatesim-random GATESIM_NETLIST=$(LP_PNR_DIR)/final.v
+	$(MAKE) --no-print-directory gatesim-random-bad
