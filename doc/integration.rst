@@ -3,14 +3,28 @@ Integration notes
 
 These notes are for the chip team that places ``harrisite_tap`` as a hard block. The ports and registers are
 specified in the interface page. ``make handoff`` builds the views listed in the README into ``build/handoff``.
-Every figure below comes from the run named beside it, on the layout of release 1.1, the timing ECO of release
-1.0's routed database, signed off on the kit's installed libraries (run ``signoff_3``; the commit is in the
-README). The ECO kept the outline, pins, straps, clock tree and scan chains of release 1.0 (commit ``182b31b``), so
-those are the same in both releases.
+Every figure below comes from the run named beside it, on the layout of release 1.2, the clock-gated drop-in for
+release 1.1, signed off on the kit's installed libraries (run ``signoff_4``; the commit is in the README). Release
+1.2 keeps the outline, pins, pin order, macro places, straps and power grid of releases 1.0 and 1.1, so those
+are the same in all three. Use release 1.2.
 
-Release 1.0 was signed off on sign-off's default copy of the standard-cell Liberty, revision 0.1.3, and release
-1.1 on the kit's installed Liberty, revision 0.1.4, with the SRAM's kit views, which is what synthesis, the layout
-and the views were built with. Use release 1.1.
+Release 1.0 was signed off on sign-off's default copy of the standard-cell Liberty, revision 0.1.3, and releases
+1.1 and 1.2 on the kit's installed Liberty, revision 0.1.4, with the SRAM's kit views, which is what synthesis,
+the layout and the views were built with.
+
+Replacing release 1.1 with 1.2
+------------------------------
+
+Release 1.2 is the same RTL, synthesized with register clock gating and laid out anew on 1.1's floorplan. It
+draws 81.1 mW on the workload against 1.1's 105.6 mW. The chip keeps its floorplan, its clock tree and its
+budgets: the outline, pins, pin shapes and pin order are 1.1's (sign-off's ``frozen`` check against the 1.0 final
+DEF, and ``make check-lef-pins`` on the abstract), the supply straps are the same, and each clock's insertion lies
+within 32 ps of 1.1's at every corner (below). The port budgets are unchanged.
+
+The chip must take the new GDS, netlists, Liberty views, SPEF and written SDC, and must generate its scan patterns
+again: the chains keep their number, clocks and lengths (110 registers on ``axi_clk``, five of 891 or 892 on
+``rx_clk``, ten of 840 or 841 on ``core_clk``), but their order follows the clock gates, so the register behind
+each shift position differs from 1.1's. In shift every clock gate is open, so the chains shift as before.
 
 Outline and pins
 ----------------
@@ -80,8 +94,9 @@ window at every corner, or the register bus can fail hold at any frequency.
    * - ``axi_clk`` at its port after ``core_clk``, latest
      - +0.4 ns
 
-The insertion delay from each clock port to its registers, for the chip's balancing, is the mean arrival at the
-registers as sign-off measures it on the kit's library (``signoff_3``):
+The insertion delay from each clock port to its registers, for the chip's balancing, is the mean arrival at all
+the registers of each clock as sign-off measures it on the kit's library (``signoff_4``), with release 1.1's
+(``signoff_3``) beside it:
 
 .. list-table::
    :header-rows: 1
@@ -93,19 +108,19 @@ registers as sign-off measures it on the kit's library (``signoff_3``):
      - fast (1.32 V, -40 C)
    * - ``core_clk``
      - 8,406
-     - 1.750 ns
-     - 1.119 ns
-     - 0.757 ns
+     - 1.771 ns (1.1: 1.750)
+     - 1.136 ns (1.1: 1.119)
+     - 0.773 ns (1.1: 0.757)
    * - ``rx_clk``
      - 4,458
-     - 2.034 ns
-     - 1.303 ns
-     - 0.879 ns
+     - 2.008 ns (1.1: 2.034)
+     - 1.310 ns (1.1: 1.303)
+     - 0.911 ns (1.1: 0.879)
    * - ``axi_clk``
      - 110
-     - 1.518 ns
-     - 0.971 ns
-     - 0.670 ns
+     - 1.511 ns (1.1: 1.518)
+     - 0.945 ns (1.1: 0.971)
+     - 0.644 ns (1.1: 0.670)
 
 The SRAM clock pins hang on a separate branch from the ``core_clk`` port and see the clock 0.84 to 0.96 ns after
 it at slow (the flow's final report, ``9_final_tree.txt``). The port timing below already counts from the mean
@@ -147,7 +162,7 @@ Every port is timed with a ``sg13g2_buf_4`` driver and a 10 fF load.
 The hand-off SDC files state these as numbers. The Liberty views carry the same arcs at each corner, one file for
 each mode: ``harrisite_tap_func_CORNER.lib`` from the block's ``func`` timing and ``harrisite_tap_shift_CORNER.lib``
 from its ``shift`` timing, with the same SPEF, for the chip to time its scan chains through the block. Each agrees
-with the block's own timing in its mode within 7.9 ps (``make check-views``, run ``signoff_3``). Their setup and
+with the block's own timing in its mode within VIEWS_PS ps (``make check-views``, run ``signoff_4``). Their setup and
 hold figures include the block's 5% early and late derates, but their delay arcs (clock to output and the clock
 pins' insertion) carry none, so the chip's timer must derate the block instance as it derates its own cells. The
 SDC files name an internal register clock pin as the reference of each budget, so they time the block's own

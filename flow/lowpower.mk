@@ -121,3 +121,8 @@ lowpower-gatesim:
 	$(MAKE) --no-print-directory gatesim-random GATESIM_NETLIST=$(LP_NETLIST)
 	$(MAKE) --no-print-directory gatesim-random GATESIM_NETLIST=$(LP_PNR_DIR)/final.v
 	$(MAKE) --no-print-directory gatesim-random-bad
+
+# The README's picture: release 1.2's final layout, 480 pixels wide
+.PHONY: readme-picture
+readme-picture: $(LP_PNR_DIR)/reports/9_final.png
+	convert $< -resize 480x -colors 256 doc/images/layout.png

@@ -411,10 +411,12 @@ while {[llength $dropped] > 0} {
     odb::dbNet_destroy $net
     continue
   }
+  # A buffer or inverter that repairs keep, such as one of a FIFO read select's, goes too once it drives nothing
   set inst [$driver getInst]
-  if {[$inst isDoNotTouch] || ![regexp $restitch(tree_cells) [[$inst getMaster] getName]]} {
+  if {![regexp $restitch(tree_cells) [[$inst getMaster] getName]]} {
     continue
   }
+  $inst setDoNotTouch 0
   set input [[$inst findITerm A] getNet]
   if {$input ne "NULL"} {
     lappend dropped [$input getName]
