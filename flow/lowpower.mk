@@ -1,6 +1,7 @@
 # Release 1.2: the clock-gated netlist laid out anew on the floorplan of 1.0 and 1.1
 
 LP_PNR_DIR := $(LP_DIR)/pnr
+LP_CONFIG := signoff/harrisite_tap_lowpower.toml
 LP_GRT_INPUT ?= 6_spares
 
 # The pins of the 1.0 layout, which 1.1 kept
