@@ -41,6 +41,7 @@ $(GATESIM_CELLS): $(GATESIM_KIT_CELLS) tests/gatesim/gatesim.mk
 
 # Every start and test on one netlist: netlist, run folder. A run is pass, FAIL (a check of the bench
 # failed and the bench ended itself), TIMEOUT or BROKEN (no verdict of the bench: compile error, crash).
+# The runs take a copy of the netlist, since the flow may write a new one while they go.
 define gatesim_runs
 @test -n "$(SIM_THREADS_FLAG)" || { echo "gatesim FAIL: SIM_THREADS_FLAG is not set (tools/sim.mk)"; exit 1; }
 @test -n "$(SIM_START_ONES)" -a -n "$(SIM_START_RANDOM)" -a -n "$(SIM_START_MODULE_FLAG)" \
@@ -48,12 +49,14 @@ define gatesim_runs
 @case "$(GATESIM_FLOPS)" in liberty|kit) ;; *) echo "gatesim FAIL: GATESIM_FLOPS is liberty or kit"; exit 1;; esac
 @test -f $(1) || { echo "gatesim FAIL: no netlist $(1)"; exit 1; }
 @rm -rf $(2) && mkdir -p $(2)
-@grep -oE "^[[:space:]]*sg13g2_(s?df|dl[hl])[a-z0-9_]*[[:space:]]" $(1) | sed 's/[[:space:]]//g' | sort -u > $(2)/flop_cells.txt
+@cp $(1) $(2)/netlist.v
+@grep -oE "^[[:space:]]*sg13g2_(s?df|dl[hl])[a-z0-9_]*[[:space:]]" $(2)/netlist.v | sed 's/[[:space:]]//g' | sort -u \
+  > $(2)/flop_cells.txt
 @test -s $(2)/flop_cells.txt || { echo "gatesim FAIL: no flops found in $(1)"; exit 1; }
 @test "$(GATESIM_FLOPS)" = kit || ! grep -vxF $(foreach cell,$(GATESIM_EDGE_CELLS),-e $(cell)) $(2)/flop_cells.txt \
   || { echo "gatesim FAIL: flops.v has no model of the cells above"; exit 1; }
-@printf "%s\n" +incdir+tb $(GATESIM_MODELS) $(1) $(TB_FILES) > $(2)/bench.f
-@echo "netlist $(1), $(GATESIM_FLOPS) flop models, $$(wc -l < $(1)) lines"
+@printf "%s\n" +incdir+tb $(GATESIM_MODELS) $(2)/netlist.v $(TB_FILES) > $(2)/bench.f
+@echo "netlist $(1) (md5 $$(md5sum < $(2)/netlist.v | cut -c 1-12), copied to $(2)), $(GATESIM_FLOPS) flop models"
 @begin=$$(date +%s); \
 for start in $(GATESIM_STARTS); do \
   if [ $$start = ones ]; then init="$(SIM_START_ONES)"; else init="$(SIM_START_RANDOM)$$start"; fi; \
@@ -83,9 +86,19 @@ done; \
 echo "all runs $$(( $$(date +%s) - begin )) s"
 endef
 
+# Each start and test once in the folder's record: folder. Two calls on one netlist at a time share
+# the folder, and then neither can be judged.
+GATESIM_RUN_COUNT = $(words $(foreach start,$(GATESIM_STARTS),$(GATESIM_TESTS)))
+
+define gatesim_recorded
+@test -s $(1)/runs.txt || { echo "gatesim FAIL: no runs recorded"; exit 1; }
+@test $$(wc -l < $(1)/runs.txt) -eq $(GATESIM_RUN_COUNT) \
+  || { echo "gatesim FAIL: $(1)/runs.txt holds $$(wc -l < $(1)/runs.txt) runs, not $(GATESIM_RUN_COUNT); another call shared the folder"; exit 1; }
+endef
+
 # Every run must pass
 define gatesim_passed
-@test -s $(1)/runs.txt || { echo "gatesim FAIL: no runs recorded"; exit 1; }
+$(call gatesim_recorded,$(1))
 @awk '$$2 != "pass" { bad++ } END { exit bad > 0 }' $(1)/runs.txt \
   || { echo "gatesim-random FAIL: $$(awk '$$2 != "pass" { printf "%s %s; ", $$1, $$2 }' $(1)/runs.txt)"; exit 1; }
 @echo "gatesim-random pass: $$(wc -l < $(1)/runs.txt) runs on $(2)"
@@ -105,7 +118,7 @@ GATESIM_BAD_DIR := $(GATESIM_BUILD)/$(basename $(notdir $(GATESIM_BAD_NETLIST)))
 
 gatesim-random-bad: $(GATESIM_NEEDS)
 	$(call gatesim_runs,$(GATESIM_BAD_NETLIST),$(GATESIM_BAD_DIR))
-	@test -s $(GATESIM_BAD_DIR)/runs.txt || { echo "gatesim-random-bad FAIL: no runs recorded"; exit 1; }
+	$(call gatesim_recorded,$(GATESIM_BAD_DIR))
 	@! awk '$$2 == "TIMEOUT" || $$2 == "BROKEN"' $(GATESIM_BAD_DIR)/runs.txt | grep . \
 	  || { echo "gatesim-random-bad FAIL: the runs above ended without a verdict of the bench"; exit 1; }
 	@awk '$$2 == "FAIL"' $(GATESIM_BAD_DIR)/runs.txt | grep -q . \
