@@ -33,3 +33,20 @@ harrisite_tap-eco,setup_slack_ns,0.249584
 harrisite_tap-eco,synth_cells,60620
 harrisite_tap-eco,timed_endpoints,70543
 harrisite_tap-eco,wire_length_um,7.30061e+06
+harrisite_tap-lowpower,bench_cycles,40129
+harrisite_tap-lowpower,bench_frames_lost,0
+harrisite_tap-lowpower,bench_line_rate_gbps,4.4
+harrisite_tap-lowpower,cell_area_um2,1.42183e+06
+harrisite_tap-lowpower,core_area_um2,4.54783e+06
+harrisite_tap-lowpower,die_area_um2,4.62128e+06
+harrisite_tap-lowpower,die_aspect,1.59718
+harrisite_tap-lowpower,excepted_endpoints,5254
+harrisite_tap-lowpower,exceptions,26
+harrisite_tap-lowpower,hold_slack_ns,0.022776
+harrisite_tap-lowpower,max_delays_ns,10
+harrisite_tap-lowpower,period_ns,8.695
+harrisite_tap-lowpower,power_mw,81.0985
+harrisite_tap-lowpower,setup_slack_ns,0.802571
+harrisite_tap-lowpower,synth_cells,54114
+harrisite_tap-lowpower,timed_endpoints,71543
+harrisite_tap-lowpower,wire_length_um,7.14707e+06
