@@ -212,8 +212,8 @@ A second reading of the plan found four more cases.
      - The hold-buffer report by endpoint class and stage (``make lowpower-hold-report``), the 8% check, shift
        through every chain on the final netlist (``make lowpower-scan-shift``), and the gated-to-ungated bound
        (``make lowpower-insertion-bounds``).
-     - Passed (``signoff_4``): hops between gate groups 2,917 before the new stitching and 424 after; 6,734 hold buffers, 4.58% of 1.2's cell area (1.1: 9,362 and 6.52%), 335 of them on scan hops (1.1: 2,214);
-       all 16 chains shift; gated registers within 26 ps (``rx_clk`` behind the RTL's gates) and 14 ps (``core_clk`` behind inferred gates) of the ungated at fast.
+     - Passed (``signoff_4``): hops between gate groups 2,917 before the new stitching and 424 after; 7,439 hold buffers, 5.00% of 1.2's cell area (1.1: 9,362 and 6.52%), 344 of them on scan hops (1.1: 2,214);
+       all 16 chains shift; gated registers within 25 ps (``rx_clk`` behind the RTL's gates) and 15 ps (``core_clk`` behind inferred gates) of the ungated at fast.
    * - D3
      - ``sg13g2_slgcp_1`` (one drive) behind a 10-bit bank sees fanout 10 against the limit of 8 and about 0.17 ns
        of slew against 150 ps; a clock of few registers may be left without a tree.
@@ -234,7 +234,7 @@ A second reading of the plan found four more cases.
        repairs; global routes are priced as sign-off extracts; the flow's timing is compared with sign-off's by
        class.
      - Sign-off's goals of +0.10 ns at slow in both modes; the correlation table (``make correlation``).
-     - Passed (``signoff_4``): setup +0.719 ns in ``func`` and +22.283 ns in ``shift`` at slow, hold +0.044 ns; the router on sign-off's parasitics agrees within 5 ps on every
+     - Passed (``signoff_4``): setup +0.803 ns in ``func`` and +22.233 ns in ``shift`` at slow, hold +0.023 ns; the router on sign-off's parasitics agrees within 5 ps on every
        class's worst endpoint but for the output ports (``correlation_2``). ``lowpower_5`` missed by 0.099 ns on
        the read select path before the last two mends.
    * - D5
@@ -246,4 +246,4 @@ A second reading of the plan found four more cases.
        at each corner.
      - Sign-off's mean arrival of each clock at three corners beside 1.1's, within 50 ps (``make
        lowpower-insertion-bounds``); the integration notes.
-     - Passed (``signoff_4``): ``core_clk`` +21, +17 and +16 ps at slow, typical and fast, ``rx_clk`` -26, +7 and +32 ps, ``axi_clk`` -7, -27 and -27 ps.
+     - Passed (``signoff_4``): ``core_clk`` +23, +19 and +18 ps at slow, typical and fast, ``rx_clk`` -31, +2 and +28 ps, ``axi_clk`` -6, -26 and -27 ps.

@@ -16,7 +16,7 @@ Replacing release 1.1 with 1.2
 ------------------------------
 
 Release 1.2 is the same RTL, synthesized with register clock gating and laid out anew on 1.1's floorplan. It
-draws 81.1 mW on the workload against 1.1's 105.6 mW. The chip keeps its floorplan, its clock tree and its
+draws 81.1 mW on the workload against 1.1's 105.6 mW (typical corner, all eight streams at line rate). The chip keeps its floorplan, its clock tree and its
 budgets: the outline, pins, pin shapes and pin order are 1.1's (sign-off's ``frozen`` check against the 1.0 final
 DEF, and ``make check-lef-pins`` on the abstract), the supply straps are the same, and each clock's insertion lies
 within 32 ps of 1.1's at every corner (below). The port budgets are unchanged.
@@ -70,9 +70,9 @@ The chip joins the straps from TopMetal2, which the block leaves empty, with Top
 cross a strap of the same net. TopMetal2 lines wider than 5.0 um that run parallel for more than 50 um must keep
 5.0 um apart (the kit's rule TM2.bR), against 2.0 um otherwise (TM2.b).
 
-At the workload's 105.6 mW (typical corner, all eight streams at line rate) the block's own static drop is 1.38 mV
-on ``VDD`` (0.115%) and 1.26 mV on ``VSS`` (0.105%) of 1.2 V, with every strap fed at its full length (sign-off,
-``signoff_3``). The block specification allows 3% in all, so 2.88% of the supply is left to the chip's grid and
+At the workload's 81.1 mW (typical corner, all eight streams at line rate) the block's own static drop is 1.19 mV
+on ``VDD`` (0.099%) and 1.51 mV on ``VSS`` (0.125%) of 1.2 V, with every strap fed at its full length (sign-off,
+``signoff_4``; release 1.1: 0.115% and 0.105% at 105.6 mW). The block specification allows 3% in all, so 2.88% of the supply is left to the chip's grid and
 bumps on each rail.
 
 Clocks
@@ -108,17 +108,17 @@ the registers of each clock as sign-off measures it on the kit's library (``sign
      - fast (1.32 V, -40 C)
    * - ``core_clk``
      - 8,406
-     - 1.771 ns (1.1: 1.750)
-     - 1.136 ns (1.1: 1.119)
-     - 0.773 ns (1.1: 0.757)
+     - 1.773 ns (1.1: 1.750)
+     - 1.138 ns (1.1: 1.119)
+     - 0.775 ns (1.1: 0.757)
    * - ``rx_clk``
      - 4,458
-     - 2.008 ns (1.1: 2.034)
-     - 1.310 ns (1.1: 1.303)
-     - 0.911 ns (1.1: 0.879)
+     - 2.003 ns (1.1: 2.034)
+     - 1.305 ns (1.1: 1.303)
+     - 0.907 ns (1.1: 0.879)
    * - ``axi_clk``
      - 110
-     - 1.511 ns (1.1: 1.518)
+     - 1.512 ns (1.1: 1.518)
      - 0.945 ns (1.1: 0.971)
      - 0.644 ns (1.1: 0.670)
 
@@ -162,7 +162,7 @@ Every port is timed with a ``sg13g2_buf_4`` driver and a 10 fF load.
 The hand-off SDC files state these as numbers. The Liberty views carry the same arcs at each corner, one file for
 each mode: ``harrisite_tap_func_CORNER.lib`` from the block's ``func`` timing and ``harrisite_tap_shift_CORNER.lib``
 from its ``shift`` timing, with the same SPEF, for the chip to time its scan chains through the block. Each agrees
-with the block's own timing in its mode within VIEWS_PS ps (``make check-views``, run ``signoff_4``). Their setup and
+with the block's own timing in its mode within 9.8 ps (``make check-views``, run ``signoff_4``). Their setup and
 hold figures include the block's 5% early and late derates, but their delay arcs (clock to output and the clock
 pins' insertion) carry none, so the chip's timer must derate the block instance as it derates its own cells. The
 SDC files name an internal register clock pin as the reference of each budget, so they time the block's own

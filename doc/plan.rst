@@ -347,3 +347,25 @@ The block specification's 33,000 placed instances is an estimate. The planned si
 above: 60,628 cells in the unit table (60,620 after the flow removes synthesis buffers and before the scan swap).
 The final layout places 83,392 cells, as the hold multiplexers of enabled flip-flops, the clock tree, the
 ``scan_en`` tree, hold buffers and repairs add to them (run records ``synth_1`` and ``route_1``).
+
+Release 1.2: clock gating
+-------------------------
+
+Release 1.2 is the same RTL with register clock gating, laid out anew on the floorplan above, so the die, core,
+bands, pins, macro places and grid stay as they are. About 57.9 mW of release 1.1's 105.6 mW went into register
+clock pins with the data held (``lowpower_before_1``), against the 20.6 mW that the goal of 85 mW asks for.
+
+Each inferred ``sg13g2_slgcp_1`` gate clocks at most eight registers: the kit's fanout limit is 8, and the one
+drive of the gate gives about 0.17 ns of slew at 39 fF, so a bank of eight within a few tens of microns stays
+under the 150 ps clock pin limit at typical with one ``buf_4`` behind the gate. Registers that load every cycle
+get no gate, and neither do the synchronizer stages, the launch registers of the worst setup classes (the writers'
+header fields, each FIFO's read pointer and read select) and the registers at the drain and AXI ports. Synthesis
+gates 3,135 registers behind 409 gates, and the netlist falls from 60,620 to 54,174 cells as their hold
+multiplexers go.
+
+The chip balances its clock to 1.1's insertion delays, so each clock's mean arrival at its registers must stay
+within 50 ps of 1.1's at each corner. The tree balances the gated branches against the rest, tapping each gate a
+level higher. ``rx_clk`` and ``axi_clk`` get delay buffers at their ports, and the sink clusters of seven set
+``core_clk`` (``lowpower_3`` to ``lowpower_6``). Hold buffers must stay under 8% of 1.2's smaller cell area
+(about 1,422,000 um2, so 113,700 um2), and the chains are stitched again after the tree by clock gate so that
+few shift hops cross from one gate's branch to another.

@@ -64,3 +64,6 @@ What followed
 The floorplan of release 1.2 now sets every signal pin from the 1.0 final DEF (``flow/pins_from_def.tcl``), and the
 stitching stage repairs the slew and load of the new hops. The clock buffers, which hold 31 mW, are the next place
 to save power (``lowpower_2``). Not run here: ``drc``, ``lvs``, ``gatesim``, ``mutants`` and the own checks.
+
+The layout of this attempt was built over by the next one, and no picture of it was kept; ``signoff_4`` has
+the picture of the layout that was signed off.

@@ -54,3 +54,6 @@ What followed
 The buffer at each port is kept from repairs. ``buf_4`` drives only the sink clusters, with ``buf_8`` and ``buf_16``
 above them, and the delay at the ``rx_clk`` and ``axi_clk`` ports stops at the count nearest its target
 (``lowpower_3``). Not run here: ``equiv``, ``rtl``, ``drc``, ``lvs``, ``gatesim``, ``mutants`` and the own checks.
+
+The layout of this attempt was built over by the next one, and no picture of it was kept; ``signoff_4`` has
+the picture of the layout that was signed off.

@@ -56,3 +56,6 @@ Smaller sink clusters, for a faster ``core_clk`` tree, and the port delays set f
 routed layout (``lowpower_4``). The own checks ran on this layout: hold buffers 4.45% (6,131, of which 208 on scan
 hops alone), gate outputs within fanout 8 and 86.5 ps of slew after the tree, nothing on TopMetal2, utilization
 57.42%.
+
+The layout of this attempt was built over by the next one, and no picture of it was kept; ``signoff_4`` has
+the picture of the layout that was signed off.

@@ -30,3 +30,6 @@ fast).
 Clusters of six overshot ``core_clk`` by about as much as eight had missed it, and the port delays, set by the
 placement's estimate, came out late. The next layout takes clusters of seven (``lowpower_5``). Sign-off was not
 run on this layout.
+
+The layout of this attempt was built over by the next one, and no picture of it was kept; ``signoff_4`` has
+the picture of the layout that was signed off.

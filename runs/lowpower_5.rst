@@ -41,3 +41,6 @@ path. The flow also held the platform's via resistance, a tenth of the technolog
 
 The next layout keeps the read select's cells at their sizes and prices global routes as sign-off extracts:
 12% more capacitance at slow, 12% less at fast and the LEF's via resistance (``lowpower_6``).
+
+The layout of this attempt was built over by the next one, and no picture of it was kept; ``signoff_4`` has
+the picture of the layout that was signed off.

@@ -145,3 +145,133 @@ Runs
      - 0
      - 83,390
      - 1,491,829
+   * - :doc:`lowpower_before_1`
+     - on ``894b0c2``
+     - 1.1's workload power by group, unit and register enable
+     - +0.250 ns (sign-off, 1.1)
+     - 0
+     - +0.062 ns (sign-off, 1.1)
+     - as ``eco_3``
+     - 0
+     - 83,390
+     - 1,491,829
+   * - :doc:`correlation_1`
+     - on ``894b0c2``
+     - the router against sign-off on 1.1's and 1.0's layouts; the causes of the faults of ``eco_1`` and ``eco_2``
+     - +0.248 ns (router) against +0.250 ns
+     - 0
+     - +0.062 ns (router and sign-off)
+     - as ``eco_3``
+     - 0
+     - 83,390
+     - 1,491,829
+   * - :doc:`lowpower_1`
+     - ``b782411``
+     - 1.2, first layout: gating alone, 86.7 mW; frozen and electrical fail
+     - +0.284 ns (sign-off)
+     - 0
+     - +0.075 ns (sign-off)
+     - not read
+     - 0 (router)
+     - not read
+     - not read
+   * - :doc:`lowpower_2`
+     - after ``b782411``
+     - 1.2: ``buf_4`` in the tree, 78.3 mW; one port without a buffer; every clock late
+     - +0.431 ns (sign-off)
+     - 0
+     - +0.072 ns (sign-off)
+     - not read
+     - not read
+     - not read
+     - not read
+   * - :doc:`lowpower_3`
+     - ``a75f49e``
+     - 1.2: ``buf_4`` at the sink clusters, whole sign-off: all but the record; insertion misses
+     - +0.608 ns (sign-off)
+     - 0
+     - +0.034 ns (sign-off)
+     - not read
+     - 0 (sign-off)
+     - 73,762
+     - 1,410,574
+   * - :doc:`lowpower_4`
+     - after ``2952a5b``
+     - 1.2: clusters of six, insertion table only
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+     - not read
+     - not read
+   * - :doc:`lowpower_5`
+     - after ``2952a5b``
+     - 1.2: clusters of seven, insertion within 50 ps; one read select path misses
+     - -0.099 ns (sign-off)
+     - -0.099 ns
+     - +0.048 ns (sign-off)
+     - not read
+     - not read
+     - not read
+     - not read
+   * - :doc:`lowpower_6`
+     - ``51e5735``
+     - 1.2: read select kept at its sizes, global routes priced as sign-off extracts: six checks pass
+     - +0.719 ns (sign-off)
+     - 0
+     - +0.044 ns (sign-off)
+     - not read
+     - not read
+     - not read
+     - not read
+   * - :doc:`correlation_2`
+     - ``1ef9779``
+     - the router against sign-off on ``lowpower_6``
+     - +0.720 ns (router) against +0.719 ns
+     - 0
+     - +0.044 ns (router and sign-off)
+     - as ``lowpower_6``
+     - as ``lowpower_6``
+     - as ``lowpower_6``
+     - as ``lowpower_6``
+   * - :doc:`gatesim_1`
+     - ``1ef9779``
+     - the bench from random starts on 1.2's synthesized, placed and final netlists; the failing case on the synthesizer's own
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`signoff_extra_2`
+     - ``530e5f9`` (1.1), ``4cba092`` (1.2)
+     - the kit's extra DRC rules on the GDS of 1.1 and of 1.2
+     - as ``signoff_3`` and ``signoff_4``
+     - 0
+     - as ``signoff_3`` and ``signoff_4``
+     - as those runs
+     - 0 markers of the extra rules
+     - 83,390 and 75,336
+     - 1,491,829 and 1,421,831
+   * - :doc:`signoff_4`
+     - ``29a3545``
+     - clean checkout: 1.2's synthesis, layout and whole sign-off: SIGNOFF PASS; every own check
+     - +0.803 ns (sign-off, kit library)
+     - 0
+     - +0.023 ns (sign-off, kit library)
+     - 11 gcell edges over adjusted capacity, none short of tracks
+     - 0
+     - 75,336
+     - 1,421,831
+   * - :doc:`release_3`
+     - ``29a3545``
+     - release bars on release 1.2: SIGNOFF PASS, nothing open, hand-off views built; release 1.1's GDS rebuilt byte for byte
+     - +0.803 ns (sign-off, kit library)
+     - 0
+     - +0.023 ns (sign-off, kit library)
+     - as ``signoff_4``
+     - 0
+     - 75,336
+     - 1,421,831
