@@ -19,7 +19,7 @@ stay shut in reset, and passes only if a check of the bench fails there. The run
    * - ``build/lowpower/synth/harrisite_tap.v`` (gates held open in reset)
      - 16 of 16
      - 5 min 32 s
-   * - ``build/lowpower/pnr/final.v`` (the layout of ``lowpower_6``)
+   * - ``build/lowpower/pnr/final.v`` (written at 12:14, the layout that ``signoff_4`` rebuilt)
      - 16 of 16
      - 11 min 45 s
    * - the placed netlist of ``lowpower_6``
