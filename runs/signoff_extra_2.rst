@@ -38,8 +38,8 @@ Release 1.2
 A copy of ``signoff/harrisite_tap_lowpower.toml``, made the same way and pointed at a copy of the final DEF and GDS of commit
 ``4cba092`` (byte-identical to those that ``signoff_4`` rebuilt, SHA-256 ``42a609ff...``), started ``signoff run
 build/signoff/harrisite_tap_lowpower_extra.toml --only drc --out build/signoff/extra_1.2`` at 12:14. At this
-commit seven of its nine parts had ended without a marker, and the two slowest (``extra0`` and ``extra4``, which
-took 2 h 5 min and 2 h 30 min on 1.1's GDS) were still running.
+commit eight of its nine parts had ended without a marker (``extra0``, the second slowest, at 14:45 after 2 h 26 min),
+and ``extra4``, which took 2 h 30 min on 1.1's GDS, was still running after 2 h 50 min.
 
 Not run
 -------
