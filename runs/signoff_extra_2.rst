@@ -35,11 +35,17 @@ build/signoff/extra_1.1`` ran from 09:29 to 12:05, 9,358 s, beside the work on r
 Release 1.2
 -----------
 
-A copy of ``signoff/harrisite_tap_lowpower.toml``, made the same way and pointed at a copy of the final DEF and GDS of commit
-``4cba092`` (byte-identical to those that ``signoff_4`` rebuilt, SHA-256 ``42a609ff...``), started ``signoff run
-build/signoff/harrisite_tap_lowpower_extra.toml --only drc --out build/signoff/extra_1.2`` at 12:14. At this
-commit eight of its nine parts had ended without a marker (``extra0``, the second slowest, at 14:45 after 2 h 26 min),
-and ``extra4``, which took 2 h 30 min on 1.1's GDS, was still running after 2 h 50 min.
+A copy of ``signoff/harrisite_tap_lowpower.toml`` made the same way, pointed at a copy of the final DEF and GDS of
+commit ``4cba092`` (byte-identical to those that ``signoff_4`` rebuilt, SHA-256 ``42a609ff...``), ran ``signoff
+run build/signoff/harrisite_tap_lowpower_extra.toml --only drc --out build/signoff/extra_1.2`` from 12:14 to 15:22,
+11,217 s, beside the clean rebuild and the release run::
+
+  PASS  drc          3 of 3 items passed, 11217 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+          note: density was not checked
+
+Every report database in ``build/signoff/extra_1.2/drc`` (front-end, wells, back-end and extra0 to extra5) holds
+no item. The slowest parts were ``extra4`` (3 h 3 min) and ``extra0`` (2 h 26 min).
 
 Not run
 -------
