@@ -14,6 +14,7 @@ include tests/internal/internal.mk
 include model/model.mk
 include scripts/signoff.mk
 include eco/eco.mk
+include eco/metal/metal.mk
 include flow/handoff.mk
 include flow/lowpower.mk
 include scripts/power.mk
