@@ -25,3 +25,6 @@ metal-sources: $(METAL_SRC)/patched
 
 # Synthesis of the patched RTL and the equivalence proofs
 include tools/metal.mk
+
+# The patched bench and its failing cases
+include eco/metal/bench.mk
