@@ -64,13 +64,19 @@ lowpower-scan-shift:
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_SHIFT_NETLIST=$(LP_PNR_DIR)/final.v \
 	  SCAN_SHIFT_CHAINS=$(LP_PNR_DIR)/chains.txt OWN_DIR=$(LP_OWN_DIR)
 
-# Slew and fanout behind every clock gate once the tree is built, the hold buffers by endpoint class and stage, and
-# the insertion of each clock at three corners on sign-off's parasitics, against sign-off's own figures
+# Slew and fanout behind every clock gate once the tree is built and on the final layout with sign-off's parasitics,
+# the hold buffers by endpoint class and stage, and the insertion of each clock at three corners on sign-off's
+# parasitics, against sign-off's own figures
 LP_SIGNOFF_RUN := $(BUILD)/signoff/lowpower
 
-.PHONY: lowpower-gate-outputs lowpower-hold-report lowpower-insertion
+.PHONY: lowpower-gate-outputs lowpower-gate-outputs-final lowpower-hold-report lowpower-insertion
 lowpower-gate-outputs:
 	$(MAKE) --no-print-directory check-gate-outputs GATE_DEF=$(LP_PNR_DIR)/6_cts.def GATE_OUT=$(LP_OWN_DIR)/gate_outputs.txt
+
+lowpower-gate-outputs-final:
+	$(MAKE) --no-print-directory check-gate-outputs GATE_DEF=$(LP_PNR_DIR)/final.def \
+	  GATE_SPEF=$(LP_SIGNOFF_RUN)/parasitics/typ_1p20V_25C.spef GATE_SLOW_SPEF=$(LP_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+	  GATE_OUT=$(LP_OWN_DIR)/gate_outputs_final.txt
 
 lowpower-hold-report:
 	$(MAKE) --no-print-directory hold-report HOLD_REPORT_DEF=$(LP_PNR_DIR)/final.def HOLD_REPORT_OUT=$(LP_OWN_DIR)/hold_report.txt
@@ -99,8 +105,8 @@ lowpower-insertion-bounds-case: scripts/insertion_bounds.py tests/cases/insertio
 	@echo "lowpower-insertion-bounds-case: a core_clk 0.1 ns off failed, as it must"
 
 lowpower-checks: lowpower-check-hold-buffers lowpower-check-topmetal2 lowpower-utilization lowpower-scan-shift \
-  lowpower-gate-outputs check-gate-outputs-case lowpower-hold-report lowpower-insertion lowpower-insertion-bounds \
-  lowpower-insertion-bounds-case
+  lowpower-gate-outputs lowpower-gate-outputs-final check-gate-outputs-case lowpower-hold-report lowpower-insertion \
+  lowpower-insertion-bounds lowpower-insertion-bounds-case lowpower-final-report final-corner-timing-case
 
 # Insertion of each clock on the routed layout before sign-off: the hand-off extraction, which reads the DEF as
 # sign-off does, and the insertion table on it
@@ -114,6 +120,103 @@ lowpower-insertion-early:
 	for corner in $(HANDOFF_CORNERS); do ln -sf harrisite_tap_$$corner.spef $(LP_EARLY_SPEF_DIR)/$$corner.spef; done
 	$(MAKE) --no-print-directory clock-insertion INSERTION_DEF=$(LP_PNR_DIR)/final.def INSERTION_SPEF_DIR=$(LP_EARLY_SPEF_DIR) \
 	  INSERTION_OUT=$(LP_DIR)/insertion_early.txt
+
+# Final timing on the parasitics of sign-off's corners
+# The final stage times the router's own extraction, at nominal RC in both corners, where sign-off extracts each
+# corner with its own capacitance and the technology LEF's via resistance. This report reads a final DEF on one
+# SPEF per corner: those of FINAL_TIMING_SPEF_DIR (CORNER.spef), or else the flow's own extraction of the DEF
+# (flow/handoff_spef.tcl) at sign-off's corner factors. FINAL_TIMING_SIGNOFF, a sign-off run's report.json, adds
+# that run's figures beside.
+FINAL_TIMING_DEF ?= $(LP_PNR_DIR)/final.def
+FINAL_TIMING_DIR ?= $(LP_PNR_DIR)/reports
+FINAL_TIMING_SPEF_DIR ?=
+FINAL_TIMING_SIGNOFF ?=
+FINAL_TIMING_EXTRACT_DIR ?= $(FINAL_TIMING_DIR)/final_corner_spef
+FINAL_TIMING_OUT = $(FINAL_TIMING_DIR)/final_corner_timing.txt
+FINAL_TIMING_MODES := func shift
+FINAL_TIMING_SDC_func := constraints/func.sdc
+FINAL_TIMING_SDC_shift := constraints/shift.sdc
+FINAL_TIMING_OPENROAD := $(firstword $(OPENROAD)) -exit -no_splash -threads 4
+FINAL_TIMING_TIMEOUT := 3600
+FINAL_TIMING_EXTRACTED := $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_TIMING_EXTRACT_DIR)/$(corner).spef)
+final_timing_spefs = $(if $(FINAL_TIMING_SPEF_DIR),$(FINAL_TIMING_SPEF_DIR),$(FINAL_TIMING_EXTRACT_DIR))
+final_timing_raw = $(FINAL_TIMING_DIR)/final_corner_timing_$(1)_$(2).tsv
+final_timing_log = $(FINAL_TIMING_DIR)/final_corner_timing_$(1)_$(2).log
+final_timing_err = $(FINAL_TIMING_DIR)/final_corner_timing_$(1)_$(2).err
+final_timing_raws = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(FINAL_TIMING_MODES),$(call final_timing_raw,$(mode),$(corner))))
+final_timing_logs = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(FINAL_TIMING_MODES),$(call final_timing_log,$(mode),$(corner))))
+
+# One extraction for each corner, at HANDOFF_RC_SCALE's factor
+# A second adjust_rc in one session scales the extracted values, not the adjusted ones, so an extraction that
+# writes three corners in turn leaves the fast one at 0.88 / 1.12 of nominal. Each corner is extracted afresh.
+$(FINAL_TIMING_EXTRACTED): $(FINAL_TIMING_EXTRACT_DIR)/%.spef: flow/handoff_spef.tcl $(FINAL_TIMING_DEF)
+	@mkdir -p $(FINAL_TIMING_EXTRACT_DIR)
+	@factor=$$(echo $(HANDOFF_RC_SCALE) | tr ' ' '\n' | sed -n '/^$*$$/{n;p;}'); \
+	test -n "$$factor" || { echo "final-corner-timing FAIL: HANDOFF_RC_SCALE has no factor for $*"; exit 1; }; \
+	start=$$(date +%s); \
+	HANDOFF_DEF=$(FINAL_TIMING_DEF) HANDOFF_DIR=$(FINAL_TIMING_EXTRACT_DIR) HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) \
+	  HANDOFF_RC_SCALE="$* $$factor" timeout $(FINAL_TIMING_TIMEOUT) $(OPENROAD) \
+	  -log $(FINAL_TIMING_EXTRACT_DIR)/$*.log flow/handoff_spef.tcl > /dev/null \
+	  || { tail -5 $(FINAL_TIMING_EXTRACT_DIR)/$*.log; echo "final-corner-timing FAIL: the extraction at $* did not finish"; exit 1; }; \
+	mv -f $(FINAL_TIMING_EXTRACT_DIR)/harrisite_tap_$*.spef $@ || exit 1; \
+	echo "final-corner-timing: extracted $(FINAL_TIMING_DEF) at $* (capacitance x $$factor) in $$(( $$(date +%s) - start )) s"
+
+# One session of a mode at a corner in the background: mode, corner
+define final_timing_session
+FINAL_TIMING_DEF=$(FINAL_TIMING_DEF) FINAL_TIMING_MODE=$(1) FINAL_TIMING_CORNER=$(2) FINAL_TIMING_SDC=$(FINAL_TIMING_SDC_$(1)) \
+  FINAL_TIMING_LIBS="$(call handoff_libs,$(2))" FINAL_TIMING_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+  FINAL_TIMING_SPEF=$(final_timing_spefs)/$(2).spef FINAL_TIMING_RAW=$(call final_timing_raw,$(1),$(2)) \
+  timeout $(FINAL_TIMING_TIMEOUT) $(FINAL_TIMING_OPENROAD) -log $(call final_timing_log,$(1),$(2)) \
+  scripts/final_corner_timing.tcl > /dev/null 2> $(call final_timing_err,$(1),$(2)) & pids="$$pids $$!";
+endef
+
+# Each corner's modes side by side, one corner after another until one fails
+define final_timing_corner
+if [ $$status -eq 0 ]; then pids=""; $(foreach mode,$(FINAL_TIMING_MODES),$(call final_timing_session,$(mode),$(1))) \
+  for pid in $$pids; do wait $$pid || status=1; done; fi;
+endef
+
+.PHONY: final-corner-timing final-corner-timing-case lowpower-final-report
+final-corner-timing: scripts/final_corner_timing.tcl $(if $(FINAL_TIMING_SPEF_DIR),,$(FINAL_TIMING_EXTRACTED))
+	@rm -f $(FINAL_TIMING_OUT) $(final_timing_raws)
+	@mkdir -p $(FINAL_TIMING_DIR)
+	@echo "final-corner-timing: $(FINAL_TIMING_DEF) on $(final_timing_spefs)"
+	@start=$$(date +%s); status=0; $(foreach corner,$(HANDOFF_CORNERS),$(call final_timing_corner,$(corner))) \
+	test $$status -eq 0 || { grep -h "FAIL\|Error\|ERROR" $(final_timing_logs) $(final_timing_logs:.log=.err); \
+	  echo "final-corner-timing FAIL: a session failed or timed out"; exit 1; }; \
+	echo "final-corner-timing: timed $(FINAL_TIMING_MODES) at $(words $(HANDOFF_CORNERS)) corners in $$(( $$(date +%s) - start )) s"
+	@tclsh scripts/final_corner_timing.tcl $(FINAL_TIMING_OUT) $(final_timing_raws) \
+	  $(if $(FINAL_TIMING_SIGNOFF),-signoff $(FINAL_TIMING_SIGNOFF))
+	@grep -q "^final-corner-timing READ: " $(FINAL_TIMING_OUT) \
+	  || { echo "final-corner-timing FAIL: $(FINAL_TIMING_OUT) has no closing line"; exit 1; }
+
+# The report must fail on a session's rows with a garbled line, and on an empty one
+FINAL_TIMING_CASES := tests/cases/final_corner_timing_garbled.tsv tests/cases/final_corner_timing_empty.tsv
+
+final-corner-timing-case: scripts/final_corner_timing.tcl $(FINAL_TIMING_CASES)
+	@mkdir -p $(LP_OWN_DIR)
+	@if tclsh scripts/final_corner_timing.tcl $(LP_OWN_DIR)/final_corner_timing_case.txt \
+	  tests/cases/final_corner_timing_garbled.tsv > $(LP_OWN_DIR)/final_corner_timing_case.log 2>&1; then \
+	  echo "final-corner-timing-case: a garbled row passed"; exit 1; fi
+	@grep -q "final_corner_timing_garbled.tsv:[0-9]*: cannot parse" $(LP_OWN_DIR)/final_corner_timing_case.log \
+	  || { cat $(LP_OWN_DIR)/final_corner_timing_case.log; echo "final-corner-timing-case: the garbled rows failed for another reason"; exit 1; }
+	@echo "final-corner-timing-case: a garbled row failed, as it must"
+	@if tclsh scripts/final_corner_timing.tcl $(LP_OWN_DIR)/final_corner_timing_case.txt \
+	  tests/cases/final_corner_timing_empty.tsv > $(LP_OWN_DIR)/final_corner_timing_case.log 2>&1; then \
+	  echo "final-corner-timing-case: an empty report passed"; exit 1; fi
+	@grep -q "final_corner_timing_empty.tsv, or it is empty" $(LP_OWN_DIR)/final_corner_timing_case.log \
+	  || { cat $(LP_OWN_DIR)/final_corner_timing_case.log; echo "final-corner-timing-case: the empty report failed for another reason"; exit 1; }
+	@echo "final-corner-timing-case: an empty report failed, as it must"
+
+# Release 1.2's final layout on sign-off's own parasitics and beside its figures, where its run is newer than the
+# DEF, and otherwise on the flow's extraction
+lowpower-final-report:
+	@spefs=$(LP_SIGNOFF_RUN)/parasitics; report=$(LP_SIGNOFF_RUN)/report.json; \
+	for file in $(foreach corner,$(HANDOFF_CORNERS),$(LP_SIGNOFF_RUN)/parasitics/$(corner).spef); do \
+	  test $$file -nt $(LP_PNR_DIR)/final.def || spefs=""; done; \
+	test $$report -nt $(LP_PNR_DIR)/final.def || report=""; \
+	$(MAKE) --no-print-directory final-corner-timing FINAL_TIMING_DEF=$(LP_PNR_DIR)/final.def \
+	  FINAL_TIMING_DIR=$(LP_PNR_DIR)/reports FINAL_TIMING_SPEF_DIR=$$spefs FINAL_TIMING_SIGNOFF=$$report
 
 # The bench from random starts on the synthesized and the final netlist, whose inferred gates open in reset, and
 # on the synthesizer's own netlist, whose gates stay shut in reset, which must fail

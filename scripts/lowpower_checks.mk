@@ -7,33 +7,41 @@ LOWPOWER_CHECKS_LEFS := $(addprefix $(LOWPOWER_CHECKS_KIT)/,sg13g2_stdcell/lef/s
   sg13g2_stdcell/lef/sg13g2_stdcell.lef sg13g2_sram/lef/$(LOWPOWER_CHECKS_SRAM).lef)
 LOWPOWER_CHECKS_TYP_LIBS := $(addprefix $(LOWPOWER_CHECKS_KIT)/,sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   sg13g2_sram/lib/$(LOWPOWER_CHECKS_SRAM)_typ_1p20V_25C.lib)
+LOWPOWER_CHECKS_SLOW_LIBS := $(addprefix $(LOWPOWER_CHECKS_KIT)/,sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  sg13g2_sram/lib/$(LOWPOWER_CHECKS_SRAM)_slow_1p08V_125C.lib)
 LOWPOWER_CHECKS_OPENROAD := openroad -exit -no_splash -threads 4
 
-# Clock gate outputs: fanout and clock slew at typical behind every gate
+# Clock gate outputs: fanout, and clock slew at typical and at slow behind every gate
+# GATE_SPEF (typical) and GATE_SLOW_SPEF are given together, or neither for the placement estimate.
 GATE_DEF ?= $(BUILD)/lowpower/pnr/6_cts.def
 GATE_SPEF ?=
+GATE_SLOW_SPEF ?=
 GATE_SDC ?= constraints/func.sdc
 GATE_OUT ?= $(LOWPOWER_CHECKS_DIR)/gate_outputs.txt
 
-# One run of the gate check: DEF, SDC, SPEF or nothing, report
+# One run of the gate check: DEF, SDC, typical SPEF and slow SPEF or nothing, report
 define gate_outputs
-GATE_DEF=$(1) GATE_SDC=$(2) GATE_SPEF=$(3) GATE_OUT=$(4) GATE_LIBS="$(LOWPOWER_CHECKS_TYP_LIBS)" \
-  GATE_LEFS="$(LOWPOWER_CHECKS_LEFS)" $(LOWPOWER_CHECKS_OPENROAD) -log $(4:.txt=.log) scripts/check_gate_outputs.tcl > /dev/null
+GATE_DEF=$(1) GATE_SDC=$(2) GATE_SPEF=$(3) GATE_SLOW_SPEF=$(5) GATE_OUT=$(4) GATE_LIBS="$(LOWPOWER_CHECKS_TYP_LIBS)" \
+  GATE_SLOW_LIBS="$(LOWPOWER_CHECKS_SLOW_LIBS)" GATE_LEFS="$(LOWPOWER_CHECKS_LEFS)" \
+  $(LOWPOWER_CHECKS_OPENROAD) -log $(4:.txt=.log) scripts/check_gate_outputs.tcl > /dev/null
 endef
 
 .PHONY: check-gate-outputs check-gate-outputs-case
 check-gate-outputs:
 	@rm -f $(GATE_OUT)
 	@mkdir -p $(dir $(GATE_OUT))
-	$(call gate_outputs,$(GATE_DEF),$(GATE_SDC),$(GATE_SPEF),$(GATE_OUT)); \
+	$(call gate_outputs,$(GATE_DEF),$(GATE_SDC),$(GATE_SPEF),$(GATE_OUT),$(GATE_SLOW_SPEF)); \
 	  status=$$?; test -f $(GATE_OUT) && cat $(GATE_OUT) || tail -5 $(GATE_OUT:.txt=.log); exit $$status
 
-# The check must fail on one gate that drives twelve flip-flops far apart with no buffer tree
+# The check must fail on one gate that drives twelve flip-flops far apart with no buffer tree, and on a gate whose
+# buffer meets the limit at typical but not on its slow parasitics
 GATE_CASE_OUT := $(LOWPOWER_CHECKS_DIR)/gate_outputs_case.txt
+GATE_SLOW_CASE := tests/cases/gate_outputs_slow
+GATE_SLOW_CASE_OUT := $(LOWPOWER_CHECKS_DIR)/gate_outputs_slow_case.txt
 
 check-gate-outputs-case:
 	@mkdir -p $(LOWPOWER_CHECKS_DIR)
-	@rm -f $(GATE_CASE_OUT)
+	@rm -f $(GATE_CASE_OUT) $(GATE_SLOW_CASE_OUT)
 	@if $(call gate_outputs,tests/cases/gate_outputs_fanout.def,tests/cases/gate_outputs_fanout.sdc,,$(GATE_CASE_OUT)); then \
 	  cat $(GATE_CASE_OUT); echo "gate output check passed a gate with twelve loads and no tree"; exit 1; fi
 	@grep -q "GCLK net .* has 12 loads and no buffer tree" $(GATE_CASE_OUT) || \
@@ -41,6 +49,15 @@ check-gate-outputs-case:
 	    echo "gate output check failed the case, but not on its fanout"; exit 1; }
 	@grep "^violation" $(GATE_CASE_OUT)
 	@echo "gate output check failed the bad case, as it must"
+	@if $(call gate_outputs,$(GATE_SLOW_CASE).def,$(GATE_SLOW_CASE).sdc,$(GATE_SLOW_CASE)_typ.spef,$(GATE_SLOW_CASE_OUT),$(GATE_SLOW_CASE)_slow.spef); then \
+	  cat $(GATE_SLOW_CASE_OUT); echo "gate output check passed a clock slew over the limit at slow"; exit 1; fi
+	@grep -q "^violation .*: clock slew .* at slow_1p08V_125C (limit 225)" $(GATE_SLOW_CASE_OUT) || \
+	  { cat $(GATE_SLOW_CASE_OUT) 2>/dev/null || tail -5 $(GATE_SLOW_CASE_OUT:.txt=.log); \
+	    echo "gate output check failed the slow case, but not on its slew at slow"; exit 1; }
+	@if grep "^violation" $(GATE_SLOW_CASE_OUT) | grep -v " at slow_1p08V_125C (limit 225)$$"; then \
+	  echo "gate output check failed the slow case on more than its slew at slow"; exit 1; fi
+	@grep "^worst slew" $(GATE_SLOW_CASE_OUT)
+	@echo "gate output check failed the slow case at slow alone, as it must"
 
 # Hold buffers by endpoint class and stage
 # Each log names a stage whose DEF lies one folder up from it. The stages are those of release 1.2; the 1.0 flow
