@@ -14,13 +14,13 @@ include tests/internal/internal.mk
 include model/model.mk
 include scripts/signoff.mk
 include eco/eco.mk
-include eco/metal/metal.mk
 include flow/handoff.mk
 include flow/lowpower.mk
 include scripts/power.mk
 include scripts/correlation.mk
 include scripts/lowpower_checks.mk
 include tests/gatesim/gatesim.mk
+include eco/metal/metal.mk
 
 # Netlist of the placed design
 $(PNR_DIR)/5_place.v: flow/write_netlist.tcl $(PNR_DIR)/5_place.odb

@@ -26,5 +26,98 @@ metal-sources: $(METAL_SRC)/patched
 # Synthesis of the patched RTL and the equivalence proofs
 include tools/metal.mk
 
+# Netlist and wire stages on release 1.2's routed layout
+METAL_ECO := $(METAL_DIR)/eco
+METAL_START := $(LP_PNR_DIR)/final.def
+METAL_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+METAL_GDS_TIME := 2026-12-27T12:00:00
+METAL_ENV = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)"
+
+define metal_stage
+	@mkdir -p $(METAL_ECO)
+	@start=$$(date +%s); \
+	$(2) $(PNR) -log $(METAL_ECO)/$(1).log $(3) > /dev/null || { tail -20 $(METAL_ECO)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(METAL_ECO)/times.txt; \
+	echo "metal $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# The plan: points of change, spare cells by type and distance, the patch as pin moves
+$(METAL_ECO)/patch.tsv: eco/metal/plan.py eco/metal/wires.py $(METAL_START)
+	@mkdir -p $(METAL_ECO)
+	python3 eco/metal/plan.py --def $(METAL_START) --liberty $(METAL_LIBERTY) --lef $(TECH_LEF) $(SC_LEF) \
+	  --patch $@.part --report $(METAL_ECO)/plan.txt && mv $@.part $@
+
+# The patch on 1.2's netlist, wires untouched, with the cell list held
+$(METAL_ECO)/1_patch.def: eco/metal/patch.tcl $(METAL_ECO)/patch.tsv $(METAL_START)
+	$(call metal_stage,1_patch,METAL_START=$(METAL_START) METAL_PATCH=$(METAL_ECO)/patch.tsv \
+	  METAL_OUT=$(METAL_ECO)/1_patch $(METAL_ENV),eco/metal/patch.tcl)
+	tclsh scripts/check_cells.tcl $@ > $(METAL_ECO)/1_patch_cells.txt || { cat $(METAL_ECO)/1_patch_cells.txt; exit 1; }
+
+# Branches of the moved pins cut back, and where each joined net meets its new pins
+$(METAL_ECO)/2_prune.def: eco/metal/wires.py $(METAL_ECO)/1_patch.def
+	python3 eco/metal/wires.py prune --def-in $(METAL_ECO)/1_patch.def --def-out $@.part --pins $(METAL_ECO)/1_patch_pins.tsv \
+	  --lef $(TECH_LEF) $(SC_LEF) --report $(METAL_ECO)/2_prune.txt --bridges $(METAL_ECO)/2_bridges.tsv && mv $@.part $@
+
+$(METAL_ECO)/2_taps.tsv: eco/metal/wires.py $(METAL_ECO)/2_prune.def
+	python3 eco/metal/wires.py taps --def-in $(METAL_ECO)/2_prune.def --patch $(METAL_ECO)/patch.tsv --lef $(TECH_LEF) \
+	  --pins $(METAL_ECO)/1_patch_pins.tsv --taps $@.part --report $(METAL_ECO)/2_taps.txt && mv $@.part $@
+
+# Every new path at slow on global routes, which must reach the goal before the branches are routed in detail
+$(METAL_ECO)/grt_check.txt: eco/metal/grt_check.tcl eco/metal/settings.tcl flow/lowpower.tcl $(METAL_ECO)/2_prune.def \
+  constraints/func.sdc
+	$(call metal_stage,grt_check,METAL_PRUNED=$(METAL_ECO)/2_prune.def METAL_PATCH=$(METAL_ECO)/patch.tsv \
+	  METAL_OUT=$@.part $(METAL_ENV) PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" \
+	  FAST_LIB_FILES="$(FAST_LIB_FILES)",eco/metal/grt_check.tcl)
+	@tail -1 $@.part
+	@grep -q "^grt_check: .* 0 under the goal$$" $@.part || { echo "a new path misses the goal on global routes"; exit 1; }
+	mv $@.part $@
+
+# The branches, routed with every other net held, and spliced into the DEF
+$(METAL_ECO)/3_route.def: eco/metal/route.tcl eco/metal/settings.tcl $(METAL_ECO)/2_taps.tsv $(METAL_ECO)/grt_check.txt
+	$(call metal_stage,3_route,METAL_PRUNED=$(METAL_ECO)/2_prune.def METAL_PATCH=$(METAL_ECO)/patch.tsv \
+	  METAL_TAPS=$(METAL_ECO)/2_taps.tsv METAL_BRIDGES=$(METAL_ECO)/2_bridges.tsv METAL_OUT=$(METAL_ECO)/3_route $(METAL_ENV),eco/metal/route.tcl)
+
+$(METAL_DIR)/final.def: eco/metal/wires.py $(METAL_ECO)/3_route.def
+	python3 eco/metal/wires.py splice --def-in $(METAL_ECO)/2_prune.def --def-out $@.part --routed $(METAL_ECO)/3_route.def \
+	  --nets $(METAL_ECO)/3_route_nets.tsv && mv $@.part $@
+	tclsh scripts/check_cells.tcl $@ > $(METAL_ECO)/final_cells.txt || { cat $(METAL_ECO)/final_cells.txt; exit 1; }
+
+# Antennas and wiring of the final DEF, and its netlist without fill
+$(METAL_ECO)/final_check.txt: eco/metal/final_check.tcl $(METAL_DIR)/final.def
+	$(call metal_stage,final_check,METAL_DEF=$(METAL_DIR)/final.def METAL_OUT=$(METAL_ECO)/final_check \
+	  METAL_NETLIST=$(METAL_DIR)/final.v $(METAL_ENV),eco/metal/final_check.tcl)
+	mv $(METAL_ECO)/final_check.part $@
+	@cat $@
+
+$(METAL_DIR)/final.v: $(METAL_ECO)/final_check.txt
+
+$(METAL_DIR)/final.gds: flow/stream.py $(METAL_ECO)/final_check.txt
+	$(PYTHON_EXE) flow/stream.py $(METAL_DIR)/final.def $(KIT) $@ > $(METAL_ECO)/stream.log 2>&1 || { tail -20 $(METAL_ECO)/stream.log; exit 1; }
+	python3 scripts/gds_stamp.py $@ $(METAL_GDS_TIME)
+
+# The router's antenna check on the final DEF, which the change must pass with no violation
+.PHONY: metal-check-antennas
+metal-check-antennas: $(METAL_ECO)/final_check.txt
+	@grep -q "^antenna violations: 0$$" $< || { grep "^antenna" $<; echo "metal-check-antennas FAIL"; exit 1; }
+	@echo "metal-check-antennas pass: no antenna violation on the final DEF"
+
+.PHONY: metal-plan metal-patch metal-route metal-gds metal-equiv-patch metal-equiv-unpatched
+metal-plan: $(METAL_ECO)/patch.tsv
+metal-patch: $(METAL_ECO)/1_patch.def
+metal-route: $(METAL_DIR)/final.def
+metal-gds: $(METAL_DIR)/final.gds
+
+# The patched netlist against the patched RTL before any routing, and 1.2's netlist, which must fail there
+metal-equiv-patch: $(METAL_ECO)/1_patch.def
+	$(MAKE) --no-print-directory metal-equiv-layout METAL_EQUIV_NETLIST=$(METAL_ECO)/1_patch.v METAL_EQUIV_NAME=patch
+
+metal-equiv-unpatched:
+	@if $(MAKE) --no-print-directory metal-equiv-layout METAL_EQUIV_NETLIST=$(LP_PNR_DIR)/final.v METAL_EQUIV_NAME=unpatched \
+	  > $(METAL_DIR)/equiv_unpatched.log 2>&1; then \
+	  echo "metal-equiv-unpatched: 1.2's netlist passed against the patched RTL"; exit 1; fi
+	@grep -q "NOT-EQUIVALENT" $(realpath $(BUILD))/metal/eqcheck_unpatched/run.log \
+	  || { tail -5 $(METAL_DIR)/equiv_unpatched.log; echo "metal-equiv-unpatched: the proof did not run to a verdict"; exit 1; }
+	@echo "metal-equiv-unpatched: 1.2's netlist is not equal to the patched RTL, as it must be"
+
 # The patched bench and its failing cases
 include eco/metal/bench.mk
