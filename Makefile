@@ -37,10 +37,12 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
 	signoff run $(ECO_CONFIG) --only lock --out $(BUILD)/signoff/ci_eco
 	signoff run $(LP_CONFIG) --only lock --out $(BUILD)/signoff/ci_lowpower
+	signoff run $(METAL_CONFIG) --only lock --out $(BUILD)/signoff/ci_metal
 
 # The flow through global placement, the equivalence of its netlist with the RTL, release 1.2's synthesis and its
-# equivalence, and the own checks
-ci-checks: place check-floorplan check-floorplan-case test-cells reset-x reset-x-bad lowpower-synth lowpower-equiv
+# equivalence, release 1.3's patches with its bench, and the own checks
+ci-checks: place check-floorplan check-floorplan-case test-cells reset-x reset-x-bad lowpower-synth lowpower-equiv \
+  metal-bench
 	$(MAKE) equiv-scan SCAN_NETLIST=$(PNR_DIR)/5_place.v
 
 ci-early: $(PNR_DIR)/5_place.odb
@@ -56,12 +58,19 @@ drain-latency-bad:
 	  cat $(BUILD)/drain_latency_bad.log; echo "drain latency check passed a late port"; exit 1; fi
 	@echo "drain latency check failed the late port, as it must"
 
-# The project's own checks of the design and of release 1.2's layout, beside sign-off
-.PHONY: own-checks own-checks-1.1 signoff signoff-1.1
-own-checks: test-cells reset-x reset-x-bad drain-latency drain-latency-bad \
-  reset-sweep-bad bench-assert-bad bench-random bench-random-bad bench-sim-random internal-bench internal-bench-bad \
-  check-hold-buffers-case check-topmetal2-case utilization-bad lowpower-checks lowpower-gatesim \
+# The project's own checks of release 1.3 beside sign-off: its patched bench and failing cases, the proofs of
+# its netlists, the four-state reset run and the scan shift on its netlist, its layer comparison with 1.2, its
+# timing on corner extraction, and its views
+.PHONY: own-checks own-checks-1.2 own-checks-1.1 signoff signoff-1.2 signoff-1.1
+own-checks: test-cells metal-bench metal-bench-cases metal-bench-path-cases metal-synth-equiv metal-equiv-patch \
+  metal-equiv-unpatched metal-reset-x metal-scan-shift metal-mask-list metal-final-timing \
   handoff check-views check-views-case check-lef-pins check-lef-pins-case
+
+# The same of release 1.2's layout
+own-checks-1.2: test-cells reset-x reset-x-bad drain-latency drain-latency-bad \
+  reset-sweep-bad bench-assert-bad bench-random bench-random-bad bench-sim-random internal-bench internal-bench-bad \
+  check-hold-buffers-case check-topmetal2-case utilization-bad lowpower-checks lowpower-gatesim
+	$(MAKE) HANDOFF_RELEASE=1.2 handoff check-views check-views-case check-lef-pins check-lef-pins-case
 
 # The same on release 1.1's layout, the ECO's, with its views in a folder of their own
 own-checks-1.1: test-cells reset-x reset-x-bad drain-latency drain-latency-bad scan-shift scan-shift-bad \
@@ -69,14 +78,20 @@ own-checks-1.1: test-cells reset-x reset-x-bad drain-latency drain-latency-bad s
   reset-sweep-bad bench-assert-bad bench-random bench-random-bad bench-sim-random internal-bench internal-bench-bad
 	$(MAKE) HANDOFF_RELEASE=1.1 handoff check-views check-views-case
 
-# Release 1.2 from a clean checkout: its synthesis and layout, its whole sign-off on the kit's libraries, the own
-# checks of its layout and its views. The 1.0 final DEF, whose ports, pins and outline 1.2 keeps, is built too.
-# SIGNOFF_FLAGS=--record renews the configuration's row of runs/signoff.csv from the same run.
+# Release 1.3 from a clean checkout: the 1.0 final DEF, release 1.2's synthesis and layout, the patches, the
+# resynthesis, the metal-only ECO on 1.2's routed layout, its whole sign-off on the kit's libraries, the own checks
+# and the views. SIGNOFF_FLAGS=--record renews the configuration's row of runs/signoff.csv from the same run.
 SIGNOFF_FLAGS ?=
 
-signoff: gds lowpower-gds
-	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lowpower
+signoff: gds lowpower-gds metal-synth metal-gds
+	signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/metal
 	$(MAKE) own-checks
+
+# Release 1.2 as it was signed off, its own checks and views, and its GDS against release 1.2's manifest
+signoff-1.2: gds lowpower-gds
+	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lowpower
+	$(MAKE) own-checks-1.2
+	$(MAKE) release-1.2-gds
 
 # Release 1.1 as it was signed off: the 1.0 layout and its whole sign-off as released, the ECO and its whole
 # sign-off, one after the other, the own checks of the ECO's layout, and its GDS against release 1.1's manifest
@@ -87,10 +102,14 @@ signoff-1.1: gds
 	$(MAKE) own-checks-1.1
 	$(MAKE) release-1.1-gds
 
-# The release bars on the released layout (1.2) and its views
-.PHONY: release release-1.1 release-1.0
+# The release bars on the released layout (1.3) and its views
+.PHONY: release release-1.2 release-1.1 release-1.0
 release: handoff
-	signoff run $(LP_CONFIG) --release --out $(BUILD)/signoff/release
+	signoff run $(METAL_CONFIG) --release --out $(BUILD)/signoff/release
+
+release-1.2: lowpower-gds
+	$(MAKE) HANDOFF_RELEASE=1.2 handoff
+	signoff run $(LP_CONFIG) --release --out $(BUILD)/signoff/release_1.2
 
 # The release bars of 1.1 and of 1.0, as they were released
 release-1.1: eco

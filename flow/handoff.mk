@@ -1,7 +1,7 @@
-# Hand-off views of the final layout on the kit's installed libraries: release 1.2 by default, or release 1.1
-# (the ECO's database) with HANDOFF_RELEASE=1.1, in a folder of its own
+# Hand-off views of the final layout on the kit's installed libraries: release 1.3 by default, or release 1.2 or
+# 1.1 with HANDOFF_RELEASE, each in a folder of its own
 
-HANDOFF_RELEASE ?= 1.2
+HANDOFF_RELEASE ?= 1.3
 ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_DIR := $(BUILD)/handoff_1.1
 HANDOFF_WORK := $(BUILD)/handoff_1.1_work
@@ -9,13 +9,19 @@ HANDOFF_ODB := $(ECO_DIR)/4_final.odb
 HANDOFF_DEF := $(ECO_DIR)/final.def
 HANDOFF_LAYOUT_GDS := $(ECO_DIR)/final.gds
 else ifeq ($(HANDOFF_RELEASE),1.2)
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_DIR := $(BUILD)/handoff_1.2
+HANDOFF_WORK := $(BUILD)/handoff_1.2_work
 HANDOFF_ODB := $(BUILD)/lowpower/pnr/9_final.odb
 HANDOFF_DEF := $(BUILD)/lowpower/pnr/final.def
 HANDOFF_LAYOUT_GDS := $(BUILD)/lowpower/pnr/final.gds
+else ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_ODB := $(BUILD)/metal/final.odb
+HANDOFF_DEF := $(BUILD)/metal/final.def
+HANDOFF_LAYOUT_GDS := $(BUILD)/metal/final.gds
 else
-$(error HANDOFF_RELEASE is 1.1 or 1.2, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.1, 1.2 or 1.3, not $(HANDOFF_RELEASE))
 endif
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
@@ -188,12 +194,19 @@ check-views-case: scripts/check_views.py scripts/check_views_sdc.tcl $(VIEWS_LEF
 	  || { cat $$name.log; echo "check-views-case: $(VIEWS_SDC_CASE) failed for another reason"; exit 1; }; \
 	grep "^FAIL" $$name.log; echo "check-views-case: $(VIEWS_SDC_CASE) failed, as it must"
 
-# The abstract's pins against those of the 1.0 layout, which 1.1 kept: the drop-in must not move a pin
+# The abstract's pins against those of the release before: 1.3's against 1.2's, and 1.2's against the 1.0 layout,
+# which 1.1 kept. A drop-in must not move a pin.
+ifeq ($(HANDOFF_RELEASE),1.3)
+LEF_PINS_ODB := $(BUILD)/lowpower/pnr/9_final.odb
+LEF_PINS_REFERENCE := $(BUILD)/handoff_reference_1.2/harrisite_tap.lef
+else
+LEF_PINS_ODB := $(PNR_DIR)/9_final.odb
 LEF_PINS_REFERENCE := $(BUILD)/handoff_reference/harrisite_tap.lef
+endif
 
-$(LEF_PINS_REFERENCE): flow/handoff_lef.tcl $(PNR_DIR)/9_final.odb
+$(LEF_PINS_REFERENCE): flow/handoff_lef.tcl $(LEF_PINS_ODB)
 	@mkdir -p $(dir $@)
-	HANDOFF_ODB=$(PNR_DIR)/9_final.odb HANDOFF_LEF=$@ $(PNR) -log $(dir $@)lef.log flow/handoff_lef.tcl > /dev/null \
+	HANDOFF_ODB=$(LEF_PINS_ODB) HANDOFF_LEF=$@ $(PNR) -log $(dir $@)lef.log flow/handoff_lef.tcl > /dev/null \
 	  || { tail -20 $(dir $@)lef.log; exit 1; }
 
 .PHONY: check-lef-pins check-lef-pins-case

@@ -23,3 +23,4 @@ puts $stream "antenna violations: $violations"
 puts $stream "wiring faults (dead ends of cut branches and of the held Metal5 wires among them): $faults"
 close $stream
 write_verilog -remove_cells $finish(fill_cells) $::env(METAL_NETLIST)
+write_db [file rootname $::env(METAL_NETLIST)].odb

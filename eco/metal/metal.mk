@@ -89,7 +89,7 @@ $(METAL_ECO)/final_check.txt: eco/metal/final_check.tcl $(METAL_DIR)/final.def
 	mv $(METAL_ECO)/final_check.part $@
 	@cat $@
 
-$(METAL_DIR)/final.v: $(METAL_ECO)/final_check.txt
+$(METAL_DIR)/final.v $(METAL_DIR)/final.odb: $(METAL_ECO)/final_check.txt
 
 $(METAL_DIR)/final.gds: flow/stream.py $(METAL_ECO)/final_check.txt
 	$(PYTHON_EXE) flow/stream.py $(METAL_DIR)/final.def $(KIT) $@ > $(METAL_ECO)/stream.log 2>&1 || { tail -20 $(METAL_ECO)/stream.log; exit 1; }
@@ -121,3 +121,47 @@ metal-equiv-unpatched:
 
 # The patched bench and its failing cases
 include eco/metal/bench.mk
+
+# Release 1.2's GDS, rebuilt from the same checkout, against release 1.2's manifest; the 1.2 flow stamps a fixed time
+RELEASE_1_2_MANIFEST := runs/release_3/manifest.txt
+
+define release_1_2_compare
+released=$$(awk '$$1 == "harrisite_tap.gds" {print $$3}' $(RELEASE_1_2_MANIFEST)); \
+rebuilt=$$(sha256sum $(1) | cut -d' ' -f1); \
+echo "release 1.2 GDS: manifest $$released, rebuilt $$rebuilt"; \
+test -n "$$released" && test "$$released" = "$$rebuilt"
+endef
+
+.PHONY: release-1.2-gds release-1.2-gds-case
+release-1.2-gds: $(LP_PNR_DIR)/final.gds
+	@$(call release_1_2_compare,$<) || { echo "release-1.2-gds FAIL"; exit 1; }
+	@echo "release-1.2-gds pass: the rebuilt GDS equals release 1.2's byte for byte"
+
+# Stamped with another time, the same GDS must differ
+release-1.2-gds-case: $(LP_PNR_DIR)/final.gds
+	@mkdir -p $(METAL_DIR)/release_1.2_case
+	@cp $< $(METAL_DIR)/release_1.2_case/final.gds
+	@python3 scripts/gds_stamp.py $(METAL_DIR)/release_1.2_case/final.gds 2026-12-26T12:00:01 > /dev/null
+	@if $(call release_1_2_compare,$(METAL_DIR)/release_1.2_case/final.gds); then \
+	  echo "release-1.2-gds-case: a GDS of another time passed"; exit 1; fi
+	@echo "release-1.2-gds-case: a GDS of another time failed, as it must"
+
+# Own checks of release 1.3
+.PHONY: metal-reset-x metal-scan-shift metal-mask-list metal-final-timing
+metal-reset-x: $(METAL_SRC)/patched
+	$(MAKE) --no-print-directory reset-x reset-x-bad RTL_FILES="$(METAL_RTL)" TB_BUILD=$(METAL_DIR)/tb
+
+metal-scan-shift: $(METAL_DIR)/final.v
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_SHIFT_NETLIST=$(METAL_DIR)/final.v \
+	  SCAN_SHIFT_CHAINS=$(LP_PNR_DIR)/chains.txt OWN_DIR=$(METAL_DIR)/own
+
+# Each GDS layer of 1.3 against 1.2's, with shape counts, and the number of masks that change
+metal-mask-list: scripts/mask_list.py $(METAL_DIR)/final.gds $(LP_PNR_DIR)/final.gds
+	$(PYTHON_EXE) scripts/mask_list.py $(LP_PNR_DIR)/final.gds $(METAL_DIR)/final.gds \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(METAL_DIR)/mask_list.txt
+	@cat $(METAL_DIR)/mask_list.txt
+
+# Timing of the final DEF on corner extraction at sign-off's factors, beside sign-off's figures where it has run
+metal-final-timing: $(METAL_DIR)/final.def
+	$(MAKE) --no-print-directory final-corner-timing FINAL_TIMING_DEF=$(METAL_DIR)/final.def FINAL_TIMING_DIR=$(METAL_DIR)/reports \
+	  $(if $(wildcard $(BUILD)/signoff/metal/report.json),FINAL_TIMING_SIGNOFF=$(BUILD)/signoff/metal/report.json)
