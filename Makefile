@@ -63,7 +63,7 @@ drain-latency-bad:
 # timing on corner extraction, and its views
 .PHONY: own-checks own-checks-1.2 own-checks-1.1 signoff signoff-1.2 signoff-1.1
 own-checks: test-cells metal-bench metal-bench-cases metal-bench-path-cases metal-synth-equiv metal-equiv-patch \
-  metal-equiv-unpatched metal-reset-x metal-scan-shift metal-mask-list metal-final-timing \
+  metal-equiv-unpatched metal-reset-x metal-scan-shift metal-mask-list metal-mask-list-case metal-final-timing \
   handoff check-views check-views-case check-lef-pins check-lef-pins-case
 
 # The same of release 1.2's layout

@@ -156,12 +156,35 @@ metal-scan-shift: $(METAL_DIR)/final.v
 	  SCAN_SHIFT_CHAINS=$(LP_PNR_DIR)/chains.txt OWN_DIR=$(METAL_DIR)/own
 
 # Each GDS layer of 1.3 against 1.2's, with shape counts, and the number of masks that change
+# Any other layer that differs fails; 1.2 against 1.0, whose cells are placed anew, must fail so
+METAL_LAYERS := Metal1.drawing Via1.drawing Metal2.drawing Via2.drawing Metal3.drawing Via3.drawing Metal4.drawing
+METAL_LYP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
 metal-mask-list: scripts/mask_list.py $(METAL_DIR)/final.gds $(LP_PNR_DIR)/final.gds
-	$(PYTHON_EXE) scripts/mask_list.py $(LP_PNR_DIR)/final.gds $(METAL_DIR)/final.gds \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(METAL_DIR)/mask_list.txt
+	$(PYTHON_EXE) scripts/mask_list.py $(LP_PNR_DIR)/final.gds $(METAL_DIR)/final.gds $(METAL_LYP) \
+	  $(METAL_DIR)/mask_list.txt $(METAL_LAYERS)
 	@cat $(METAL_DIR)/mask_list.txt
+
+.PHONY: metal-mask-list-case
+metal-mask-list-case: scripts/mask_list.py $(PNR_DIR)/final.gds $(LP_PNR_DIR)/final.gds
+	@if $(PYTHON_EXE) scripts/mask_list.py $(PNR_DIR)/final.gds $(LP_PNR_DIR)/final.gds $(METAL_LYP) \
+	  $(METAL_DIR)/mask_list_case.txt $(METAL_LAYERS) > $(METAL_DIR)/mask_list_case.log 2>&1; then \
+	  echo "metal-mask-list-case: 1.2 against 1.0 passed"; exit 1; fi
+	@grep -q "layers outside the change differ: .*Activ.drawing" $(METAL_DIR)/mask_list_case.log \
+	  || { cat $(METAL_DIR)/mask_list_case.log; echo "metal-mask-list-case: failed for another reason"; exit 1; }
+	@echo "metal-mask-list-case: 1.2 against 1.0 failed on the base layers, as it must"
 
 # Timing of the final DEF on corner extraction at sign-off's factors, beside sign-off's figures where it has run
 metal-final-timing: $(METAL_DIR)/final.def
 	$(MAKE) --no-print-directory final-corner-timing FINAL_TIMING_DEF=$(METAL_DIR)/final.def FINAL_TIMING_DIR=$(METAL_DIR)/reports \
 	  $(if $(wildcard $(BUILD)/signoff/metal/report.json),FINAL_TIMING_SIGNOFF=$(BUILD)/signoff/metal/report.json)
+
+# The README's picture: release 1.3 with the spare cells that it uses and its new nets marked
+$(METAL_DIR)/reports/final.png: eco/metal/picture.tcl $(METAL_DIR)/final.def $(METAL_ECO)/patch.tsv
+	@mkdir -p $(METAL_DIR)/reports
+	PICTURE_DEF=$(METAL_DIR)/final.def PICTURE_PATCH=$(METAL_ECO)/patch.tsv PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(METAL_DIR)/reports/picture.log eco/metal/picture.tcl > /dev/null
+
+.PHONY: metal-picture
+metal-picture: $(METAL_DIR)/reports/final.png
+	cp $< doc/images/layout.png
