@@ -14,10 +14,9 @@ read_def $::env(HANDOFF_DEF)
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
 
-set applied 1.0
+# Each factor applies to the extraction as it came, not to the last corner's: read as a step from the last
+# corner, the fast corner came out at 0.786 of nominal where sign-off takes 0.88
 foreach {corner factor} $::env(HANDOFF_RC_SCALE) {
-  set step [expr {$factor / $applied}]
-  adjust_rc -res_factor 1.0 -cc_factor $step -gndc_factor $step
-  set applied $factor
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $::env(HANDOFF_DIR)/harrisite_tap_$corner.spef
 }
