@@ -247,3 +247,54 @@ A second reading of the plan found four more cases.
      - Sign-off's mean arrival of each clock at three corners beside 1.1's, within 50 ps (``make
        lowpower-insertion-bounds``); the integration notes.
      - Passed (``signoff_4``): ``core_clk`` +23, +19 and +18 ps at slow, typical and fast, ``rx_clk`` -31, +2 and +28 ps, ``axi_clk`` -6, -26 and -27 ps.
+   * - E1
+     - 1.2 routes signals on Metal2 to Metal5. Destroying and rerouting the changed nets lets the router move
+       neighbouring nets and clock trunks whatever their fixed status, and a net over an SRAM column takes Metal5:
+       the Metal5 and Via4 masks change, and a moved clock trunk shifts insertion and threatens the +0.023 ns fast
+       hold at ``u_axi.s_axi_bresp[1]``.
+     - high
+     - Only the new branches are routed, on Metal2 to Metal4, in a session from 1.2's patched DEF in which every
+       other net is special and keeps its wires; the branch of an existing net ends on a tap pin over its own
+       wire, and the new wiring is spliced into the DEF. The configuration's ``[frozen]`` table keeps base_layers,
+       placement, clock_tree, ports, pins, pin_order and outline, and holds Metal5, TopMetal1, Via4 and TopVia1.
+     - Sign-off's ``frozen``; the layer comparison against 1.2's GDS (``make metal-mask-list``, with its failing
+       case); insertion per clock and corner beside 1.2's; hold at fast.
+     - See ``signoff_5``: ``frozen`` passed on the working tree's layout (11 items); 7 masks change, Metal1 to
+       Metal4 and Via1 to Via3, every other layer equal to 1.2's.
+   * - E2
+     - 1.1's ECO stages remove and replace the fillers and repair antennas with ``sg13g2_antennanp`` diodes, each of
+       which breaks base_layers. A new net of about 500 um ending on a ``mux2_2`` input breaks the antenna ratio
+       beyond about 225 um of Metal3.
+     - medium
+     - 1.3 has its own stages with no diode, filler or placement command; the router bridges antennas of the new
+       nets to a higher layer within Metal4, and the antenna check runs before the GDS is written.
+     - The router's antenna check on the final DEF (``make metal-check-antennas``); sign-off's ``antenna`` and
+       ``frozen``.
+     - Open: one net of the rule tree, ``net5494``, reads 318.9 at ``rebuffer5489/A`` on Metal3 (limit 200), in
+       the pending list; every new net passes. The bridges cleared 9 of 10 in the routing session (``metal_1``).
+   * - E3
+     - The flags are tag bits of the FIFO entry read through the read select under the 8.0 ns bound from
+       ``entry_q``, 1.2's worst class, not a path with slack. The groups nearest a writer in column 2 are about
+       500 um off across the column: two or three stages and about 1 mm of Metal3.
+     - high
+     - Each writer takes its spare cells from its own stream's band beside the FIFO read port, by type and
+       distance; each rule bit enters the writer's cells once, through a spare buffer, from the net of the rule
+       tree nearest by wire and weighed by its driver's strength; every new path is timed at slow on global routes
+       before the detailed routes.
+     - The spare selection report (``build/metal/eco/plan.txt``); the global-route check (``make
+       build/metal/eco/grt_check.txt``); setup by path at sign-off, the crossing bound included.
+     - Open: the crossing bound passes with +0.61 ns, but a path of stream 5 from ``read_select_q[3]`` to
+       ``entry_rule[2]`` reads +0.047 ns at slow against the goal of +0.10, in the pending list; the global-route
+       estimate read +1.58 ns (``metal_1``).
+   * - E4
+     - "The updated bench fails on 1.2's RTL" is met by the ID read alone: a patch that ORs only the FCS flag, or
+       changes only the bypass, passes, and equivalence can't catch it since the netlist follows its RTL. The
+       reference model and the internal bench still expect ``0x48540001``.
+     - medium
+     - Damaged frames long enough to carry the window meet matching rules in the existing runs, on the bypass and
+       on the header read-back, with counts of each that fail when zero; the model and internal bench are patched
+       too.
+     - ``make metal-bench`` and ``make metal-bench-cases`` (1.2's RTL, the ID alone, each single flag, the bypass
+       alone, the SRAM path alone); ``make metal-bench-path-cases``; sign-off's mutant bars.
+     - Passed: the patched bench passes on 1.3's RTL and every case fails on a rule or ID mismatch; see
+       ``signoff_5`` for the mutant bars.

@@ -3,14 +3,42 @@ Integration notes
 
 These notes are for the chip team that places ``harrisite_tap`` as a hard block. The ports and registers are
 specified in the interface page. ``make handoff`` builds the views listed in the README into ``build/handoff``.
-Every figure below comes from the run named beside it, on the layout of release 1.2, the clock-gated drop-in for
-release 1.1, signed off on the kit's installed libraries (run ``signoff_4``; the commit is in the README). Release
+Use release 1.3, the metal-only change of release 1.2 described first below. Its timing, power and insertion figures
+come from run ``signoff_5``; every other figure below comes from the run named beside it, on the layout of release
+1.2, the clock-gated drop-in for release 1.1, signed off on the kit's installed libraries (run ``signoff_4``; the
+commits are in the README), and 1.3 keeps it. Release
 1.2 keeps the outline, pins, pin order, macro places, straps and power grid of releases 1.0 and 1.1, so those
-are the same in all three. Use release 1.2.
+are the same in all three.
 
 Release 1.0 was signed off on sign-off's default copy of the standard-cell Liberty, revision 0.1.3, and releases
 1.1 and 1.2 on the kit's installed Liberty, revision 0.1.4, with the SRAM's kit views, which is what synthesis,
 the layout and the views were built with.
+
+Replacing release 1.2 with 1.3
+------------------------------
+
+Release 1.3 is a metal-only change of release 1.2. A record of a damaged frame (truncated, receive error or FCS
+error) now carries rule 15 (no match) in header word 1 whatever the rules match, and the ID register reads
+``0x48540002`` (1.0 to 1.2 read ``0x48540001``); the interface page gives both. Nothing else at the ports or in
+the registers changes. The change is made on 1.2's spare cells alone: every cell stands where 1.2 placed it, with
+the same size, the fillers and the clock tree included.
+
+The masks that change are Metal1 to Metal4 and Via1 to Via3, seven in all. Every base layer (Activ, GatPoly,
+Cont, the implants and wells), Via4, Metal5, TopVia1 and TopMetal1 are equal to 1.2's GDS, shape for shape (``make
+metal-mask-list``, which compares the two GDS files layer by layer and gives the shape counts). Sign-off's
+``frozen`` check holds base_layers, placement, clock_tree, ports, pins, pin order, outline and those four layers
+against 1.2's final DEF. The abstract's pins equal 1.2's (``make check-lef-pins``). The chip keeps its floorplan,
+clock tree, grid and budgets, and takes the new GDS, netlists, Liberty views and SPEF.
+
+The chip must generate its scan patterns again. The chains are 1.2's, register for register, but the captured
+responses of the changed logic are not.
+
+Spare cells: 1.2 placed 264 logic spare cells (44 groups of six, on 88 tie cells that are not spares). Release 1.3
+takes 113 of them: 54 in the west band for streams 0 to 3, 58 in the middle band for streams 4 to 7, and one in
+the north band for the ID. Of the 151 left, 137 can still take a branch (west 26, middle 36, north 47, east 28);
+the other 14 have a pin that wires of other nets cover from above. There is no spare flip-flop, so a change that
+needs a register can't be made in metal. The next base-layer revision can carry spare flip-flops, left free for
+the tree builder, which stops at a flip-flop that repairs may not touch.
 
 Replacing release 1.1 with 1.2
 ------------------------------

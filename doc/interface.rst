@@ -177,7 +177,8 @@ frame, padded to whole words with zero bytes. Frame byte *i* is in bits 8(*i* mo
    * - 23:20
      - zero
    * - 19:16
-     - filter rule: the lowest-numbered rule that matched, or 15 for no match
+     - filter rule: 15 (no match) when any of bits 2:0 is set; otherwise the lowest-numbered rule that matched, or
+       15 for no match
    * - 15:3
      - zero
    * - 2
@@ -191,6 +192,11 @@ The timestamp is the local time (see Time) at the ``rx_clk`` edge that sampled t
 block's pins, within 9 ns either way.
 
 Every frame is logged whether or not a rule matches it. The filter only tags the record.
+
+A damaged frame (truncated, receive error or FCS error) carries rule 15 whatever the rules match, since the
+window bytes of such a frame can't be trusted and software selects frames by their tag. This holds from release
+1.3 on. Releases 1.0 to 1.2 tag a damaged frame by its window like any other, and their ID register reads
+``0x48540001``.
 
 A frame is dropped, and counted in DROPS\ *s*, when its record does not fit in the free part of the stream's ring
 (512 words), when it is longer than 2040 bytes, or when a reset cuts it (see Resets). A dropped frame leaves
@@ -244,8 +250,8 @@ SLVERR, and a read of it returns zero. A write to a read-only register is ignore
    * - ``0x000``
      - ID
      - RO
-     - ``0x48540001``
-     - block identifier
+     - ``0x48540002``
+     - block identifier (``0x48540001`` in releases 1.0 to 1.2)
    * - ``0x004``
      - CONTROL
      - RW
