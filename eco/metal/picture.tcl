@@ -42,5 +42,5 @@ if {![gui::enabled]} {
     set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
     add_label -position [list $x $y] -anchor center -color white -size 20 [$region getName]
   }
-  save_image -resolution $floorplan(picture_resolution) $::env(PICTURE_PNG)
+  save_image -resolution [expr {1.5 * $floorplan(picture_resolution)}] $::env(PICTURE_PNG)
 }
