@@ -223,7 +223,7 @@ A second reading of the plan found four more cases.
        fanout and slew behind every gate after the tree, with its failing case.
      - ``make lowpower-gate-outputs`` after the tree and ``make check-gate-outputs-case``; sign-off's
        ``electrical`` and ``clocks``.
-     - Passed (``signoff_4``): 425 gates (16 of the RTL, 409 inferred), each inferred gate clocking 3 to 8 registers, at most 8 loads on any net behind a gate, worst slew behind a gate 72.4 ps at typical after the tree; the bad case of one gate driving 12 registers fails; ``electrical`` and
+     - Passed (``signoff_4``): 425 gates (16 of the RTL, 409 inferred), each inferred gate clocking 3 to 8 registers, at most 8 loads on any net behind a gate, worst slew behind a gate 72.4 ps at typical and 108.4 ps at slow after the tree, and 66.5 ps and 102.4 ps on the final layout with sign-off's parasitics (limits 150 ps, sign-off's at typical, and 225 ps at slow, the own check's, from the measured slow-to-typical ratio of 1.5); the bad case of one gate driving 12 registers fails; ``electrical`` and
        ``clocks`` pass.
    * - D4
      - 1.1's +0.250 ns came from its ECO. Gating delays launches into ungated captures, such as the writers'

@@ -275,3 +275,23 @@ Runs
      - 0
      - 75,336
      - 1,421,831
+   * - :doc:`metal_1`
+     - ``196189d``
+     - release 1.3's metal-only ECO on 1.2's routed layout: three attempts, the third kept
+     - -1.338, -1.996 and +0.047 ns (corner extraction)
+     - 0
+     - +0.027 ns (corner extraction)
+     - none (only the new branches routed)
+     - 1 (a branch beside its own net's wire)
+     - 75,336 (unchanged)
+     - 1,421,831 (unchanged)
+   * - :doc:`signoff_5`
+     - ``196189d``
+     - clean checkout: 1.0 and 1.2 layouts, 1.3's patches, resynthesis, ECO and whole sign-off: SIGNOFF OPEN, five items pending
+     - +0.047 ns (sign-off, kit library)
+     - 0
+     - +0.027 ns (sign-off, kit library)
+     - none (only the new branches routed)
+     - 1 (M4.b)
+     - 75,336
+     - 1,421,831
