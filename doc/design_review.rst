@@ -285,7 +285,7 @@ A second reading of the plan found four more cases.
        build/metal/eco/grt_check.txt``); setup by path at sign-off, the crossing bound included.
      - Open: the crossing bound passes with +0.61 ns, but a path of stream 5 from ``read_select_q[3]`` to
        ``entry_rule[2]`` reads +0.047 ns at slow against the goal of +0.10, in the pending list; the global-route
-       estimate read +1.58 ns (``metal_1``).
+       estimate read +0.99 ns (``metal_1``).
    * - E4
      - "The updated bench fails on 1.2's RTL" is met by the ID read alone: a patch that ORs only the FCS flag, or
        changes only the bypass, passes, and equivalence can't catch it since the netlist follows its RTL. The

@@ -188,3 +188,13 @@ $(METAL_DIR)/reports/final.png: eco/metal/picture.tcl $(METAL_DIR)/final.def $(M
 .PHONY: metal-picture
 metal-picture: $(METAL_DIR)/reports/final.png
 	cp $< doc/images/layout.png
+
+# Each new net's length, load, wire delay and worst setup at slow, on the corner extraction of metal-final-timing
+.PHONY: metal-net-report
+metal-net-report: eco/metal/net_report.tcl $(METAL_DIR)/final.def
+	@test -s $(METAL_DIR)/reports/final_corner_spef/slow_1p08V_125C.spef || $(MAKE) --no-print-directory metal-final-timing
+	NET_REPORT_DEF=$(METAL_DIR)/final.def NET_REPORT_SPEF=$(METAL_DIR)/reports/final_corner_spef/slow_1p08V_125C.spef \
+	  NET_REPORT_OUT=$(METAL_DIR)/reports/new_nets.txt SLOW_LIB_FILES="$(SLOW_LIB_FILES)" \
+	  $(OPENROAD) -log $(METAL_DIR)/reports/new_nets.log eco/metal/net_report.tcl > /dev/null \
+	  || { tail -5 $(METAL_DIR)/reports/new_nets.log; exit 1; }
+	@tail -n +2 $(METAL_DIR)/reports/new_nets.txt | sort -k5 -n | head -5
