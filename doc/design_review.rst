@@ -259,8 +259,9 @@ A second reading of the plan found four more cases.
        placement, clock_tree, ports, pins, pin_order and outline, and holds Metal5, TopMetal1, Via4 and TopVia1.
      - Sign-off's ``frozen``; the layer comparison against 1.2's GDS (``make metal-mask-list``, with its failing
        case); insertion per clock and corner beside 1.2's; hold at fast.
-     - See ``signoff_5``: ``frozen`` passed on the working tree's layout (11 items); 7 masks change, Metal1 to
-       Metal4 and Via1 to Via3, every other layer equal to 1.2's.
+     - Passed (``signoff_5``): ``frozen`` passed 11 of 11 items, the four held layers among them; 7 masks change,
+       Metal1 to Metal4 and Via1 to Via3, every other layer equal to 1.2's; insertion within 8 ps of 1.2's at every
+       corner; hold at fast +0.027 ns at ``u_axi.s_axi_bresp[1]`` (1.2: +0.023).
    * - E2
      - 1.1's ECO stages remove and replace the fillers and repair antennas with ``sg13g2_antennanp`` diodes, each of
        which breaks base_layers. A new net of about 500 um ending on a ``mux2_2`` input breaks the antenna ratio
@@ -296,5 +297,5 @@ A second reading of the plan found four more cases.
        too.
      - ``make metal-bench`` and ``make metal-bench-cases`` (1.2's RTL, the ID alone, each single flag, the bypass
        alone, the SRAM path alone); ``make metal-bench-path-cases``; sign-off's mutant bars.
-     - Passed: the patched bench passes on 1.3's RTL and every case fails on a rule or ID mismatch; see
-       ``signoff_5`` for the mutant bars.
+     - Passed: the patched bench passes on 1.3's RTL and every case fails on a rule or ID mismatch; sign-off's
+       ``bench``, ``coverage``, ``mutants`` and ``gatesim`` pass on the patched design (``signoff_5``).

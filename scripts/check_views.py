@@ -333,7 +333,7 @@ def check_liberty(arguments):
                 failures.append(f"{corner}: {port} is the port of {clock} but no clock pin in the Liberty")
         for name, pins in unannotated:
             if pins:
-                failures.append(f"{corner}: {name} drives {pins} pins and has no parasitics in the SPEF")
+                failures.append(f"{corner}: {name} drives {pins} loads and has no parasitics in the SPEF")
         summary.append(f"spef {corner}: {len(unannotated)} drivers without parasitics "
                        f"({', '.join(name for name, _ in unannotated) or 'none'}), "
                        f"{sum(1 for _, pins in unannotated if pins)} of them with loads")

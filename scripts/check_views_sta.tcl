@@ -15,7 +15,8 @@ set out [open $::env(VIEWS_OUT) w]
 proc emit {args} { puts $::out [join $args \t] }
 proc ns {seconds} { format %.6f [expr {$seconds * 1e9}] }
 
-# Drivers that the SPEF leaves out, each with the number of pins on its net
+# Drivers that the SPEF leaves out, each with the number of loads on its net: a net left with its driver alone,
+# as a metal-only change leaves them, has no wire to annotate
 report_parasitic_annotation -report_unannotated > $::env(VIEWS_OUT).annotation
 set stream [open $::env(VIEWS_OUT).annotation]
 set listed 0
@@ -32,7 +33,7 @@ foreach line [split [read $stream] \n] {
     } else {
       set net [get_nets -quiet -of_objects [get_pins $name]]
     }
-    emit unannotated $name [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net]]}]
+    emit unannotated $name [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]}]
   }
 }
 close $stream
