@@ -51,3 +51,17 @@ metal-equiv-layout: $(METAL_SYNTH_DIR)/harrisite_tap.reference_noscan.v
 	cd $(realpath $(BUILD))/metal/eqcheck_$(METAL_EQUIV_NAME) && $(EQUIV) --config job.yaml > run.log 2>&1 \
 	  || { tail -5 run.log; exit 1; }
 	@tail -1 $(realpath $(BUILD))/metal/eqcheck_$(METAL_EQUIV_NAME)/run.log
+
+# The patched netlist against the patched RTL before any routing, and 1.2's netlist, which must fail there
+.PHONY: metal-equiv-patch metal-equiv-unpatched
+metal-equiv-patch: $(METAL_DIR)/eco/1_patch.def
+	$(MAKE) --no-print-directory metal-equiv-layout METAL_EQUIV_NETLIST=$(METAL_DIR)/eco/1_patch.v METAL_EQUIV_NAME=patch
+
+metal-equiv-unpatched:
+	@if $(MAKE) --no-print-directory metal-equiv-layout METAL_EQUIV_NETLIST=$(LP_PNR_DIR)/final.v METAL_EQUIV_NAME=unpatched \
+	  > $(METAL_DIR)/equiv_unpatched.log 2>&1; then \
+	  echo "metal-equiv-unpatched: 1.2's netlist passed against the patched RTL"; exit 1; fi
+	@grep -q "NOT-EQUIVALENT" $(realpath $(BUILD))/metal/eqcheck_unpatched/run.log \
+	  || { tail -5 $(METAL_DIR)/equiv_unpatched.log; echo "metal-equiv-unpatched: the proof did not run to a verdict"; exit 1; }
+	@echo "metal-equiv-unpatched: 1.2's netlist is not equal to the patched RTL, as it must be"
+
