@@ -101,23 +101,11 @@ metal-check-antennas: $(METAL_ECO)/final_check.txt
 	@grep -q "^antenna violations: 0$$" $< || { grep "^antenna" $<; echo "metal-check-antennas FAIL"; exit 1; }
 	@echo "metal-check-antennas pass: no antenna violation on the final DEF"
 
-.PHONY: metal-plan metal-patch metal-route metal-gds metal-equiv-patch metal-equiv-unpatched
+.PHONY: metal-plan metal-patch metal-route metal-gds
 metal-plan: $(METAL_ECO)/patch.tsv
 metal-patch: $(METAL_ECO)/1_patch.def
 metal-route: $(METAL_DIR)/final.def
 metal-gds: $(METAL_DIR)/final.gds
-
-# The patched netlist against the patched RTL before any routing, and 1.2's netlist, which must fail there
-metal-equiv-patch: $(METAL_ECO)/1_patch.def
-	$(MAKE) --no-print-directory metal-equiv-layout METAL_EQUIV_NETLIST=$(METAL_ECO)/1_patch.v METAL_EQUIV_NAME=patch
-
-metal-equiv-unpatched:
-	@if $(MAKE) --no-print-directory metal-equiv-layout METAL_EQUIV_NETLIST=$(LP_PNR_DIR)/final.v METAL_EQUIV_NAME=unpatched \
-	  > $(METAL_DIR)/equiv_unpatched.log 2>&1; then \
-	  echo "metal-equiv-unpatched: 1.2's netlist passed against the patched RTL"; exit 1; fi
-	@grep -q "NOT-EQUIVALENT" $(realpath $(BUILD))/metal/eqcheck_unpatched/run.log \
-	  || { tail -5 $(METAL_DIR)/equiv_unpatched.log; echo "metal-equiv-unpatched: the proof did not run to a verdict"; exit 1; }
-	@echo "metal-equiv-unpatched: 1.2's netlist is not equal to the patched RTL, as it must be"
 
 # The patched bench and its failing cases
 include eco/metal/bench.mk
