@@ -77,9 +77,15 @@ $(METAL_ECO)/3_route.def: eco/metal/route.tcl eco/metal/settings.tcl $(METAL_ECO
 	$(call metal_stage,3_route,METAL_PRUNED=$(METAL_ECO)/2_prune.def METAL_PATCH=$(METAL_ECO)/patch.tsv \
 	  METAL_TAPS=$(METAL_ECO)/2_taps.tsv METAL_BRIDGES=$(METAL_ECO)/2_bridges.tsv METAL_OUT=$(METAL_ECO)/3_route $(METAL_ENV),eco/metal/route.tcl)
 
-$(METAL_DIR)/final.def: eco/metal/wires.py $(METAL_ECO)/3_route.def
-	python3 eco/metal/wires.py splice --def-in $(METAL_ECO)/2_prune.def --def-out $@.part --routed $(METAL_ECO)/3_route.def \
-	  --nets $(METAL_ECO)/3_route_nets.tsv && mv $@.part $@
+# The splice leaves a notch where a branch meets its own net's wire beside a wider via pad: each is filled
+$(METAL_DIR)/final.def: eco/metal/wires.py eco/metal/notches.py $(METAL_ECO)/3_route.def
+	python3 eco/metal/wires.py splice --def-in $(METAL_ECO)/2_prune.def --def-out $(METAL_ECO)/4_splice.def.part \
+	  --routed $(METAL_ECO)/3_route.def --nets $(METAL_ECO)/3_route_nets.tsv && mv $(METAL_ECO)/4_splice.def.part $(METAL_ECO)/4_splice.def
+	$(PYTHON_EXE) eco/metal/notches.py --def-in $(METAL_ECO)/4_splice.def --routed $(METAL_ECO)/3_route.def \
+	  --nets $(METAL_ECO)/3_route_nets.tsv --kit $(KIT) --lef $(TECH_LEF) $(SC_LEF) --def-out $@.part \
+	  --report $(METAL_ECO)/4_notches.txt > $(METAL_ECO)/4_notches.log 2>&1 || { tail -5 $(METAL_ECO)/4_notches.log; exit 1; }
+	@tail -1 $(METAL_ECO)/4_notches.log
+	mv $@.part $@
 	tclsh scripts/check_cells.tcl $@ > $(METAL_ECO)/final_cells.txt || { cat $(METAL_ECO)/final_cells.txt; exit 1; }
 
 # Antennas and wiring of the final DEF, and its netlist without fill
@@ -91,7 +97,10 @@ $(METAL_ECO)/final_check.txt: eco/metal/final_check.tcl $(METAL_DIR)/final.def
 
 $(METAL_DIR)/final.v $(METAL_DIR)/final.odb: $(METAL_ECO)/final_check.txt
 
+# No GDS is written until the router's antenna check of the final DEF is clean
 $(METAL_DIR)/final.gds: flow/stream.py $(METAL_ECO)/final_check.txt
+	@grep -q "^antenna violations: 0$$" $(METAL_ECO)/final_check.txt \
+	  || { grep "^antenna" $(METAL_ECO)/final_check.txt; echo "the final DEF breaks an antenna rule: no GDS"; exit 1; }
 	$(PYTHON_EXE) flow/stream.py $(METAL_DIR)/final.def $(KIT) $@ > $(METAL_ECO)/stream.log 2>&1 || { tail -20 $(METAL_ECO)/stream.log; exit 1; }
 	python3 scripts/gds_stamp.py $@ $(METAL_GDS_TIME)
 

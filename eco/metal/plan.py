@@ -691,9 +691,10 @@ def plan_writer(design, patch, report, stream, pool, flags, rule_nets, loads, ta
     drivers = {}
 
     # Each driver takes the cell whose rule input finds the nearest tap, of the kinds that give its polarity:
-    # the complement as NOR of the rule and the damaged net (nor2, or a21oi with both AND inputs joined) or as a
-    # mux that selects 0 on damage (its A1 stays tied low); the rule itself as a mux that selects the damaged net,
-    # or a NAND of the rule's complement and the intact net
+    # the complement as NOR of the rule and the damaged net (nor2, or a21oi with the rule on both AND inputs) or as
+    # a mux that selects 0 on damage (its A1 stays tied low); the rule itself as a mux that the rule selects between
+    # itself and the damaged net, or a NAND of the rule's complement and the intact net. The damaged net takes one
+    # pin of each cell.
     options = {0: [("sg13g2_nor2_2", 1), ("sg13g2_a21oi_2", 1), ("sg13g2_mux2_2", 0)],
                1: [("sg13g2_mux2_2", 1), ("sg13g2_nand2_2", 0)]}
 
@@ -770,18 +771,20 @@ def plan_writer(design, patch, report, stream, pool, flags, rule_nets, loads, ta
             patch.move(inst, "B", damaged)
             patch.move(inst, "Y", net)
         elif kind == "sg13g2_a21oi_2":
-            patch.move(inst, "A1", damaged)
-            patch.move(inst, "A2", damaged)
-            patch.move(inst, "B1", local)
+            # The damaged net takes one pin (B1), so that its NAND stays within the library's fanout of 8
+            patch.move(inst, "A1", local)
+            patch.move(inst, "A2", local)
+            patch.move(inst, "B1", damaged)
             patch.move(inst, "Y", net)
         elif kind == "sg13g2_mux2_2" and polarity == 0:
             patch.move(inst, "A0", local)
             patch.move(inst, "S", damaged)
             patch.move(inst, "X", net)
         elif kind == "sg13g2_mux2_2":
-            patch.move(inst, "A0", local)
-            patch.move(inst, "A1", damaged)
-            patch.move(inst, "S", damaged)
+            # The rule selects itself or the damaged net: rule | damaged, with the damaged net on one data pin
+            patch.move(inst, "A0", damaged)
+            patch.move(inst, "A1", local)
+            patch.move(inst, "S", local)
             patch.move(inst, "X", net)
         else:
             patch.move(inst, "A", local)
