@@ -295,3 +295,13 @@ Runs
      - 1 (M4.b)
      - 75,336
      - 1,421,831
+   * - :doc:`release_4`
+     - ``6be02e9``
+     - release bars on 1.3's third attempt: SIGNOFF FAIL on the five items then pending
+     - +0.047 ns (sign-off, kit library)
+     - 0
+     - +0.027 ns (sign-off, kit library)
+     - as ``signoff_5``
+     - 1 (M4.b)
+     - 75,336
+     - 1,421,831
