@@ -63,8 +63,9 @@ drain-latency-bad:
 # timing on corner extraction, and its views
 .PHONY: own-checks own-checks-1.2 own-checks-1.1 signoff signoff-1.2 signoff-1.1
 own-checks: test-cells metal-bench metal-bench-cases metal-bench-path-cases metal-synth-equiv metal-equiv-patch \
-  metal-equiv-unpatched metal-reset-x metal-scan-shift metal-mask-list metal-mask-list-case metal-final-timing \
-  handoff check-views check-views-case check-lef-pins check-lef-pins-case
+  metal-equiv-unpatched metal-reset-x metal-scan-shift metal-check-antennas metal-mask-list metal-mask-list-case \
+  metal-final-timing metal-net-report \
+  handoff check-views check-views-case check-lef-pins check-lef-pins-case release-1.2-gds release-1.2-gds-case
 
 # The same of release 1.2's layout
 own-checks-1.2: test-cells reset-x reset-x-bad drain-latency drain-latency-bad \
