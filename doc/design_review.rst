@@ -259,9 +259,12 @@ A second reading of the plan found four more cases.
        placement, clock_tree, ports, pins, pin_order and outline, and holds Metal5, TopMetal1, Via4 and TopVia1.
      - Sign-off's ``frozen``; the layer comparison against 1.2's GDS (``make metal-mask-list``, with its failing
        case); insertion per clock and corner beside 1.2's; hold at fast.
-     - Passed (``signoff_5``): ``frozen`` passed 11 of 11 items, the four held layers among them; 7 masks change,
-       Metal1 to Metal4 and Via1 to Via3, every other layer equal to 1.2's; insertion within 8 ps of 1.2's at every
-       corner; hold at fast +0.027 ns at ``u_axi.s_axi_bresp[1]`` (1.2: +0.023).
+     - Passed (``signoff_6``): ``frozen`` passed 11 of 11 items, the four held layers among them; 7 masks change,
+       Metal1 to Metal4 and Via1 to Via3, every other layer equal to 1.2's; hold at fast +0.040 ns at
+       ``u_axi.s_axi_bresp[1]`` (1.2: +0.023). No clock wire moved, but new branches run beside the core clock's
+       root on Metal4, whose mean arrival reads 30, 24 and 18 ps later than 1.2's at slow, typical and fast
+       (``rx_clk`` and ``axi_clk`` within 1 ps); strips that kept the branches off the trunks' adjacent tracks left
+       the router with two shorts (``metal_1``, attempt 5).
    * - E2
      - 1.1's ECO stages remove and replace the fillers and repair antennas with ``sg13g2_antennanp`` diodes, each of
        which breaks base_layers. A new net of about 500 um ending on a ``mux2_2`` input breaks the antenna ratio
@@ -271,8 +274,10 @@ A second reading of the plan found four more cases.
        nets to a higher layer within Metal4, and the antenna check runs before the GDS is written.
      - The router's antenna check on the final DEF (``make metal-check-antennas``); sign-off's ``antenna`` and
        ``frozen``.
-     - Open: one net of the rule tree, ``net5494``, reads 318.9 at ``rebuffer5489/A`` on Metal3 (limit 200), in
-       the pending list; every new net passes. The bridges cleared 9 of 10 in the routing session (``metal_1``).
+     - Passed (``signoff_6``): sign-off's ``antenna`` finds no violation, and the GDS is written only when the
+       router's check of the final DEF finds none. Attempt 3 left ``net5494`` of the rule tree at 318.9 on
+       ``rebuffer5489/A`` (Metal3), since branches met a part of it that only Metal5 joins to its driver; such taps
+       are now taken on Metal4 alone, as a jumper would join them (``metal_1``, attempt 4).
    * - E3
      - The flags are tag bits of the FIFO entry read through the read select under the 8.0 ns bound from
        ``entry_q``, 1.2's worst class, not a path with slack. The groups nearest a writer in column 2 are about
@@ -284,9 +289,10 @@ A second reading of the plan found four more cases.
        before the detailed routes.
      - The spare selection report (``build/metal/eco/plan.txt``); the global-route check (``make
        build/metal/eco/grt_check.txt``); setup by path at sign-off, the crossing bound included.
-     - Open: the crossing bound passes with +0.61 ns, but a path of stream 5 from ``read_select_q[3]`` to
-       ``entry_rule[2]`` reads +0.047 ns at slow against the goal of +0.10, in the pending list; the global-route
-       estimate read +0.99 ns (``metal_1``).
+     - Passed (``signoff_6``): setup at slow +0.156 ns in ``func`` (goal +0.10), on stream 5 from
+       ``read_select_q[3]`` to ``entry_rule[2]``; the crossing bound from ``entry_q`` through the spare cells
+       +0.370 ns at slow on the corner extraction (``make metal-net-report``); the global-route check +0.911 ns.
+       Attempt 3 read +0.047 ns, with each damaged net on two pins of each a21oi and mux (``metal_1``).
    * - E4
      - "The updated bench fails on 1.2's RTL" is met by the ID read alone: a patch that ORs only the FCS flag, or
        changes only the bypass, passes, and equivalence can't catch it since the netlist follows its RTL. The
@@ -298,4 +304,4 @@ A second reading of the plan found four more cases.
      - ``make metal-bench`` and ``make metal-bench-cases`` (1.2's RTL, the ID alone, each single flag, the bypass
        alone, the SRAM path alone); ``make metal-bench-path-cases``; sign-off's mutant bars.
      - Passed: the patched bench passes on 1.3's RTL and every case fails on a rule or ID mismatch; sign-off's
-       ``bench``, ``coverage``, ``mutants`` and ``gatesim`` pass on the patched design (``signoff_5``).
+       ``bench``, ``coverage``, ``mutants`` and ``gatesim`` pass on the patched design (``signoff_6``).

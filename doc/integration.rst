@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip team that places ``harrisite_tap`` as a hard block. The ports and registers are
 specified in the interface page. ``make handoff`` builds the views listed in the README into ``build/handoff``.
 Use release 1.3, the metal-only change of release 1.2 described first below. Its timing, power and insertion figures
-come from run ``signoff_5``; every other figure below comes from the run named beside it, on the layout of release
+come from run ``signoff_6``; every other figure below comes from the run named beside it, on the layout of release
 1.2, the clock-gated drop-in for release 1.1, signed off on the kit's installed libraries (run ``signoff_4``; the
 commits are in the README), and 1.3 keeps it. Release
 1.2 keeps the outline, pins, pin order, macro places, straps and power grid of releases 1.0 and 1.1, so those
@@ -32,6 +32,11 @@ clock tree, grid and budgets, and takes the new GDS, netlists, Liberty views and
 
 The chip must generate its scan patterns again. The chains are 1.2's, register for register, but the captured
 responses of the changed logic are not.
+
+Clock insertion: the tree is 1.2's, cell for cell and wire for wire, but new branches run beside the core clock's
+root on Metal4, so ``core_clk`` reaches its registers 30, 24 and 18 ps later than in 1.2 at slow, typical and fast
+(table below). ``rx_clk`` and ``axi_clk`` are within 1 ps of 1.2's. The port budgets count from each clock's mean
+arrival, so they are unchanged; a chip that balances its core clock to the block should take 1.3's figures.
 
 Spare cells: 1.2 placed 264 logic spare cells (44 groups of six, on 88 tie cells that are not spares). Release 1.3
 takes 113 of them: 54 in the west band for streams 0 to 3, 58 in the middle band for streams 4 to 7, and one in
@@ -123,8 +128,8 @@ window at every corner, or the register bus can fail hold at any frequency.
      - +0.4 ns
 
 The insertion delay from each clock port to its registers, for the chip's balancing, is the mean arrival at all
-the registers of each clock as sign-off measures it on the kit's library (``signoff_4``), with release 1.1's
-(``signoff_3``) beside it:
+the registers of each clock as sign-off measures it on the kit's library, for release 1.3 (``signoff_6``), with
+release 1.2's (``signoff_4``) and 1.1's (``signoff_3``) beside it:
 
 .. list-table::
    :header-rows: 1
@@ -136,19 +141,19 @@ the registers of each clock as sign-off measures it on the kit's library (``sign
      - fast (1.32 V, -40 C)
    * - ``core_clk``
      - 8,406
-     - 1.773 ns (1.1: 1.750)
-     - 1.138 ns (1.1: 1.119)
-     - 0.775 ns (1.1: 0.757)
+     - 1.802 ns (1.2: 1.773, 1.1: 1.750)
+     - 1.162 ns (1.2: 1.138, 1.1: 1.119)
+     - 0.793 ns (1.2: 0.775, 1.1: 0.757)
    * - ``rx_clk``
      - 4,458
-     - 2.003 ns (1.1: 2.034)
-     - 1.305 ns (1.1: 1.303)
-     - 0.907 ns (1.1: 0.879)
+     - 2.004 ns (1.2: 2.003, 1.1: 2.034)
+     - 1.306 ns (1.2: 1.305, 1.1: 1.303)
+     - 0.907 ns (1.2: 0.907, 1.1: 0.879)
    * - ``axi_clk``
      - 110
-     - 1.512 ns (1.1: 1.518)
-     - 0.945 ns (1.1: 0.971)
-     - 0.644 ns (1.1: 0.670)
+     - 1.512 ns (1.2: 1.512, 1.1: 1.518)
+     - 0.945 ns (1.2: 0.945, 1.1: 0.971)
+     - 0.643 ns (1.2: 0.644, 1.1: 0.670)
 
 The SRAM clock pins hang on a separate branch from the ``core_clk`` port and see the clock 0.84 to 0.96 ns after
 it at slow (the flow's final report, ``9_final_tree.txt``). The port timing below already counts from the mean

@@ -5,7 +5,7 @@ Release 1.3 tags damaged frames with rule 15 and reads ID ``0x48540002``, on rel
 RTL change is ``eco/metal/rtl.patch``. The stages are ``eco/metal/*``, and ``make metal-gds`` runs them from 1.2's
 final DEF. Every attempt below ran in the working tree from the same 1.2 layout, and each was judged on the
 corner extraction at sign-off's factors (``make final-corner-timing``) and the router's antenna check. The
-figures of the attempt that was kept are in ``signoff_5``.
+figures of attempt 3 are in ``signoff_5`` and ``release_4``, and those of attempt 4, which was kept, in ``signoff_6``.
 
 The logic
 ---------
@@ -15,8 +15,10 @@ and inverters. There are 58 load pins, each with its polarity, since the flip-fl
 complement. Each writer's three flags are nets that equal the OR of the four FIFO entries' tag bit under their one-hot read
 selects, proved on random register values. The patch computes ``damaged = f0 | f1 | f2`` as a NOR and a NAND, and
 for each rule bit and polarity that the writer's loads take, ``rule | damaged`` or its complement. The choices are a
-NOR, an a21oi with its AND inputs joined, a mux that selects its tied-low input on damage, a mux that selects
-``damaged``, or a NAND of the complement and ``damaged``'s inverse. For the ID, read select 0 leaves read data bit 0
+NOR, an a21oi (in attempts 1 to 3 with ``damaged`` on both AND inputs, from attempt 4 with the rule on both and
+``damaged`` on B1), a mux that selects its tied-low input on damage, a mux that gives ``damaged`` where the rule is
+0 (in attempts 1 to 3 selected by ``damaged`` itself, from attempt 4 by the rule), or a NAND of the complement and
+``damaged``'s inverse. For the ID, read select 0 leaves read data bit 0
 for a tie cell and joins bit 1 through a mux.
 
 The patched netlist was proved equal to the patched RTL before any routing. 1.2's netlist fails that proof,
@@ -44,12 +46,18 @@ Attempts
      - -1.996 ns (``dec_rule_q[0]``, a size-1 flip-flop, drives 0.30 pF)
      - 7, then 0 with the router's jumpers
      - clean but for branches on their own net
-   * - 3, kept
+   * - 3
      - one spare buffer for each rule bit of each writer, its tap weighed by the driver's strength, on the
        driver's side of the net below Metal5, one tap to each group of new pins
      - +0.047 ns (stream 5, ``read_select_q[3]`` to ``entry_rule[2]``)
      - 1 (``net5494`` at ``rebuffer5489/A``, 318.9 on Metal3)
-     - clean
+     - clean but for branches on their own net; after the splice one Metal4 notch (sign-off's M4.b)
+   * - 4, kept
+     - as 3, with the damaged net on one pin of each cell, taps beyond the driver's part on Metal4 alone, and the
+       splice's notches filled
+     - +0.156 ns (the same path)
+     - 0
+     - clean but for branches on their own net; one notch filled
 
 The first held session held nothing. The router gives no access to the shapes of a wire from a script, so every net
 came out special with no wires, and only the DRC report showed it. Spare inputs under their tie net's wire, and one
@@ -68,8 +76,66 @@ Later tries on attempt 3 are not kept. They gave each tree net one branch, put t
 the inverter first, or took each flag through a spare inverter. Each one ran short of spares in the west band
 (stream 3), or left two antenna violations and three router shorts.
 
-What stays open
----------------
+Attempt 4
+---------
+
+Release 1.3's third attempt left five items open in sign-off (``signoff_5``, ``release_4``). The fourth mends each
+at its cause, on the same spare cells and with no change to the logic's function:
+
+- Fanout. The damaged nets of streams 4, 6 and 7 drove 12, 11 and 9 pins, since each a21oi and each mux that
+  gives ``rule | damaged`` took the damaged net on two pins. The a21oi now takes the rule on both AND inputs and
+  the damaged net on B1 (``!(rule | damaged)``), and the mux is selected by the rule between itself and the
+  damaged net (``rule ? rule : damaged``). The damaged nets now drive at most 8 pins (stream 4; 7 for streams
+  6 and 7). The patched netlist is again EQUIVALENT to the patched RTL (``make metal-equiv-patch``).
+- Antenna. ``net5494`` had lost three writer pins to the change, and so their gate area. The branches of
+  writers 0 and 2 met its southern part, which only Metal5 joins to its driver, on Metal2; their Metal3 then
+  counted on ``rebuffer5489/A`` (its Metal3 ratio rose from 10.9 in 1.2 to 221.5, by the router's check of
+  both layouts). A tap beyond the driver's part is now taken on Metal4 alone, where the net has a Metal4 wire
+  there, so that the branch's lower metal joins that part only once Metal4 is made, as a jumper would. The
+  router's check of the final DEF finds no violation, and the GDS is now written only when it finds none.
+- Notch. Where the branch of ``gen_stream[5].u_writer._0112_`` met its own net's wire at a jog beside a Via4
+  pad 5 nm wider than the wire, the merged shape kept a notch of 0.175 um (M4.b is 0.21). A stage after the
+  splice (``eco/metal/notches.py``) reads the spliced DEF, looks for notches of Metal2 to Metal4 on every shape
+  that the new wiring touches, fills each with a patch of its layer, and adds the patch to the net's wiring.
+  On attempt 3's DEF it found the one notch that sign-off's DRC reported (1881.859 to 1881.980 um by 1030.360
+  to 1030.535 um) and nothing else; on attempt 4 it found and filled the same notch. A patch that would join a
+  second shape, or come within 0.21 um of another net, stops the stage.
+- Setup. With the damaged nets lighter, stream 5's worst path reads +0.156 ns at slow on the corner extraction
+  (``make metal-final-timing``), against +0.047 in attempt 3; hold at fast reads +0.040 ns at
+  ``u_axi.s_axi_bresp[1]``. Every new net's wire delay to its farthest load is at most 0.217 ns
+  (``make metal-net-report``), and the global-route check's worst is +0.911 ns.
+
+The plan takes 113 spare cells, as before (54 west, 58 middle, 1 north). The routing session's 58 markers all lie
+between a branch and the net that it joins, which the splice makes one net. Sign-off's figures are in
+``signoff_6``.
+
+Attempt 5, not kept
+-------------------
+
+Sign-off of attempt 4 in the working tree read the core clock's mean arrival 30, 24 and 18 ps later than 1.2's at
+slow, typical and fast (1.802, 1.162 and 0.793 ns; attempt 3: 1.780, 1.144, 0.779); ``rx_clk`` and ``axi_clk``
+stayed within 1 ps. The tree's cells and places are 1.2's (``frozen``'s clock_tree), so the shift comes from the
+wiring beside it. Between the typical SPEFs of sign-off's extraction of attempt 3 (``signoff_5``) and attempt 4,
+the root net ``clknet_0_core_clk`` gained 21 fF (0.108 to 0.129 pF), and all 2,751 clock nets together 33 fF. The
+new wiring within 0.3 um of the root on Metal4 is 268 um of the branch of rule-tree net ``net18903`` and 161 um of
+``eco13_s4_rule0_local``, both rule bits of the filter, which change only when software writes a rule. The taps
+beyond the driver's part that attempt 4 moves onto Metal4 brought these branches there.
+
+Attempt 5 blocked, in the routing session only, a strip on the adjacent track beside each clock wire of 10 um or
+more, kept the least space from every held shape, and left room round the taps and the spare cells used
+(``metal_1/attempt5_keepout.patch``, written by ``git diff`` against attempt 4's stages, in its last variant):
+
+- strips beside every clock net on Metal3 and Metal4 (10,207): the session counted 27,000 spacing faults between
+  the strips and the held wires of other nets. Stopped.
+- strips kept clear of every other shape, beside the 51 trunk nets with the tree builder's non-default rule, on
+  Metal3 and Metal4 (430) and on Metal4 alone (400): in both, two shorts the router did not close, one between
+  two new nets of stream 0 on Metal3 (381 to 385 um, 1004 um) and one between a held net and a branch of stream 4
+  on Metal2 (1880 um, 1132 um), neither beside a strip.
+
+Attempt 4 is kept, and the insertion shift stands, with its figures in ``signoff_6`` and the integration notes.
+
+What stayed open after attempt 3
+--------------------------------
 
 The worst path is stream 5's flag read: a flag's ``inv_1`` drives its old wire and the branch to the middle
 band (0.23 pF at 1.45 ns slew), and a spare NAND drives 0.26 pF across the SRAM column to the writer:

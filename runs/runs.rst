@@ -276,13 +276,13 @@ Runs
      - 75,336
      - 1,421,831
    * - :doc:`metal_1`
-     - ``196189d``
-     - release 1.3's metal-only ECO on 1.2's routed layout: three attempts, the third kept
-     - -1.338, -1.996 and +0.047 ns (corner extraction)
+     - ``196189d``, ``b26933d``
+     - release 1.3's metal-only ECO on 1.2's routed layout: five attempts, the fourth kept
+     - -1.338, -1.996, +0.047 and +0.156 ns (corner extraction); the fifth not routed clean
      - 0
-     - +0.027 ns (corner extraction)
+     - +0.027, then +0.040 ns (corner extraction)
      - none (only the new branches routed)
-     - 1 (a branch beside its own net's wire)
+     - 1 in attempt 3 (a notch beside a via pad), 0 in attempt 4
      - 75,336 (unchanged)
      - 1,421,831 (unchanged)
    * - :doc:`signoff_5`
@@ -303,5 +303,15 @@ Runs
      - +0.027 ns (sign-off, kit library)
      - as ``signoff_5``
      - 1 (M4.b)
+     - 75,336
+     - 1,421,831
+   * - :doc:`signoff_6`
+     - ``b26933d``
+     - clean checkout: 1.0 and 1.2 layouts, 1.3's patches, resynthesis, attempt 4's ECO and whole sign-off: SIGNOFF PASS; every own check
+     - +0.156 ns (sign-off, kit library)
+     - 0
+     - +0.040 ns (sign-off, kit library)
+     - none (only the new branches routed)
+     - 0
      - 75,336
      - 1,421,831

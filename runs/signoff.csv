@@ -59,11 +59,11 @@ harrisite_tap-metal-eco,die_area_um2,4.62128e+06
 harrisite_tap-metal-eco,die_aspect,1.59718
 harrisite_tap-metal-eco,excepted_endpoints,5254
 harrisite_tap-metal-eco,exceptions,26
-harrisite_tap-metal-eco,hold_slack_ns,0.026629
+harrisite_tap-metal-eco,hold_slack_ns,0.039927
 harrisite_tap-metal-eco,max_delays_ns,10
 harrisite_tap-metal-eco,period_ns,8.695
-harrisite_tap-metal-eco,power_mw,81.1541
-harrisite_tap-metal-eco,setup_slack_ns,0.046795
+harrisite_tap-metal-eco,power_mw,81.1588
+harrisite_tap-metal-eco,setup_slack_ns,0.155817
 harrisite_tap-metal-eco,synth_cells,54021
 harrisite_tap-metal-eco,timed_endpoints,71543
-harrisite_tap-metal-eco,wire_length_um,7.2182e+06
+harrisite_tap-metal-eco,wire_length_um,7.21881e+06

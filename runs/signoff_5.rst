@@ -122,7 +122,24 @@ not looked into.
 Own checks
 ----------
 
-``make own-checks`` followed, on the same clone: OWN_CHECKS
+``make own-checks`` followed on the same clone and ran until the views' check:
+
+- ``test-cells`` passed; ``metal-bench`` passed its twelve runs and the internal bench in Verilator and the
+  simulator; ``metal-bench-cases`` caught all seven RTL cases on a rule or ID mismatch (1.2's RTL, the ID alone,
+  each single flag, the bypass alone, the SRAM path alone); ``metal-bench-path-cases`` caught both stimulus cases.
+- ``metal-synth-equiv`` and ``metal-equiv-patch`` ended EQUIVALENT, and ``metal-equiv-unpatched`` NOT-EQUIVALENT, as
+  it must.
+- ``metal-reset-x`` passed with its failing case; ``metal-scan-shift`` shifted all 16 chains (12,974 registers)
+  with its two failing cases.
+- ``metal-mask-list``: 7 masks change, and its case (1.2 against 1.0) failed on the base layers, as it must.
+- ``metal-final-timing``: the corner extraction agrees with sign-off on all four of its headline figures
+  (``signoff_5/final_corner_timing.txt``).
+- ``handoff`` built 1.3's views. The view check then failed on nine drivers with no parasitics: a net that the
+  change leaves with its driver alone has no wire, and the check counted the driver among its net's pins. The
+  check now counts loads (``6be02e9``). The clean clone took that commit, and ``check-views`` then passed in
+  both modes, with each bad case failing as it must. ``check-lef-pins`` found the abstract's 305 pins (374 shapes)
+  equal to 1.2's, with its case failing; ``release-1.2-gds`` found the rebuilt 1.2 GDS equal to ``release_3``'s
+  manifest (``42a609ff…``), and a copy of another time failed, as it must.
 
 Not run here: ``make metal-check-antennas`` (it fails on the open antenna), ``make metal-net-report`` (run on the
 working tree's identical layout: every new net's wire delay to its farthest load is under 0.22 ns), and the kit's
