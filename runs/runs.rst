@@ -315,3 +315,13 @@ Runs
      - 0
      - 75,336
      - 1,421,831
+   * - :doc:`release_5`
+     - ``b26933d``
+     - release bars on release 1.3: SIGNOFF PASS, nothing open, hand-off views built
+     - +0.156 ns (sign-off, kit library)
+     - 0
+     - +0.040 ns (sign-off, kit library)
+     - as ``signoff_6``
+     - 0
+     - 75,336
+     - 1,421,831
