@@ -1,0 +1,2 @@
+source tools/pnr_place_lowpower.tcl
+source flow/spare_flops.tcl
