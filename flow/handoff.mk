@@ -1,8 +1,14 @@
-# Hand-off views of the final layout on the kit's installed libraries: release 1.3 by default, or release 1.2 or
-# 1.1 with HANDOFF_RELEASE, each in a folder of its own
+# Hand-off views of the final layout on the kit's installed libraries: release 2.0 by default, or release 1.3, 1.2
+# or 1.1 with HANDOFF_RELEASE, each in a folder of its own
 
-HANDOFF_RELEASE ?= 1.3
-ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_RELEASE ?= 2.0
+ifeq ($(HANDOFF_RELEASE),2.0)
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_ODB := $(BUILD)/compact/pnr/9_final.odb
+HANDOFF_DEF := $(BUILD)/compact/pnr/final.def
+HANDOFF_LAYOUT_GDS := $(BUILD)/compact/pnr/final.gds
+else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_DIR := $(BUILD)/handoff_1.1
 HANDOFF_WORK := $(BUILD)/handoff_1.1_work
 HANDOFF_ODB := $(ECO_DIR)/4_final.odb
@@ -15,13 +21,13 @@ HANDOFF_ODB := $(BUILD)/lowpower/pnr/9_final.odb
 HANDOFF_DEF := $(BUILD)/lowpower/pnr/final.def
 HANDOFF_LAYOUT_GDS := $(BUILD)/lowpower/pnr/final.gds
 else ifeq ($(HANDOFF_RELEASE),1.3)
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_DIR := $(BUILD)/handoff_1.3
+HANDOFF_WORK := $(BUILD)/handoff_1.3_work
 HANDOFF_ODB := $(BUILD)/metal/final.odb
 HANDOFF_DEF := $(BUILD)/metal/final.def
 HANDOFF_LAYOUT_GDS := $(BUILD)/metal/final.gds
 else
-$(error HANDOFF_RELEASE is 1.1, 1.2 or 1.3, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 2.0, 1.3, 1.2 or 1.1, not $(HANDOFF_RELEASE))
 endif
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
@@ -44,7 +50,7 @@ HANDOFF_CELLS := $(HANDOFF_DIR)/approved_cells.txt $(HANDOFF_DIR)/dont_use_cells
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) $(HANDOFF_LEF) $(HANDOFF_SPEFS) \
   $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_CELLS)
 
-# One step: its command line is kept for the manifest, under the name of each file that it writes
+# One step: its command line is kept for the command list, under the name of each file that it writes
 define handoff_step
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/commands
 	@start=$$(date +%s); \
@@ -103,13 +109,17 @@ $(HANDOFF_DIR)/approved_cells.txt: $(CELLS_DIR)/approved.txt
 $(HANDOFF_DIR)/dont_use_cells.txt: $(CELLS_DIR)/dont_use.txt
 	$(call handoff_step,$@,cp $< $@,cells)
 
-$(HANDOFF_DIR)/MANIFEST.txt: flow/handoff_manifest.py $(HANDOFF_FILES)
+# The manifest gives each view's size and checksum, and the command lines stay in the work folder. A run record
+# copies the manifest into runs/ and the command lines, which name the tools, into tools/handoff_commands/.
+HANDOFF_COMMAND_LIST := $(HANDOFF_WORK)/command_lines.txt
+
+$(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_COMMAND_LIST) &: flow/handoff_manifest.py $(HANDOFF_FILES)
 	python3 flow/handoff_manifest.py --dir $(HANDOFF_DIR) --commands $(HANDOFF_WORK)/commands \
-	  --commit "$$(git describe --always --dirty)" --command "make handoff HANDOFF_RELEASE=$(HANDOFF_RELEASE)" $(notdir $(HANDOFF_FILES)) > $@.part
-	mv $@.part $@
+	  --commit "$$(git describe --always --dirty)" --command "make handoff HANDOFF_RELEASE=$(HANDOFF_RELEASE)" \
+	  --manifest $(HANDOFF_DIR)/MANIFEST.txt --command-list $(HANDOFF_COMMAND_LIST) $(notdir $(HANDOFF_FILES))
 
 .PHONY: handoff
-handoff: $(HANDOFF_DIR)/MANIFEST.txt
+handoff: $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_COMMAND_LIST)
 
 # Own check of the views: the abstract against the final DEF and netlists, each Liberty against the block's own
 # timing at its corner, and each written SDC read back without the sign-off helper, at every corner
@@ -195,7 +205,13 @@ check-views-case: scripts/check_views.py scripts/check_views_sdc.tcl $(VIEWS_LEF
 	grep "^FAIL" $$name.log; echo "check-views-case: $(VIEWS_SDC_CASE) failed, as it must"
 
 # The abstract's pins against those of the release before: 1.3's against 1.2's, and 1.2's against the 1.0 layout,
-# which 1.1 kept. A drop-in must not move a pin.
+# which 1.1 kept. A drop-in must not move a pin. Release 2.0 places its pins anew, so check-pin-edges checks them.
+.PHONY: check-lef-pins check-lef-pins-case
+ifeq ($(HANDOFF_RELEASE),2.0)
+check-lef-pins check-lef-pins-case:
+	@echo "$@: release 2.0 has pins of its own and no earlier abstract to keep; make check-pin-edges checks them"
+	@exit 1
+else
 ifeq ($(HANDOFF_RELEASE),1.3)
 LEF_PINS_ODB := $(BUILD)/lowpower/pnr/9_final.odb
 LEF_PINS_REFERENCE := $(BUILD)/handoff_reference_1.2/harrisite_tap.lef
@@ -209,7 +225,6 @@ $(LEF_PINS_REFERENCE): flow/handoff_lef.tcl $(LEF_PINS_ODB)
 	HANDOFF_ODB=$(LEF_PINS_ODB) HANDOFF_LEF=$@ $(PNR) -log $(dir $@)lef.log flow/handoff_lef.tcl > /dev/null \
 	  || { tail -20 $(dir $@)lef.log; exit 1; }
 
-.PHONY: check-lef-pins check-lef-pins-case
 check-lef-pins: scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(HANDOFF_LEF)
 	python3 scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(HANDOFF_LEF)
 
@@ -219,3 +234,50 @@ check-lef-pins-case: scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(HANDOFF
 	@grep -q "^FAIL pin drain_ready differs" $(HANDOFF_WORK)/lef_pins_case.log \
 	  || { cat $(HANDOFF_WORK)/lef_pins_case.log; echo "check-lef-pins-case: failed for another reason"; exit 1; }
 	@echo "check-lef-pins-case: the moved pin drain_ready failed, as it must"
+endif
+
+# Pin table of the integration notes, written from release 2.0's abstract. pin-table is run by hand once the
+# layout is final, and the check reads the committed table, which a new abstract must not rewrite on its own.
+PIN_TABLE ?= doc/pin_table.txt
+
+.PHONY: pin-table
+pin-table: scripts/pin_table.py $(HANDOFF_LEF)
+	@test "$(PIN_TABLE)" != doc/pin_table.txt || test "$(HANDOFF_RELEASE)" = 2.0 \
+	  || { echo "pin-table: doc/pin_table.txt holds release 2.0's pins; give $(HANDOFF_RELEASE)'s a PIN_TABLE"; exit 1; }
+	python3 scripts/pin_table.py $(HANDOFF_LEF) > $(PIN_TABLE).part
+	mv $(PIN_TABLE).part $(PIN_TABLE)
+
+# Every pin of the abstract on the edge that the floorplan settings plan for it, every pin in the table, every
+# row of the table in the abstract, and every port of the hand-off netlist a pin. Release 2.0's flow reads its
+# own settings over those of 1.2 and 1.0, and the check reads them in the same order.
+ifeq ($(HANDOFF_RELEASE),2.0)
+PIN_EDGE_SETTINGS ?= flow/settings/floorplan.tcl flow/lowpower.tcl flow/settings/compact.tcl
+else
+PIN_EDGE_SETTINGS ?= flow/settings/floorplan.tcl
+endif
+PIN_EDGE_DIR := $(HANDOFF_WORK)/pin_edges
+PIN_EDGE_LEF_CASE := tests/cases/pin_edge_moved.txt
+PIN_EDGE_TABLE_CASE := tests/cases/pin_table_shifted.txt
+
+pin_edge_check = python3 scripts/check_pin_edges.py --lef $(1) --table $(2) --settings $(PIN_EDGE_SETTINGS) \
+  --netlist $(HANDOFF_NETLIST)
+
+.PHONY: check-pin-edges check-pin-edges-case
+check-pin-edges: scripts/check_pin_edges.py scripts/pin_table.py $(PIN_EDGE_SETTINGS) $(HANDOFF_LEF) $(HANDOFF_NETLIST)
+	$(call pin_edge_check,$(HANDOFF_LEF),$(PIN_TABLE))
+
+# Both cases start from a table written from the abstract itself, so that they do not depend on the committed one
+check-pin-edges-case: scripts/check_pin_edges.py scripts/pin_table.py scripts/check_views.py $(PIN_EDGE_SETTINGS) \
+  $(PIN_EDGE_LEF_CASE) $(PIN_EDGE_TABLE_CASE) $(HANDOFF_LEF) $(HANDOFF_NETLIST)
+	@mkdir -p $(PIN_EDGE_DIR)
+	@python3 scripts/pin_table.py $(HANDOFF_LEF) > $(PIN_EDGE_DIR)/pin_table.txt
+	@python3 scripts/check_views.py edit $(PIN_EDGE_LEF_CASE) $(HANDOFF_LEF) $(PIN_EDGE_DIR)/pin_edge_moved.lef > /dev/null
+	@python3 scripts/pin_table.py $(HANDOFF_LEF) --case $(PIN_EDGE_TABLE_CASE) > $(PIN_EDGE_DIR)/pin_table_shifted.txt
+	@for run in "$(PIN_EDGE_LEF_CASE) $(PIN_EDGE_DIR)/pin_edge_moved.lef $(PIN_EDGE_DIR)/pin_table.txt" \
+	  "$(PIN_EDGE_TABLE_CASE) $(HANDOFF_LEF) $(PIN_EDGE_DIR)/pin_table_shifted.txt"; do \
+	  set -- $$run; log=$(PIN_EDGE_DIR)/$$(basename $$1 .txt).log; expect=$$(sed -n 's/^expect //p' $$1); \
+	  test -n "$$expect" || { echo "check-pin-edges-case: $$1 has no expect line"; exit 1; }; \
+	  if $(call pin_edge_check,$$2,$$3) > $$log; then echo "check-pin-edges-case: $$1 passed"; exit 1; fi; \
+	  grep -qF "$$expect" $$log || { cat $$log; echo "check-pin-edges-case: $$1 failed for another reason"; exit 1; }; \
+	  grep -F "$$expect" $$log; echo "check-pin-edges-case: $$1 failed, as it must"; \
+	done
