@@ -21,6 +21,8 @@ include scripts/correlation.mk
 include scripts/lowpower_checks.mk
 include tests/gatesim/gatesim.mk
 include eco/metal/metal.mk
+include flow/compact.mk
+include scripts/feeds.mk
 
 # Netlist of the placed design
 $(PNR_DIR)/5_place.v: flow/write_netlist.tcl $(PNR_DIR)/5_place.odb
@@ -38,11 +40,12 @@ ci-signoff:
 	signoff run $(ECO_CONFIG) --only lock --out $(BUILD)/signoff/ci_eco
 	signoff run $(LP_CONFIG) --only lock --out $(BUILD)/signoff/ci_lowpower
 	signoff run $(METAL_CONFIG) --only lock --out $(BUILD)/signoff/ci_metal
+	signoff run $(COMPACT_CONFIG) --only lock --out $(BUILD)/signoff/ci_compact
 
 # The flow through global placement, the equivalence of its netlist with the RTL, release 1.2's synthesis and its
-# equivalence, release 1.3's patches with its bench, and the own checks
+# equivalence, release 2.0's synthesis (1.3's resynthesis) and its equivalence, the patched bench, and the own checks
 ci-checks: place check-floorplan check-floorplan-case test-cells reset-x reset-x-bad lowpower-synth lowpower-equiv \
-  metal-bench
+  metal-synth-equiv metal-bench
 	$(MAKE) equiv-scan SCAN_NETLIST=$(PNR_DIR)/5_place.v
 
 ci-early: $(PNR_DIR)/5_place.odb
@@ -58,14 +61,23 @@ drain-latency-bad:
 	  cat $(BUILD)/drain_latency_bad.log; echo "drain latency check passed a late port"; exit 1; fi
 	@echo "drain latency check failed the late port, as it must"
 
-# The project's own checks of release 1.3 beside sign-off: its patched bench and failing cases, the proofs of
-# its netlists, the four-state reset run and the scan shift on its netlist, its layer comparison with 1.2, its
-# timing on corner extraction, and its views
-.PHONY: own-checks own-checks-1.2 own-checks-1.1 signoff signoff-1.2 signoff-1.1
-own-checks: test-cells metal-bench metal-bench-cases metal-bench-path-cases metal-synth-equiv metal-equiv-patch \
+# The project's own checks of release 2.0 beside sign-off: the patched bench and its failing cases, the proofs of
+# the synthesis and of the final netlist, the four-state reset run, the scan shift through every chain, the
+# floorplan's densities, hold buffers, TopMetal2, utilization, the spare and clock-rule reports, insertion and
+# final timing on corner extraction, and the views with their pin edges
+.PHONY: own-checks own-checks-1.3 own-checks-1.2 own-checks-1.1 signoff signoff-1.3 signoff-1.2 signoff-1.1
+own-checks: test-cells metal-bench metal-bench-cases metal-bench-path-cases metal-synth-equiv metal-reset-x \
+  compact-equiv compact-scan-shift compact-check-floorplan compact-check-floorplan-case compact-check-hold-buffers \
+  check-hold-buffers-case compact-check-topmetal2 check-topmetal2-case compact-utilization utilization-bad \
+  compact-hold-report \
+  compact-insertion compact-final-timing final-corner-timing-case
+	$(MAKE) HANDOFF_RELEASE=2.0 handoff check-views check-views-case check-pin-edges check-pin-edges-case
+
+# The same of release 1.3: its proofs against 1.2's netlist, its layer comparison with 1.2, and its views
+own-checks-1.3: test-cells metal-bench metal-bench-cases metal-bench-path-cases metal-synth-equiv metal-equiv-patch \
   metal-equiv-unpatched metal-reset-x metal-scan-shift metal-check-antennas metal-mask-list metal-mask-list-case \
-  metal-final-timing metal-net-report \
-  handoff check-views check-views-case check-lef-pins check-lef-pins-case release-1.2-gds release-1.2-gds-case
+  metal-final-timing metal-net-report release-1.2-gds release-1.2-gds-case
+	$(MAKE) HANDOFF_RELEASE=1.3 handoff check-views check-views-case check-lef-pins check-lef-pins-case
 
 # The same of release 1.2's layout
 own-checks-1.2: test-cells reset-x reset-x-bad drain-latency drain-latency-bad \
@@ -79,14 +91,20 @@ own-checks-1.1: test-cells reset-x reset-x-bad drain-latency drain-latency-bad s
   reset-sweep-bad bench-assert-bad bench-random bench-random-bad bench-sim-random internal-bench internal-bench-bad
 	$(MAKE) HANDOFF_RELEASE=1.1 handoff check-views check-views-case
 
-# Release 1.3 from a clean checkout: the 1.0 final DEF, release 1.2's synthesis and layout, the patches, the
-# resynthesis, the metal-only ECO on 1.2's routed layout, its whole sign-off on the kit's libraries, the own checks
-# and the views. SIGNOFF_FLAGS=--record renews the configuration's row of runs/signoff.csv from the same run.
+# Release 2.0 from a clean checkout: release 1.3's patched RTL and its synthesis, the layout on the compact outline
+# and its scripted ECO, the whole sign-off on the kit's libraries, the own checks and the views. SIGNOFF_FLAGS=--record
+# renews the configuration's row of runs/signoff.csv from the same run.
 SIGNOFF_FLAGS ?=
 
-signoff: gds lowpower-gds metal-synth metal-gds
-	signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/metal
+signoff: metal-synth compact-final
+	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_RUN)
 	$(MAKE) own-checks
+
+# Release 1.3 as it was signed off: the 1.0 final DEF, release 1.2's synthesis and layout, the patches, the
+# resynthesis, the metal-only ECO on 1.2's routed layout, its whole sign-off, its own checks and its views
+signoff-1.3: gds lowpower-gds metal-synth metal-gds
+	signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/metal
+	$(MAKE) own-checks-1.3
 
 # Release 1.2 as it was signed off, its own checks and views, and its GDS against release 1.2's manifest
 signoff-1.2: gds lowpower-gds
@@ -103,10 +121,15 @@ signoff-1.1: gds
 	$(MAKE) own-checks-1.1
 	$(MAKE) release-1.1-gds
 
-# The release bars on the released layout (1.3) and its views
-.PHONY: release release-1.2 release-1.1 release-1.0
-release: handoff
-	signoff run $(METAL_CONFIG) --release --out $(BUILD)/signoff/release
+# The release bars on the released layout (2.0) and its views, and those of 1.3
+.PHONY: release release-1.3 release-1.2 release-1.1 release-1.0
+release: compact-final
+	$(MAKE) HANDOFF_RELEASE=2.0 handoff
+	signoff run $(COMPACT_CONFIG) --release --out $(BUILD)/signoff/release
+
+release-1.3:
+	$(MAKE) HANDOFF_RELEASE=1.3 handoff
+	signoff run $(METAL_CONFIG) --release --out $(BUILD)/signoff/release_1.3
 
 release-1.2: lowpower-gds
 	$(MAKE) HANDOFF_RELEASE=1.2 handoff

@@ -92,10 +92,10 @@ set column_lx [list \
   [expr {$core_lx + $west_width + $macro_width + 3 * $halo + $middle_width}]]
 
 # Rows from the bottom edge: lower pair, gap, upper pair, north band.
-# The pairs stand apart by their halos alone, since nothing belongs between their plain edges, and the two
-# channels share the height that is left.
+# The pairs stand apart by their halos alone, or by floorplan(pair_gap) where it is set, since nothing belongs
+# between their plain edges, and the two channels share the height that is left.
 set free_height [expr {$core_height - $floorplan(north_height) - 4 * $macro_height - $halo}]
-set gap [expr {2 * $halo}]
+set gap [expr {[info exists floorplan(pair_gap)] ? $floorplan(pair_gap) : 2 * $halo}]
 set channel [expr {floor(($free_height - $gap) / 2.0 / $row_height) * $row_height}]
 set gap [expr {$free_height - 2 * $channel}]
 set macro_ly [list \

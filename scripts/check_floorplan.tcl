@@ -3,6 +3,11 @@
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings"}]
 source $settings/floorplan.tcl
 source $settings/scan.tcl
+if {[info exists ::env(CHECK_OVERRIDES)]} {
+  foreach file $::env(CHECK_OVERRIDES) {
+    source $file
+  }
+}
 set items [expr {[info exists ::env(CHECK_ITEMS)] ? $::env(CHECK_ITEMS) : "utilization keepouts pins macros bands scan layers"}]
 
 set failures 0
@@ -322,8 +327,15 @@ if {[checked bands]} {
       set area [expr {$area + [overlap $channel $rect]}]
     }
     lassign $channel x0 y0 x1 y1
-    puts [format "%-12s info channel %d: %6.1f x %6.1f um, %5.1f %%" bands $index [expr {$x1 - $x0}] [expr {$y1 - $y0}] \
-      [expr {100 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+    set density [expr {$area / (($x1 - $x0) * ($y1 - $y0))}]
+    if {[info exists floorplan(channel_density)]} {
+      verdict bands [expr {$density <= $floorplan(channel_density)}] \
+        [format "channel %d: %6.1f x %6.1f um, %5.1f %% (limit %.0f %%)" $index [expr {$x1 - $x0}] [expr {$y1 - $y0}] \
+          [expr {100 * $density}] [expr {100 * $floorplan(channel_density)}]]
+    } else {
+      puts [format "%-12s info channel %d: %6.1f x %6.1f um, %5.1f %%" bands $index [expr {$x1 - $x0}] [expr {$y1 - $y0}] \
+        [expr {100 * $density}]]
+    }
     incr index
   }
 }
