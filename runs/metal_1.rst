@@ -134,6 +134,122 @@ more, kept the least space from every held shape, and left room round the taps a
 
 Attempt 4 is kept, and the insertion shift stands, with its figures in ``signoff_6`` and the integration notes.
 
+Global-route check counting the old wires
+-----------------------------------------
+
+On attempt 4 the check before the detailed routes (``eco/metal/grt_check.tcl``) read the worst new path at
++0.911 ns, where the corner extraction reads +0.156 ns on the same path (stream 5, ``read_select_q[3]`` through
+``spare_middle_11_nand2_2``, ``spare_middle_10_inv_4`` and ``spare_middle_10_nand2_2`` to ``entry_rule[2]``). We
+timed that path net by net in the router's timer, on the check's parasitics and on the extraction's SPEF, which
+reads +0.154 ns there.
+
+The old check did route the old wires' length. Its global route of the flag net ``_0112_`` was 857 um long, and the
+final DEF draws 843 um (the old wire of 409 um, 403 um of it on Metal5, and a branch of 434 um). The check priced
+every wire at the layer values of ``flow/lowpower.tcl``, which give 0.096 fF/um on Metal5 at slow, and the
+extraction charges the old Metal5 wire of ``_0112_`` 0.27 fF/um, most of it coupling to its neighbours. Other old
+nets on the path lost load in the same way, and the clock tree, rerouted with detours, came 0.35 ns late at the
+launch register and 0.18 ns late at the capture register. Loads in pF, with pins, and the launch clock in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - old check
+     - old wires extracted, new wiring on global routes
+     - new check
+     - extraction
+   * - ``_0112_`` (flag, old wire and branch)
+     - 0.122
+     - 0.208
+     - 0.222
+     - 0.222
+   * - ``_0361_`` (old, 120 um on Metal5)
+     - 0.024
+     - 0.041
+     - 0.041
+     - 0.041
+   * - ``_0107_`` (old, beside the branch)
+     - 0.033
+     - 0.028
+     - 0.032
+     - 0.031
+   * - ``eco13_s5_rule2_true`` (new)
+     - 0.271
+     - 0.226
+     - 0.258
+     - 0.258
+   * - ``clknet_0_core_clk`` (clock root)
+     - 0.174
+     - 0.126
+     - 0.155
+     - 0.162
+   * - launch clock at ``read_select_q[3]``
+     - 2.253
+     - 1.864
+     - 1.889
+     - 1.905
+   * - worst new path, setup at slow
+     - +0.911
+     - +0.407
+     - +0.154
+     - +0.154 (+0.156 in OpenROAD)
+
+With the old wires kept and extracted at sign-off's factors, and only the new wiring estimated from its global
+routes, the path read +0.407 ns. The rest comes from the new wiring itself. In stream 5's corridor the new wires
+take about half their load from coupling to old wires, which the layer values do not hold, and they load their old
+neighbours in turn (40 fF on the clock root), which no global route shows. With every new and joined net priced
+exactly as extracted, the path still read +0.205 ns. Over all new nets the estimates came within 4% of the
+extraction in total, but with 19% of scatter per net.
+
+The check now routes the new wiring in its own session exactly as ``route.tcl`` does, appends each branch's wire to
+its net, and extracts the whole layout with the platform's rules at 1.12 and 0.88 times their capacitance, since
+the router has no ``adjust_rc``. It reads the libraries only after the routing, because with timing at hand the
+router takes other ways. The session's routes equal ``3_route.def`` byte for byte, and its extraction equals the
+router's extraction of the final DEF net by net. The check writes no layout, so the final DEF and GDS stay as they
+are. Against the extraction, through each of the 113 spare cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - old check
+     - old wires extracted, new wiring on global routes
+     - new check
+   * - worst new path, setup at slow
+     - +0.911 ns
+     - +0.407 ns
+     - +0.154 ns
+   * - setup less the extraction's, every cell
+     - -0.654 to +2.399 ns
+     - -0.588 to +0.436 ns
+     - -0.040 to +0.098 ns
+   * - the same, 20 cells under 1 ns at the extraction
+     -
+     -
+     - -0.024 to +0.070 ns
+   * - hold at fast less the extraction's
+     -
+     -
+     - -0.026 to +0.005 ns
+   * - run time (4 threads)
+     - 16 s
+     - 34 s
+     - 32 s
+
+The remaining differences come from the router's extractor against OpenROAD's, which sign-off's figures follow:
+577 of the 15,032 nets over 20 fF differ by more than 5%, the clock root among them (0.155 against 0.162 pF).
+
+``make metal-grt-check`` compares the check's worst path with that of ``metal-final-timing`` and passes within
+0.05 ns (+0.154 against +0.156). ``make metal-grt-check-case`` takes stream 5's flag branch from the far end of its
+old wire (``tests/cases/grt_check_far_tap.tsv``). The check then reads -0.599 ns through ``spare_middle_11_nand2_2``
+with 6 cells under the goal, and the target passes only on that failure. The old check never read the taps and
+would have read +0.911 ns there.
+
+All of this ran on copies of attempt 4's stage inputs in a scratch folder, the make targets with ``METAL_DIR``
+pointing there. The plan rebuilt from 1.2's final DEF gave the same ``patch.tsv``. Not run: the stages after the
+check in ``build/metal``, which make now takes as out of date, and sign-off. ``route.tcl`` gave ``3_route.def``
+again byte for byte in the scratch folder. The middle column is a diagnosis and is not kept in the check.
+
 What stayed open after attempt 3
 --------------------------------
 

@@ -62,15 +62,66 @@ $(METAL_ECO)/2_taps.tsv: eco/metal/wires.py $(METAL_ECO)/2_prune.def
 	python3 eco/metal/wires.py taps --def-in $(METAL_ECO)/2_prune.def --patch $(METAL_ECO)/patch.tsv --lef $(TECH_LEF) \
 	  --pins $(METAL_ECO)/1_patch_pins.tsv --taps $@.part --report $(METAL_ECO)/2_taps.txt && mv $@.part $@
 
-# Every new path at slow on global routes, which must reach the goal before the branches are routed in detail
-$(METAL_ECO)/grt_check.txt: eco/metal/grt_check.tcl eco/metal/settings.tcl flow/lowpower.tcl $(METAL_ECO)/2_prune.def \
+# Every new path at slow must reach the goal before the branches go into the DEF. The check routes the new wiring in
+# its own session as route.tcl does, and extracts the layout at sign-off's corner factors. On global routes the worst
+# path read 0.25 ns better than the extraction, even with the old wires extracted (runs/metal_1.rst).
+metal_rc_factor = $(shell echo $(HANDOFF_RC_SCALE) | tr ' ' '\n' | sed -n '/^$(1)$$/{n;p;}')
+METAL_GRT_ENV = METAL_PRUNED=$(METAL_ECO)/2_prune.def METAL_PATCH=$(METAL_ECO)/patch.tsv \
+  METAL_BRIDGES=$(METAL_ECO)/2_bridges.tsv METAL_RC_RULES=$(HANDOFF_RC_RULES) \
+  METAL_RC_SCALE="slow $(call metal_rc_factor,slow_1p08V_125C) fast $(call metal_rc_factor,fast_1p32V_m40C)" \
+  $(METAL_ENV) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)"
+
+$(METAL_ECO)/grt_check.txt: eco/metal/grt_check.tcl eco/metal/settings.tcl $(METAL_ECO)/2_prune.def $(METAL_ECO)/2_taps.tsv \
   constraints/func.sdc
-	$(call metal_stage,grt_check,METAL_PRUNED=$(METAL_ECO)/2_prune.def METAL_PATCH=$(METAL_ECO)/patch.tsv \
-	  METAL_OUT=$@.part $(METAL_ENV) PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" \
-	  FAST_LIB_FILES="$(FAST_LIB_FILES)",eco/metal/grt_check.tcl)
+	$(call metal_stage,grt_check,$(METAL_GRT_ENV) METAL_TAPS=$(METAL_ECO)/2_taps.tsv METAL_WORK=$(METAL_ECO)/grt_check \
+	  METAL_OUT=$@.part,eco/metal/grt_check.tcl)
 	@tail -1 $@.part
-	@grep -q "^grt_check: .* 0 under the goal$$" $@.part || { echo "a new path misses the goal on global routes"; exit 1; }
+	@grep -q "^grt_check: .* 0 under the goal$$" $@.part || { echo "a new path misses the goal"; exit 1; }
 	mv $@.part $@
+
+# The check's worst path against the corner extraction of the final DEF (metal-final-timing), which must read the
+# same path within METAL_GRT_TOLERANCE
+METAL_GRT_TOLERANCE := 0.05
+METAL_FINAL_TIMING := $(METAL_DIR)/reports/final_corner_timing.txt
+
+.PHONY: metal-grt-check metal-grt-check-case
+metal-grt-check: $(METAL_ECO)/grt_check.txt
+	@test -s $(METAL_FINAL_TIMING) || $(MAKE) --no-print-directory metal-final-timing
+	@check=$$(grep -m1 "^spare_" $<); \
+	extracted=$$(awk '$$1 == "func" && $$2 == "slow_1p08V_125C" && $$3 == "setup"' $(METAL_FINAL_TIMING)); \
+	test -n "$$check" && test -n "$$extracted" || { echo "metal-grt-check FAIL: no worst path in $< or $(METAL_FINAL_TIMING)"; exit 1; }; \
+	check_path=$$(echo "$$check" | awk '{print $$6, $$7, $$8}'); \
+	extracted_path=$$(echo "$$extracted" | awk '{print $$(NF-2), $$(NF-1), $$NF}'); \
+	check_slack=$$(echo "$$check" | awk '{print $$3}'); extracted_slack=$$(echo "$$extracted" | awk '{print $$4}'); \
+	echo "check $$check_slack ns, extraction $$extracted_slack ns: $$check_path"; \
+	test "$$check_path" = "$$extracted_path" || { echo "metal-grt-check FAIL: the extraction's worst path is $$extracted_path"; exit 1; }; \
+	awk -v a=$$check_slack -v b=$$extracted_slack -v t=$(METAL_GRT_TOLERANCE) 'BEGIN {d = a - b; exit !(d <= t && -d <= t)}' \
+	  || { echo "metal-grt-check FAIL: the check and the extraction differ by more than $(METAL_GRT_TOLERANCE) ns"; exit 1; }
+	@echo "metal-grt-check pass: the check reads the extraction's worst path within $(METAL_GRT_TOLERANCE) ns"
+
+# Stream 5's flag net taken at the far end of its old wire (tests/cases/grt_check_far_tap.tsv): the check must find
+# the path through its spare cell under the goal, and finish
+METAL_GRT_CASE := $(METAL_ECO)/grt_check_case
+METAL_GRT_CASE_TAPS := tests/cases/grt_check_far_tap.tsv
+
+metal-grt-check-case: eco/metal/grt_check.tcl $(METAL_GRT_CASE_TAPS) $(METAL_ECO)/2_prune.def $(METAL_ECO)/2_taps.tsv
+	@mkdir -p $(METAL_GRT_CASE)
+	@awk -F '\t' 'FNR == NR { if ($$0 !~ /^#/ && NF) { row[$$2 FS $$8] = $$0; left[$$2 FS $$8] = 1 }; next } \
+	  ($$2 FS $$8) in row { print row[$$2 FS $$8]; delete left[$$2 FS $$8]; next } { print } \
+	  END { for (key in left) { print "no tap to replace: " key > "/dev/stderr"; exit 1 } }' \
+	  $(METAL_GRT_CASE_TAPS) $(METAL_ECO)/2_taps.tsv > $(METAL_GRT_CASE)/2_taps.tsv
+	@rm -f $(METAL_GRT_CASE)/grt_check.txt
+	@$(METAL_GRT_ENV) METAL_TAPS=$(METAL_GRT_CASE)/2_taps.tsv METAL_WORK=$(METAL_GRT_CASE)/work \
+	  METAL_OUT=$(METAL_GRT_CASE)/grt_check.txt $(PNR) -log $(METAL_GRT_CASE)/grt_check.log eco/metal/grt_check.tcl > /dev/null \
+	  || { tail -5 $(METAL_GRT_CASE)/grt_check.log; echo "metal-grt-check-case: the check did not finish"; exit 1; }
+	@tail -1 $(METAL_GRT_CASE)/grt_check.txt
+	@if grep -q "^grt_check: .* 0 under the goal$$" $(METAL_GRT_CASE)/grt_check.txt; then \
+	  echo "metal-grt-check-case: the far tap met the goal"; exit 1; fi
+	@worst=$$(tail -1 $(METAL_GRT_CASE)/grt_check.txt | sed -n 's/.* worst setup \([-0-9.]*\) ns,.*/\1/p'); \
+	row=$$(grep "^spare_middle_11_nand2_2 " $(METAL_GRT_CASE)/grt_check.txt); \
+	test -n "$$worst" && test "$$(echo "$$row" | awk '{print $$3}')" = "$$worst" && echo "$$row" | grep -q "> gen_stream\[5\]\.u_writer\." \
+	  || { echo "$$row"; echo "metal-grt-check-case: the worst path does not run through the far tap's spare cell"; exit 1; }
+	@echo "metal-grt-check-case: the far tap's path through spare_middle_11_nand2_2 misses the goal, as it must"
 
 # The branches, routed with every other net held, and spliced into the DEF
 $(METAL_ECO)/3_route.def: eco/metal/route.tcl eco/metal/settings.tcl $(METAL_ECO)/2_taps.tsv $(METAL_ECO)/grt_check.txt
