@@ -23,6 +23,7 @@ include tests/gatesim/gatesim.mk
 include eco/metal/metal.mk
 include flow/compact.mk
 include scripts/feeds.mk
+include scripts/compact_reports.mk
 
 # Netlist of the placed design
 $(PNR_DIR)/5_place.v: flow/write_netlist.tcl $(PNR_DIR)/5_place.odb
@@ -69,7 +70,7 @@ drain-latency-bad:
 own-checks: test-cells metal-bench metal-bench-cases metal-bench-path-cases metal-synth-equiv metal-reset-x \
   compact-equiv compact-scan-shift compact-check-floorplan compact-check-floorplan-case compact-check-hold-buffers \
   check-hold-buffers-case compact-check-topmetal2 check-topmetal2-case compact-utilization utilization-bad \
-  compact-hold-report \
+  compact-hold-report compact-spare-report compact-spare-report-case compact-clock-rules compact-clock-rules-case \
   compact-insertion compact-final-timing final-corner-timing-case
 	$(MAKE) HANDOFF_RELEASE=2.0 handoff check-views check-views-case check-pin-edges check-pin-edges-case
 
@@ -142,6 +143,30 @@ release-1.1: eco
 
 release-1.0: gds
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release_1.0
+
+# Release 1.3's GDS, rebuilt from the same checkout, against release 1.3's manifest (release_5)
+RELEASE_1_3_MANIFEST := runs/release_5/manifest.txt
+
+define release_1_3_compare
+released=$$(awk '$$1 == "harrisite_tap.gds" {print $$3}' $(RELEASE_1_3_MANIFEST)); \
+rebuilt=$$(sha256sum $(1) | cut -d' ' -f1); \
+echo "release 1.3 GDS: manifest $$released, rebuilt $$rebuilt"; \
+test -n "$$released" && test "$$released" = "$$rebuilt"
+endef
+
+.PHONY: release-1.3-gds release-1.3-gds-case
+release-1.3-gds: metal-gds
+	@$(call release_1_3_compare,$(METAL_DIR)/final.gds) || { echo "release-1.3-gds FAIL"; exit 1; }
+	@echo "release-1.3-gds pass: the rebuilt GDS equals release 1.3's byte for byte"
+
+# The same GDS with one byte of its library name changed must differ
+release-1.3-gds-case: metal-gds
+	@mkdir -p $(METAL_DIR)/release_1.3_case
+	@cp $(METAL_DIR)/final.gds $(METAL_DIR)/release_1.3_case/final.gds
+	@printf 'X' | dd of=$(METAL_DIR)/release_1.3_case/final.gds bs=1 seek=40 conv=notrunc status=none
+	@if $(call release_1_3_compare,$(METAL_DIR)/release_1.3_case/final.gds); then \
+	  echo "release-1.3-gds-case: a changed GDS passed"; exit 1; fi
+	@echo "release-1.3-gds-case: a GDS with one byte changed failed, as it must"
 
 # The whole sign-off with the kit's extra DRC rules, which run on one core for over an hour
 SIGNOFF_EXTRA_CONFIG := $(BUILD)/signoff/harrisite_tap_extra.toml

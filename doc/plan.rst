@@ -369,3 +369,99 @@ level higher. ``rx_clk`` and ``axi_clk`` get delay buffers at their ports, and t
 ``core_clk`` (``lowpower_3`` to ``lowpower_6``). Hold buffers must stay under 8% of 1.2's smaller cell area
 (about 1,422,000 um2, so 113,700 um2), and the chains are stitched again after the tree by clock gate so that
 few shift hops cross from one gate's branch to another.
+
+Release 2.0: the compact outline
+--------------------------------
+
+Release 2.0 is release 1.3's function laid out anew on the chip's slot of at most 2,460 x 1,540 um. The netlist is
+1.3's resynthesis (1.3's patched RTL with 1.2's clock gating), and the ID stays ``0x48540002``. Every mask is new,
+and so are the pins and the insertion delays, so the chip places 2.0 as a new abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - box
+     - lower left (um)
+     - upper right (um)
+     - size (um)
+   * - die
+     - 0, 0
+     - 2,460.00, 1,540.00
+     - 2,460.00 x 1,540.00 (3,788,400 um2, aspect 1.597)
+   * - core
+     - 9.60, 7.56
+     - 2,450.40, 1,530.90
+     - 2,440.80 x 1,523.34 (3,718,168 um2, 403 rows of 5,085 sites)
+
+The die fills the slot. The core keeps 1.x's margins on the west, east and south sides and takes whole rows, so
+9.1 um are left on the north side. The frozen netlist (2,410,350 um2 of cells and SRAMs, the basis of 1.0's 53%)
+fills 64.8% of the core, and 2.0's netlist 63.6% at the floorplan with its flip-flops at scan size (1,165,654 um2
+of cells and 1,200,819 um2 of SRAMs).
+
+The SRAMs stay in two columns of four with 1.x's orientations and pin edges. The north band shrinks from 180 to
+100 um, since its 1.2 cells (164,000 um2 with the clock roots and port buffers) fill 67% of that. The two pairs of
+each column stand 10.5 um apart at their plain edges, where 1.x left their two halos, so each channel is 313.74 um
+from pin edge to pin edge (340.20 um in 1.x). The bands get the 791.84 um left between and beside the columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - 1.x (um)
+     - 2.0 (um)
+     - 1.2's final cells (um2)
+     - placed density, placement / final
+   * - west (ingress 0 to 3, filter)
+     - 411.36
+     - 300.00
+     - 301,700
+     - 66.1% / 70.0%
+   * - middle (ingress 4 to 7, time unit, gather of column 0)
+     - 442.08
+     - 341.60
+     - 342,900
+     - 66.4% / 70.0%
+   * - east (drain)
+     - 195.20
+     - 150.24
+     - 102,300
+     - 44.3% / 48.4%
+   * - north (register unit, AXI slave)
+     - 180 high
+     - 100 high
+     - 163,600
+     - 57.9% / 66.9%
+   * - channels 0 to 3 (writers)
+     - 300.2 high
+     - 273.7 high
+     - 127,100 each
+     - 51.4 to 52.3% / 56.9 to 60.9%
+
+The west and middle bands are sized for about 70% of 1.2's final cells. The east band would need 108 um for its
+cells, but its north-south drain wiring overflowed Metal2 and Metal4 at that width, so it takes the rest. Every
+band and channel must stay at or below 72% placed density (``make compact-check-floorplan``).
+
+Pins keep their edges. The drain pins spread over 400 um at mid-height, twice 1.x's span, so that the drain's wires
+from the upper channel of column 1 reach them without running down the east band. Six trial global routes
+decided these sizes (``compact_trial_1`` to ``compact_trial_6``): the kept one overflows 9 gcell edges by one
+track each, against 14 in 1.x's routed layout, with setup estimated at +0.70 ns at slow.
+
+The power grid is 1.x's, with one change. Each TopMetal1 strap meets the Metal1 rails through stacked vias in every
+row, which take Metal2 to Metal5 tracks where all traffic into a channel passes. The vias of the straps over each
+channel mouth (the 30 um soft blockage, the 20 um beside it and 20 um into the channel) are left out, and the rails
+there are fed by the straps on either side.
+
+The long feeds between units were estimated from the floorplan before placement and measured on the trial
+(``scripts/feeds.py``). The filter's decisions to the writers of column 1 and the writers' heads of column 0 to the
+east band are the longest, at about 2.1 and 2.0 mm, each estimated at about 1.0 ns at slow with repeaters, under
+12% of the ``core_clk`` period. The FIFO read ports of streams 4 to 7 run 1.3 to 1.6 mm to the filter window, as
+in 1.x.
+
+The clock tree is 1.2's, through the register gates with the SRAM tap early, but with no insertion targets from
+1.1: only ``axi_clk`` gets buffers at its port to reach ``core_clk``'s mean arrival, since the two are timed as
+synchronous. The root and trunks (every clock net that reaches no register or SRAM) take a non-default rule,
+``clock_trunk``, with four times each layer's spacing, which keeps the two neighbouring tracks free, so that a
+later metal change can't run a wire on the next track. Fifty spare groups stand over the bands and channels. Each
+holds release 1.2's six logic cells, their ties and a scan flip-flop on the nearest ungated leaf of its area's
+clock, stitched into a chain of that clock.
+

@@ -3,6 +3,7 @@
 COMPACT_DIR := $(BUILD)/compact
 COMPACT_PNR_DIR := $(COMPACT_DIR)/pnr
 COMPACT_CONFIG := signoff/harrisite_tap_compact.toml
+COMPACT_BEFORE := $(BUILD)/signoff/compact_before
 
 # The time that release 2.0's GDS headers carry
 COMPACT_GDS_TIME := 2026-12-27T12:00:00
@@ -27,9 +28,54 @@ $(PNR_DIR)/6_spares.odb: flow/spare_groups.tcl flow/settings/spares.tcl $(PNR_DI
 
 $(PNR_DIR)/6_route_rules.odb: flow/route_rules.tcl flow/areas.tcl $(PNR_DIR)/6_spares.odb $(FLOW_COMMON)
 	$(call pnr_stage,6_route_rules,flow/route_rules.tcl)
+
+# The last violations, mended by release 1.1's ECO stages on the routed database, timed on sign-off's parasitics of
+# the routed layout: setup by sizing, hold by buffers, the routes of the nets that changed, fill and the final views
+$(COMPACT_BEFORE)/report.json: $(COMPACT_CONFIG) signoff/harrisite_tap_compact.limits.toml constraints/func.sdc \
+  constraints/shift.sdc $(PNR_DIR)/final.gds $(PNR_DIR)/9_final.odb
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(COMPACT_CONFIG) --only timing,electrical -D layout=$(PNR_DIR)/final --out $(COMPACT_BEFORE) \
+	  > $(BUILD)/signoff/compact_before.log 2>&1; echo "before-run exit $$?" >> $(BUILD)/signoff/compact_before.log
+	@tail -2 $(BUILD)/signoff/compact_before.log
+	@test -s $(COMPACT_BEFORE)/parasitics/$(ECO_CORNER_SLOW).spef && test -s $(COMPACT_BEFORE)/parasitics/$(ECO_CORNER_FAST).spef \
+	  || { echo "the before-run left no parasitics"; exit 1; }
+
+define compact_eco_stage
+	@mkdir -p $(COMPACT_DIR)/logs $(COMPACT_DIR)/reports
+	@start=$$(date +%s); \
+	RESULTS_DIR=$(COMPACT_DIR) LOG_DIR=$(COMPACT_DIR)/logs REPORTS_DIR=$(COMPACT_DIR)/reports ECO_START=$(PNR_DIR)/9_final.odb \
+	ECO_SPEF_SLOW=$(COMPACT_BEFORE)/parasitics/$(ECO_CORNER_SLOW).spef ECO_SPEF_FAST=$(COMPACT_BEFORE)/parasitics/$(ECO_CORNER_FAST).spef \
+	ECO_REPAIR_TCL=$(PNR_ECO_HOOK) \
+	  $(PNR) -log $(COMPACT_DIR)/logs/$(1).log $(2) > /dev/null || { tail -20 $(COMPACT_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(COMPACT_DIR)/logs/times.txt; \
+	echo "compact eco $(1) done in $$(( $$(date +%s) - start )) s"
+	tclsh scripts/check_cells.tcl $(COMPACT_DIR)/$(1).def > $(COMPACT_DIR)/reports/$(1)_cells.txt \
+	  || { cat $(COMPACT_DIR)/reports/$(1)_cells.txt; exit 1; }
+endef
+
+$(COMPACT_DIR)/1_setup.odb: eco/setup.tcl $(PNR_ECO_HOOK) $(COMPACT_BEFORE)/report.json $(ECO_COMMON) $(FLOW_COMMON)
+	$(call compact_eco_stage,1_setup,eco/setup.tcl)
+
+$(COMPACT_DIR)/2_hold.odb: eco/hold.tcl $(PNR_ECO_HOOK) $(COMPACT_DIR)/1_setup.odb $(ECO_COMMON) $(FLOW_COMMON)
+	$(call compact_eco_stage,2_hold,eco/hold.tcl)
+
+$(COMPACT_DIR)/3_route.odb: eco/route.tcl flow/settings/route.tcl $(COMPACT_DIR)/2_hold.odb $(ECO_COMMON) $(FLOW_COMMON)
+	$(call compact_eco_stage,3_route,eco/route.tcl)
+
+$(COMPACT_DIR)/4_final.odb: eco/finish.tcl flow/settings/finish.tcl $(COMPACT_DIR)/3_route.odb $(ECO_COMMON) $(FLOW_COMMON)
+	$(call compact_eco_stage,4_final,eco/finish.tcl)
+
+$(COMPACT_DIR)/final.gds: flow/stream.py $(COMPACT_DIR)/4_final.odb
+	$(PYTHON_EXE) flow/stream.py $(COMPACT_DIR)/final.def $(KIT) $@ > $(COMPACT_DIR)/logs/stream.log 2>&1 \
+	  || { tail -20 $(COMPACT_DIR)/logs/stream.log; exit 1; }
+	python3 scripts/gds_stamp.py $@ $(COMPACT_GDS_TIME)
+
+$(COMPACT_DIR)/reports/final.png: flow/picture.tcl $(COMPACT_DIR)/4_final.odb
+	PICTURE_DEF=$(COMPACT_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(COMPACT_DIR)/logs/picture.log flow/picture.tcl > /dev/null
 endif
 
-.PHONY: compact-floorplan compact-place compact-cts compact-grt compact-route compact-final compact-gds
+.PHONY: compact-floorplan compact-place compact-cts compact-grt compact-route compact-gds compact-final
 compact-floorplan: $(METAL_NETLIST)
 	$(COMPACT_FLOW) $(COMPACT_PNR_DIR)/1_floorplan.odb
 
@@ -45,17 +91,18 @@ compact-grt: $(METAL_NETLIST)
 compact-route: $(METAL_NETLIST)
 	$(COMPACT_FLOW) $(COMPACT_PNR_DIR)/8_shift.odb
 
-compact-final: $(METAL_NETLIST)
-	$(COMPACT_FLOW) $(COMPACT_PNR_DIR)/9_final.odb
-
 compact-gds: $(METAL_NETLIST)
 	$(COMPACT_FLOW) $(COMPACT_PNR_DIR)/final.gds $(COMPACT_PNR_DIR)/reports/9_final.png
+
+compact-final: $(METAL_NETLIST)
+	$(COMPACT_FLOW) $(COMPACT_DIR)/final.gds $(COMPACT_DIR)/reports/final.png
 
 # Own checks of release 2.0's layout
 COMPACT_OWN_DIR := $(COMPACT_DIR)/own
 COMPACT_SIGNOFF_RUN := $(BUILD)/signoff/compact
 COMPACT_STAGES := 5_place 6_cts 6_restitch 6_spares 6_route_rules 7_grt 8_route 8_shift 9_final
 COMPACT_STAGE_LOGS := $(foreach stage,$(COMPACT_STAGES),$(COMPACT_PNR_DIR)/logs/$(stage).log)
+COMPACT_ECO_LOGS := $(foreach stage,1_setup 2_hold,$(COMPACT_DIR)/logs/$(stage).log)
 
 # Placed density of every band and channel after placement and on the final layout, against 72%, with the
 # floorplan's other items; and a floorplan with a turned SRAM and a pin on the wrong edge, which must fail
@@ -92,7 +139,7 @@ compact-scan-shift:
 compact-check-hold-buffers:
 	@mkdir -p $(COMPACT_OWN_DIR)
 	tclsh scripts/hold_buffers.tcl $(COMPACT_DIR)/final.def $(SC_LEF) $(ADDITIONAL_LEFS) \
-	  $(foreach log,$(COMPACT_STAGE_LOGS) $(COMPACT_DIR)/logs/10_eco.log,-log $(log)) \
+	  -prefix hold -prefix eco_hold $(foreach log,$(COMPACT_STAGE_LOGS) $(COMPACT_ECO_LOGS),-log $(log)) \
 	  > $(COMPACT_OWN_DIR)/hold_buffers.txt; status=$$?; cat $(COMPACT_OWN_DIR)/hold_buffers.txt; exit $$status
 
 compact-check-topmetal2:
@@ -103,7 +150,7 @@ compact-utilization:
 
 compact-hold-report:
 	$(MAKE) --no-print-directory hold-report HOLD_REPORT_DEF=$(COMPACT_DIR)/final.def \
-	  HOLD_REPORT_STAGES="$(COMPACT_STAGES)" HOLD_REPORT_LOGS="$(COMPACT_STAGE_LOGS) $(COMPACT_DIR)/logs/10_eco.log" \
+	  HOLD_REPORT_STAGES="$(COMPACT_STAGES)" HOLD_REPORT_LOGS="$(COMPACT_STAGE_LOGS) $(COMPACT_ECO_LOGS)" \
 	  HOLD_REPORT_OUT=$(COMPACT_OWN_DIR)/hold_report.txt
 
 # Insertion of each clock at three corners on sign-off's parasitics, beside sign-off's figures, and the final
@@ -118,3 +165,16 @@ compact-final-timing:
 	$(MAKE) --no-print-directory final-corner-timing FINAL_TIMING_DEF=$(COMPACT_DIR)/final.def \
 	  FINAL_TIMING_DIR=$(COMPACT_DIR)/reports \
 	  $(if $(wildcard $(COMPACT_SIGNOFF_RUN)/report.json),FINAL_TIMING_SIGNOFF=$(COMPACT_SIGNOFF_RUN)/report.json)
+
+# The kit's extra DRC rules on release 2.0's GDS, since every mask is new: the drc check alone, from a copy of the
+# configuration with the extra rules on, which it writes into the build folder. The extra rules run on one core
+# each, for hours on this die.
+COMPACT_EXTRA_CONFIG := $(BUILD)/signoff/harrisite_tap_compact_extra.toml
+
+.PHONY: compact-signoff-extra
+compact-signoff-extra:
+	@mkdir -p $(BUILD)/signoff
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = .*/patience = 10/' $(COMPACT_CONFIG) \
+	  > $(COMPACT_EXTRA_CONFIG)
+	grep -qx 'extra_rules = true' $(COMPACT_EXTRA_CONFIG)
+	signoff run $(COMPACT_EXTRA_CONFIG) --only drc --out $(BUILD)/signoff/compact_extra
