@@ -291,7 +291,8 @@ A second reading of the plan found four more cases.
        build/metal/eco/grt_check.txt``); setup by path at sign-off, the crossing bound included.
      - Passed (``signoff_6``): setup at slow +0.156 ns in ``func`` (goal +0.10), on stream 5 from
        ``read_select_q[3]`` to ``entry_rule[2]``; the crossing bound from ``entry_q`` through the spare cells
-       +0.370 ns at slow on the corner extraction (``make metal-net-report``); the global-route check +0.911 ns.
+       +0.370 ns at slow on the corner extraction (``make metal-net-report``); the new-path check +0.154 ns, since it
+       routes the branches and extracts the layout (``make metal-grt-check``; it read +0.911 ns on global routes).
        Attempt 3 read +0.047 ns, with each damaged net on two pins of each a21oi and mux (``metal_1``).
    * - E4
      - "The updated bench fails on 1.2's RTL" is met by the ID read alone: a patch that ORs only the FCS flag, or
@@ -305,3 +306,40 @@ A second reading of the plan found four more cases.
        alone, the SRAM path alone); ``make metal-bench-path-cases``; sign-off's mutant bars.
      - Passed: the patched bench passes on 1.3's RTL and every case fails on a rule or ID mismatch; sign-off's
        ``bench``, ``coverage``, ``mutants`` and ``gatesim`` pass on the patched design (``signoff_6``).
+   * - C1
+     - The 65% is an average that includes the north band, which holds only the register unit. The other bands and
+       the channels then take 1.29 mm2 in about 1.78 mm2, 72% on average against 50% in 1.x, and near 78% in the
+       busiest band. The channels fall from 340 to about 257 um between the SRAMs, the bands from 1,049 to about
+       790 um, and north-south wires can use only the bands.
+     - high
+     - The north band shrinks to 100 um; the west and middle bands are sized for about 70% of 1.2's final cells and
+       the east band for its wiring; the SRAM pairs stand 10.5 um apart, so the channels are 313.7 um; no supply vias
+       in the channel mouths; drain pins over 400 um. A trial placement and global route decided the floorplan.
+     - ``make compact-check-floorplan`` (every band and channel at or below 72%, after placement and on the final
+       layout); the trial global routes against 1.x's 14 overflowing edges; setup at slow after the trial and at
+       sign-off.
+     - Passed (``compact_trial_6``, ``compact_1``): 70.0, 70.0, 48.4 and 66.9% in the west, middle, east and north
+       bands and 56.9 to 60.9% in the channels on the final layout; 9 overflowing gcell edges at global route, from
+       491 in the first trial; setup +0.70 ns at slow on global routes and +0.422 ns at sign-off.
+   * - C2
+     - The lock bounded only area and aspect, so a die up to 2,478 um wide or 1,549 um tall passed, and sign-off
+       could pass a die that the chip can't place.
+     - medium
+     - The slot is at most 2,460 x 1,540 um, the lock bounds width and height too, and the die fills the slot.
+     - Sign-off's goals on ``die_width_um``, ``die_height_um``, ``die_area_um2`` and ``die_aspect``; the floorplan
+       report.
+     - Passed (``compact_1``): 2,460.00 x 1,540.00 um, 3,788,400 um2, aspect 1.597; the frozen netlist at 64.8% and
+       2.0's netlist at 63.6% of the core.
+   * - C3
+     - A spare flip-flop with its clock tied low and outside the chains can't become a register in a metal-only
+       change: its clock pin would join a routed leaf as an unbalanced sink, and the block would no longer be full
+       scan.
+     - medium
+     - Each spare group holds the flow's scan flip-flop, made after placement on the ungated net of its area's clock
+       so that the tree builder gives it the nearest leaf, reset by that domain's synchronized reset, with D tied
+       low, and stitched into a chain of its clock.
+     - The spare report (``make compact-spare-report`` and its case); the scan shift through every chain (``make
+       compact-scan-shift``); sign-off's ``clocks``, ``constrained`` and ``gatesim``.
+     - Passed (``compact_1``): 50 spare flip-flops on 50 leaves, each in a chain, within -0.154 to +0.020 ns of the
+       mean of its 8 nearest registers at slow; 16 chains of 13,024 registers shift clean; sign-off passes.
+

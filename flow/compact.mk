@@ -151,7 +151,7 @@ compact-utilization:
 compact-hold-report:
 	$(MAKE) --no-print-directory hold-report HOLD_REPORT_DEF=$(COMPACT_DIR)/final.def \
 	  HOLD_REPORT_STAGES="$(COMPACT_STAGES)" HOLD_REPORT_LOGS="$(COMPACT_STAGE_LOGS) $(COMPACT_ECO_LOGS)" \
-	  HOLD_REPORT_OUT=$(COMPACT_OWN_DIR)/hold_report.txt
+	  HOLD_REPORT_PREFIXES="hold eco_hold" HOLD_REPORT_OUT=$(COMPACT_OWN_DIR)/hold_report.txt
 
 # Insertion of each clock at three corners on sign-off's parasitics, beside sign-off's figures, and the final
 # timing on the corner extraction against sign-off's, class by class

@@ -5,9 +5,9 @@ HANDOFF_RELEASE ?= 2.0
 ifeq ($(HANDOFF_RELEASE),2.0)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_ODB := $(BUILD)/compact/pnr/9_final.odb
-HANDOFF_DEF := $(BUILD)/compact/pnr/final.def
-HANDOFF_LAYOUT_GDS := $(BUILD)/compact/pnr/final.gds
+HANDOFF_ODB := $(BUILD)/compact/4_final.odb
+HANDOFF_DEF := $(BUILD)/compact/final.def
+HANDOFF_LAYOUT_GDS := $(BUILD)/compact/final.gds
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_DIR := $(BUILD)/handoff_1.1
 HANDOFF_WORK := $(BUILD)/handoff_1.1_work

@@ -31,11 +31,10 @@ set floorplan(band_density) 0.72
 set floorplan(channel_density) 0.72
 
 # Supply vias out of the channel mouths: the mouth's soft blockage, its halo and this margin into the channel
-# In column 1's lower channel the strap at x 1503.8 left the first gcell of the west mouth 4 tracks short, and 41
-# gcells there overflowed by a track or two (compact_trial_3). With the straps moved into the halo from the mouth,
-# the next strap took the overflow to the first gcells of the channel's cells (compact_trial_4).
-# The margin of 20 um also takes the vias of the strap 5.9 um past a 10 um margin at column 1's lower channel, where
-# three gcells still overflowed (compact_trial_5).
+# In column 1's lower channel the strap at x 1503.8 left the first gcell of the west mouth 4 tracks short, and 25
+# gcells there overflowed by a track or two (compact_trial_3). Moving the straps did not help, since the rows and
+# their vias run through the halo beside the channel too (compact_trial_4). A margin of 20 um also takes the vias
+# of the strap 5.9 um past a 10 um margin, where three gcells still overflowed (compact_trial_5).
 set pdn(mouth_margin) 20
 set pdn(mouth_vias) {^via[1-5]_[2-6]_2200_440_}
 
