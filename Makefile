@@ -155,12 +155,12 @@ test -n "$$released" && test "$$released" = "$$rebuilt"
 endef
 
 .PHONY: release-1.3-gds release-1.3-gds-case
-release-1.3-gds: metal-gds
+release-1.3-gds: gds lowpower-gds metal-synth metal-gds
 	@$(call release_1_3_compare,$(METAL_DIR)/final.gds) || { echo "release-1.3-gds FAIL"; exit 1; }
 	@echo "release-1.3-gds pass: the rebuilt GDS equals release 1.3's byte for byte"
 
 # The same GDS with one byte of its library name changed must differ
-release-1.3-gds-case: metal-gds
+release-1.3-gds-case: gds lowpower-gds metal-synth metal-gds
 	@mkdir -p $(METAL_DIR)/release_1.3_case
 	@cp $(METAL_DIR)/final.gds $(METAL_DIR)/release_1.3_case/final.gds
 	@printf 'X' | dd of=$(METAL_DIR)/release_1.3_case/final.gds bs=1 seek=40 conv=notrunc status=none
