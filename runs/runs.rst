@@ -325,3 +325,73 @@ Runs
      - 0
      - 75,336
      - 1,421,831
+   * - :doc:`compact_trial_1`
+     - ``370d6a9``, working tree
+     - 2.0 trial floorplan to global route: east band 108 um
+     - +0.695 ns (router, global route)
+     - 0
+     - +0.052 ns (router, global route)
+     - 491 gcell edges over adjusted capacity
+     -
+     -
+     -
+   * - :doc:`compact_trial_2`
+     - ``370d6a9``, working tree
+     - trial: east band 150 um, axi_clk brought to core_clk
+     - +0.684 ns (router, global route)
+     - 0
+     - +0.055 ns (router, global route)
+     - 85
+     -
+     -
+     -
+   * - :doc:`compact_trial_3`
+     - ``370d6a9``, working tree
+     - trial: SRAM pairs 10.5 um apart
+     - +0.967 ns (router, global route)
+     - 0
+     - +0.057 ns (router, global route)
+     - 44
+     -
+     -
+     -
+   * - :doc:`compact_trial_4`
+     - ``370d6a9``, working tree
+     - trial: straps moved, not kept
+     - +0.667 ns (router, global route)
+     - 0
+     - +0.050 ns (router, global route)
+     - 53
+     -
+     -
+     -
+   * - :doc:`compact_trial_5`
+     - ``370d6a9``, working tree
+     - trial: no supply vias in the channel mouths
+     - +0.862 ns (router, global route)
+     - 0
+     - +0.051 ns (router, global route)
+     - 34
+     -
+     -
+     -
+   * - :doc:`compact_trial_6`
+     - ``370d6a9``, working tree
+     - trial that decided 2.0's floorplan
+     - +0.697 ns (router, global route)
+     - 0
+     - +0.054 ns (router, global route)
+     - 9
+     -
+     -
+     -
+   * - :doc:`compact_1`
+     - ``a9f4633``, working tree
+     - 2.0's full flow, ECO and whole sign-off: SIGNOFF PASS
+     - +0.422 ns (sign-off, kit library)
+     - 0
+     - +0.054 ns (sign-off, kit library)
+     - 9 at global route
+     - 0
+     - 74,522
+     - 1,416,894
