@@ -3,16 +3,132 @@ Integration notes
 
 These notes are for the chip team that places ``harrisite_tap`` as a hard block. The ports and registers are
 specified in the interface page. ``make handoff`` builds the views listed in the README into ``build/handoff``.
-Use release 1.3, the metal-only change of release 1.2 described first below. Its timing, power and insertion figures
-come from run ``signoff_6``; every other figure below comes from the run named beside it, on the layout of release
-1.2, the clock-gated drop-in for release 1.1, signed off on the kit's installed libraries (run ``signoff_4``; the
-commits are in the README), and 1.3 keeps it. Release
-1.2 keeps the outline, pins, pin order, macro places, straps and power grid of releases 1.0 and 1.1, so those
-are the same in all three.
+Use release 2.0, the compact derivative described first below, whose figures come from its clean rebuild (run
+``signoff_7``). The sections after it describe releases 1.3 down to 1.0, which share one outline and stay
+buildable from the same checkout (``make handoff HANDOFF_RELEASE=1.3`` and so on); their figures come from the runs
+named beside them.
 
-Release 1.0 was signed off on sign-off's default copy of the standard-cell Liberty, revision 0.1.3, and releases
-1.1 and 1.2 on the kit's installed Liberty, revision 0.1.4, with the SRAM's kit views, which is what synthesis,
-the layout and the views were built with.
+Releases 1.1 to 2.0 are signed off on the kit's installed Liberty, revision 0.1.4, with the SRAM's kit views,
+which is what synthesis, the layout and the views were built with. Release 1.0 was signed off on sign-off's default
+copy of the standard-cell Liberty, revision 0.1.3.
+
+Release 2.0 on the compact slot
+-------------------------------
+
+Release 2.0 is release 1.3's function, laid out anew to fit the chip's slot of 2,460 x 1,540 um. The registers, the
+header fields and the ID (``0x48540002``) are 1.3's, and the netlist is 1.3's resynthesis. It is not a drop-in:
+every mask is new, the pins have new places, and the insertion delays are new, so the chip places the new abstract
+and balances to the delays below. Every view must be taken anew: GDS, netlists, LEF, the Liberty views of both
+modes at three corners, SPEF, the written SDC and the cell list.
+
+The block is a rectangle of 2,460.00 x 1,540.00 um, long side east-west, with its origin at the lower left corner.
+The core is 2,440.80 x 1,523.34 um at (9.60, 7.56). The eight SRAMs stand in two columns of four, as in 1.x, with
+narrower bands and channels (the plan's section on the compact outline). The pins keep their edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+   * - west
+     - ``rx_data``, ``rx_valid``, ``rx_start``, ``rx_error``, ``rx_clk``, ``rx_rst_n``; streams 0, 1, 4 and 5 at
+       the upper channel, 2, 3, 6 and 7 at the lower one, the clock and reset between them (90 pins)
+     - Metal3
+   * - east
+     - ``drain_*``, within 200 um of mid-height (68 pins)
+     - Metal3
+   * - north
+     - ``s_axi_*``, ``pps_in``, ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n`` (111 pins)
+     - Metal2
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]`` (34 pins)
+     - Metal2
+
+The pin map is ``doc/pin_table.txt``: every signal pin with its edge, layer, position along the edge and width,
+written from the abstract by ``make pin-table``. ``make check-pin-edges`` holds the abstract to it and to the
+planned edges, and every port of the netlist to a pin.
+
+``VDD`` and ``VSS`` are the block's TopMetal1 straps, 2.20 um wide, each net on a 75.6 um pitch: ``VSS`` centred at
+x = 29.6 + 75.6 k um (33 straps, k = 0 to 32) and ``VDD`` at x = 67.4 + 75.6 k um (32 straps, k = 0 to 31). The
+chip joins them from TopMetal2, which the block leaves empty, as for 1.x. At the workload's 81.0 mW the block's own
+static drop is 1.33 mV (0.111%) on the worse rail (``signoff_7``).
+
+The clock rules of 1.x stand: ``axi_clk`` is the chip's divide-by-two of ``core_clk`` and must reach its port
+within 0.4 ns of the ``core_clk`` edge that it follows (the Clocks section below). The insertion delay from each
+clock port to its registers, the mean arrival at all the registers of each clock as sign-off measures it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (1.08 V, 125 C)
+     - typical (1.2 V, 25 C)
+     - fast (1.32 V, -40 C)
+     - against 1.3
+   * - ``core_clk``
+     - 1.807 ns
+     - 1.169 ns
+     - 0.800 ns
+     - +5, +7 and +7 ps
+   * - ``rx_clk``
+     - 1.528 ns
+     - 1.003 ns
+     - 0.697 ns
+     - -476, -303 and -210 ps
+   * - ``axi_clk``
+     - 1.744 ns
+     - 1.091 ns
+     - 0.743 ns
+     - +232, +146 and +100 ps
+
+``rx_clk`` arrives earlier than in 1.x because 2.0 adds no delay at its port to meet 1.1's insertion, and
+``axi_clk`` later because it is brought to ``core_clk``'s mean arrival, with which it is timed as synchronous. The
+port budgets count from each clock's mean arrival. The root and trunks of every tree run on the non-default rule
+``clock_trunk`` (four times each layer's spacing), so that a later metal change can't run a wire on the tracks next
+to them (``make compact-clock-rules`` lists the 296 nets and their layers).
+
+The chip must generate its scan patterns anew. There are 16 chains, each of one clock: chain 0 of 110 registers on
+``axi_clk``, chains 1 to 5 of 895 or 896 on ``rx_clk``, and chains 6 to 15 of 843 or 844 on ``core_clk``, 13,024
+registers in all, the 50 spare flip-flops among them (``build/compact/pnr/chains.txt`` lists them in shift order).
+
+Spare cells: 50 groups, each with an ``inv_4``, a ``buf_4``, a ``nand2_2``, a ``nor2_2``, an ``a21oi_2``, a
+``mux2_2`` and an ``sdfrbp_1`` scan flip-flop, their inputs on three ``tielo`` cells. That is 350 logic cells,
+0.51% of the 68,984 instances when they are added. Each flip-flop is clocked from the nearest ungated leaf of its
+area's clock, reset by that clock's synchronized reset, with D tied low, and sits in a chain of its clock, so a
+later metal change rewires only D and Q (``make compact-spare-report`` gives each one's leaf, chain and insertion
+beside its neighbours'). By area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - groups
+     - flip-flop clock
+   * - west band
+     - 10
+     - ``rx_clk`` 8, ``core_clk`` 2
+   * - middle band
+     - 13
+     - ``rx_clk`` 10, ``core_clk`` 3
+   * - east band
+     - 4
+     - ``core_clk``
+   * - north band
+     - 5
+     - ``core_clk``
+   * - channels of column 0, lower and upper
+     - 5 and 5
+     - ``core_clk``
+   * - channels of column 1, lower and upper
+     - 4 and 4
+     - ``core_clk``
+
+Release 1.3 and earlier
+-----------------------
+
+The sections below are those of releases 1.0 to 1.3. Release 1.2 keeps the outline, pins, pin order, macro places,
+straps and power grid of releases 1.0 and 1.1, and 1.3 keeps all of 1.2's base layers.
 
 Replacing release 1.2 with 1.3
 ------------------------------

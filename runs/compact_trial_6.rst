@@ -51,6 +51,6 @@ the time stamps to writers 2, 3, 6 and 7 (1.6 to 1.7 mm against 0.95 mm, as the 
 band) and the rules, which the fence centres overestimate. The worst slack by class at slow on the placement's
 estimate: read ports +2.007 ns, decisions +1.515 ns, writers' heads +1.247 ns, SRAM reads +3.345 ns, time stamps
 +3.867 ns and rules +5.719 ns. The model prices good repeaters, and on the read ports of streams 4 to 7 and the
-decisions to column 1 the placement used weaker drivers and hold buffers. On an earlier trial's global route
-(``compact_trial_2``'s settings), stream 4's read port took about 2.7 ns from the read multiplexer's ``nand2_2``
+decisions to column 1 the placement used weaker drivers and hold buffers. On the global route of one of the earlier
+trials, stream 4's read port took about 2.7 ns from the read multiplexer's ``nand2_2``
 into 148 fF and two ``inv_1`` repeaters, against about 0.5 ns in the model.

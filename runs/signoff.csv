@@ -16,6 +16,23 @@ harrisite_tap,setup_slack_ns,0.10821
 harrisite_tap,synth_cells,60620
 harrisite_tap,timed_endpoints,70543
 harrisite_tap,wire_length_um,7.30138e+06
+harrisite_tap-compact,bench_cycles,40129
+harrisite_tap-compact,bench_frames_lost,0
+harrisite_tap-compact,bench_line_rate_gbps,4.4
+harrisite_tap-compact,cell_area_um2,1.41689e+06
+harrisite_tap-compact,core_area_um2,3.71817e+06
+harrisite_tap-compact,die_area_um2,3.7884e+06
+harrisite_tap-compact,die_aspect,1.5974
+harrisite_tap-compact,excepted_endpoints,5254
+harrisite_tap-compact,exceptions,26
+harrisite_tap-compact,hold_slack_ns,0.053686
+harrisite_tap-compact,max_delays_ns,10
+harrisite_tap-compact,period_ns,8.695
+harrisite_tap-compact,power_mw,81.005
+harrisite_tap-compact,setup_slack_ns,0.422095
+harrisite_tap-compact,synth_cells,54021
+harrisite_tap-compact,timed_endpoints,71743
+harrisite_tap-compact,wire_length_um,6.74405e+06
 harrisite_tap-eco,bench_cycles,40129
 harrisite_tap-eco,bench_frames_lost,0
 harrisite_tap-eco,bench_line_rate_gbps,4.4
