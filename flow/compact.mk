@@ -178,3 +178,8 @@ compact-signoff-extra:
 	  > $(COMPACT_EXTRA_CONFIG)
 	grep -qx 'extra_rules = true' $(COMPACT_EXTRA_CONFIG)
 	signoff run $(COMPACT_EXTRA_CONFIG) --only drc --out $(BUILD)/signoff/compact_extra
+
+# The README's picture: release 2.0's final layout, 480 pixels wide
+.PHONY: compact-readme-picture
+compact-readme-picture: $(COMPACT_DIR)/reports/final.png
+	convert $< -resize 480x -colors 256 doc/images/layout.png
