@@ -395,3 +395,23 @@ Runs
      - 0
      - 74,522
      - 1,416,894
+   * - :doc:`rebuild_1`
+     - ``ecd5bf8``
+     - clean checkout: release 1.3's GDS rebuilt, equal to release_5's manifest byte for byte
+     - +0.156 ns (as ``signoff_6``)
+     - 0
+     - +0.040 ns (as ``signoff_6``)
+     - none
+     - 0
+     - 75,336
+     - 1,421,831
+   * - :doc:`signoff_7`
+     - ``0b9881d``
+     - clean checkout: 2.0's synthesis, layout, ECO and whole sign-off: SIGNOFF PASS; every own check
+     - +0.422 ns (sign-off, kit library)
+     - 0
+     - +0.054 ns (sign-off, kit library)
+     - 9 at global route
+     - 0
+     - 74,522
+     - 1,416,894
