@@ -415,3 +415,13 @@ Runs
      - 0
      - 74,522
      - 1,416,894
+   * - :doc:`release_6`
+     - ``27a035c``
+     - release bars on release 2.0: SIGNOFF PASS, nothing open, hand-off views built
+     - +0.422 ns (sign-off, kit library)
+     - 0
+     - +0.054 ns (sign-off, kit library)
+     - as ``signoff_7``
+     - 0
+     - 74,522
+     - 1,416,894
