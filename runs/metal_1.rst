@@ -251,7 +251,7 @@ check in ``build/metal``, which make now takes as out of date, and sign-off. ``r
 again byte for byte in the scratch folder. The middle column is a diagnosis and is not kept in the check.
 
 Later, ``rebuild_1`` ran the stages after the check from a clean checkout, and 1.3's GDS came out equal to
-``release_5``'s manifest byte for byte; the check read +0.154 ns there. In the working tree at ``5148c61``, ``make
+``release_5``'s manifest byte for byte; the check read +0.154 ns there. In the working tree at ``03d015b``, ``make
 metal-grt-check metal-grt-check-case`` passed in 2.4 minutes: the check read +0.154 ns against the extraction's
 +0.156 ns on the same path, and the far tap case read -0.599 ns with 6 cells under the goal.
 
