@@ -425,3 +425,13 @@ Runs
      - 0
      - 74,522
      - 1,416,894
+   * - :doc:`signoff_extra_3`
+     - ``b91ac5d``, working tree
+     - the kit's extra DRC rules on 2.0's GDS: 862 rules, 0 markers
+     - as ``signoff_7``
+     - 0
+     - as ``signoff_7``
+     - as ``signoff_7``
+     - 0
+     - 74,522
+     - 1,416,894
