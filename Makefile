@@ -147,12 +147,7 @@ release-1.0: gds
 # Release 1.3's GDS, rebuilt from the same checkout, against release 1.3's manifest (release_5)
 RELEASE_1_3_MANIFEST := runs/release_5/manifest.txt
 
-define release_1_3_compare
-released=$$(awk '$$1 == "harrisite_tap.gds" {print $$3}' $(RELEASE_1_3_MANIFEST)); \
-rebuilt=$$(sha256sum $(1) | cut -d' ' -f1); \
-echo "release 1.3 GDS: manifest $$released, rebuilt $$rebuilt"; \
-test -n "$$released" && test "$$released" = "$$rebuilt"
-endef
+release_1_3_compare = $(call release_manifest_compare,$(RELEASE_1_3_MANIFEST),$(1),1.3)
 
 .PHONY: release-1.3-gds release-1.3-gds-case
 release-1.3-gds: gds lowpower-gds metal-synth metal-gds

@@ -173,12 +173,14 @@ include eco/metal/bench.mk
 # Release 1.2's GDS, rebuilt from the same checkout, against release 1.2's manifest; the 1.2 flow stamps a fixed time
 RELEASE_1_2_MANIFEST := runs/release_3/manifest.txt
 
-define release_1_2_compare
-released=$$(awk '$$1 == "harrisite_tap.gds" {print $$3}' $(RELEASE_1_2_MANIFEST)); \
-rebuilt=$$(sha256sum $(1) | cut -d' ' -f1); \
-echo "release 1.2 GDS: manifest $$released, rebuilt $$rebuilt"; \
+# A GDS against a release manifest's checksum: manifest, GDS, release
+define release_manifest_compare
+released=$$(awk '$$1 == "harrisite_tap.gds" {print $$3}' $(1)); \
+rebuilt=$$(sha256sum $(2) | cut -d' ' -f1); \
+echo "release $(3) GDS: manifest $$released, rebuilt $$rebuilt"; \
 test -n "$$released" && test "$$released" = "$$rebuilt"
 endef
+release_1_2_compare = $(call release_manifest_compare,$(RELEASE_1_2_MANIFEST),$(1),1.2)
 
 .PHONY: release-1.2-gds release-1.2-gds-case
 release-1.2-gds: $(LP_PNR_DIR)/final.gds
