@@ -1,7 +1,10 @@
 # Functional timing of harrisite_tap, shared by the flow and the func mode
 
 # Clocks
-set core_period 8.695
+# The 125 MHz grade's constraints set its core period and uncertainties before they source this file.
+if {![info exists core_period]} { set core_period 8.695 }
+if {![info exists core_uncertainty]} { set core_uncertainty 0.26 }
+if {![info exists axi_uncertainty]} { set axi_uncertainty 0.52 }
 set rx_period 8.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name rx_clk -period $rx_period [get_ports rx_clk]
@@ -10,9 +13,9 @@ create_clock -name rx_clk -period $rx_period [get_ports rx_clk]
 # and from core_clk are timed as synchronous, one core_clk period apart.
 create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 [get_ports axi_clk]
 
-set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 0.24 [get_clocks rx_clk]
-set_clock_uncertainty -setup 0.52 [get_clocks axi_clk]
+set_clock_uncertainty -setup $axi_uncertainty [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk rx_clk axi_clk}]
 
 # Skew between the core_clk and axi_clk ports
@@ -21,9 +24,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks {core_clk rx_clk axi_clk}]
 # the integration notes. A source latency on axi_clk would say the same, but on a generated clock it takes the
 # place of the measured latency, so the skew goes into the uncertainty instead.
 set port_skew 0.4
-set_clock_uncertainty -setup [expr {0.52 + $port_skew}] -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup [expr {$axi_uncertainty + $port_skew}] -from [get_clocks core_clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold [expr {0.05 + $port_skew}] -from [get_clocks core_clk] -to [get_clocks axi_clk]
-set_clock_uncertainty -setup [expr {0.26 + $port_skew}] -from [get_clocks axi_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {$core_uncertainty + $port_skew}] -from [get_clocks axi_clk] -to [get_clocks core_clk]
 set_clock_uncertainty -hold [expr {0.05 + $port_skew}] -from [get_clocks axi_clk] -to [get_clocks core_clk]
 
 # On-chip variation

@@ -1,0 +1,5 @@
+# Constraints of the 125 MHz grade for the synthesis with register clock gating
+set core_period 8.0
+set core_uncertainty 0.24
+set axi_uncertainty 0.48
+source [file join [file dirname [info script]] lowpower_synth.sdc]
