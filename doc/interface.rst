@@ -23,7 +23,7 @@ table. Every port is registered inside the block.
      - in
      - 1
      -
-     - core clock, 115 MHz
+     - core clock, 125 MHz, or 115 MHz in the lower grade (see Time)
    * - ``axi_clk``
      - in
      - 1
@@ -189,7 +189,39 @@ frame, padded to whole words with zero bytes. Frame byte *i* is in bits 8(*i* mo
      - FCS error
 
 The timestamp is the local time (see Time) at the ``rx_clk`` edge that sampled the frame's first byte at the
-block's pins, within 9 ns either way.
+block's pins, within 9 ns either way. The start of a frame reaches the time unit through a two-flop synchronizer
+into ``core_clk``, so the stamp depends on where the start falls between two ``core_clk`` edges, and a start that
+lands close to a ``core_clk`` edge may be taken one cycle later. The block takes a fixed offset of 16 ns off the
+local time for the path (12 ns up to release 2.0) and keeps whole nanoseconds. The error of a stamp is the stamp
+less the local time after the last ``core_clk`` edge before that ``rx_clk`` edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` and increment
+     - ``rx_clk`` edge after the last ``core_clk`` edge
+     - start taken in time
+     - start taken a cycle later
+   * - 125 MHz, 8 ns written after reset
+     - any time
+     - 0 ns
+     - +8 ns
+   * - 115 MHz, 8.695652 ns (the reset value)
+     - less than 1.39 ns
+     - -8.3 to -7.3 ns
+     - +0.4 to +1.4 ns
+   * - 115 MHz, 8.695652 ns (the reset value)
+     - 1.39 ns or more
+     - +0.4 to +1.4 ns
+     - never
+
+The error is therefore 0 to +8 ns at 125 MHz and -8.3 to +1.4 ns at 115 MHz. At 115 MHz the local time has a
+fraction, which the stamp drops, so each figure there spans 1 ns. The last row rests on the layout: the first stage
+of the synchronizer must take, at a ``core_clk`` edge, every change of the frame number launched by an ``rx_clk``
+edge 1.39 ns or more before it (the plan, section Release 2.1: the 125 MHz speed grade). For example, at 125 MHz a
+frame whose first byte is sampled 3 ns after a ``core_clk`` edge at which local time became 1000.000000800 carries
+1000.000000800, or 1000.000000808 when its start was taken a cycle later. With release 2.0's offset of 12 ns the
+errors would be +4 and +12 ns at 125 MHz, so release 2.0 must not run at 125 MHz.
 
 Every frame is logged whether or not a rule matches it. The filter only tags the record.
 
@@ -250,8 +282,8 @@ SLVERR, and a read of it returns zero. A write to a read-only register is ignore
    * - ``0x000``
      - ID
      - RO
-     - ``0x48540002``
-     - block identifier (``0x48540001`` in releases 1.0 to 1.2)
+     - ``0x48540003``
+     - block identifier (``0x48540002`` in releases 1.3 and 2.0, ``0x48540001`` in releases 1.0 to 1.2)
    * - ``0x004``
      - CONTROL
      - RW
@@ -437,8 +469,8 @@ after ``core_rst_n`` rises. The local time at an instant is the value after the 
 - Capture: writing TIME_CTRL bit 0 copies the local time into TIME_NS, TIME_SEC_LO and TIME_SEC_HI at once.
 - Load now: writing TIME_CTRL bit 2 sets the local time to SET_SEC.SET_NS with a zero fraction.
 - Load at 1PPS: writing TIME_CTRL bit 1 arms a load. At the next 1PPS event the local time is set to SET_SEC, SET_NS
-  plus 26 ns with a zero fraction. The 26 ns is the synchronizer's latency of three core cycles. The bit then reads 0.
-  Software must keep SET_NS below 999,999,974.
+  plus 26 ns with a zero fraction. The 26 ns is the synchronizer's latency of three core cycles at 115 MHz. The bit
+  then reads 0. Software must keep SET_NS below 999,999,974.
 - 1PPS event: ``pps_in`` passes a two-flop synchronizer; a rising edge is seen as one event, on the third
   ``core_clk`` edge after the pin edge (one edge more when the first stage misses it). Each event stores the
   local time in PPS_NS and PPS_SEC_LO. An event that loads the time changes nothing else.
@@ -453,6 +485,23 @@ least 5 x 10^8. SERVO_ERROR takes *e* whether or not the servo is enabled. With 
 A positive error means local time is ahead, so the increment falls. With the servo disabled, SERVO_INTEGRAL is 0 and
 the increment in use is INCR_NS.INCR_FRAC, and a write to INCR_NS or INCR_FRAC takes effect at once. With it enabled,
 the increment in use changes only at an event.
+
+The increment resets to the 115 MHz period. At 125 MHz software writes INCR_NS = 8 and INCR_FRAC = 0 after every
+core reset, before it loads the time or enables the servo. The servo cannot make up the difference, because its
+correction is at most 2^31 units of 2^-32 ns (0.5 ns a cycle), against the 0.695652 ns between the two periods.
+
+A load at 1PPS counts the synchronizer as 26 ns, but at 125 MHz its three cycles are 24 ns. After a load the local
+time at the pin edge of the pulse is therefore SET_SEC, SET_NS plus 2 ns, and it stays 2 ns ahead, since the servo
+aims at PPS_NS = 26, the same instant. At 115 MHz the lead is 26 - 3 x 8.695652 = -0.087 ns, well within a
+nanosecond. Here the local time at the pin edge is the local time after the last ``core_clk`` edge before it, as for
+a timestamp.
+
+At 125 MHz the driver subtracts 2 ns from every header timestamp and every captured time (TIME_NS, TIME_SEC_LO and
+TIME_SEC_HI). It loads the time as at 115 MHz, and PPS_NS and SERVO_ERROR keep their meaning, so PPS_NS reads about
+26 and SERVO_ERROR about 0 once the servo has settled. For example, with SET_SEC = 1000 and SET_NS = 0 loaded at the
+pulse that marks second 1000, a frame whose first byte is sampled in the same ``core_clk`` cycle as the pulse's pin
+edge carries 1000.000000002 (or 1000.000000010 when its start was taken a cycle later), and the driver reports
+1000.000000000 (or 1000.000000008).
 
 AXI4-Lite slave
 ^^^^^^^^^^^^^^^

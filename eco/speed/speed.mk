@@ -26,3 +26,5 @@ speed-sources: $(SPEED_SRC)/patched
 
 # Synthesis at the new periods and its equivalence proofs
 include tools/speed.mk
+
+include eco/speed/bench.mk
