@@ -24,6 +24,10 @@ include eco/metal/metal.mk
 include flow/compact.mk
 include scripts/feeds.mk
 include scripts/compact_reports.mk
+include eco/speed/speed.mk
+include flow/speed.mk
+include scripts/speed_checks.mk
+include scripts/current_density.mk
 
 # Netlist of the placed design
 $(PNR_DIR)/5_place.v: flow/write_netlist.tcl $(PNR_DIR)/5_place.odb
@@ -42,11 +46,14 @@ ci-signoff:
 	signoff run $(LP_CONFIG) --only lock --out $(BUILD)/signoff/ci_lowpower
 	signoff run $(METAL_CONFIG) --only lock --out $(BUILD)/signoff/ci_metal
 	signoff run $(COMPACT_CONFIG) --only lock --out $(BUILD)/signoff/ci_compact
+	signoff run $(SPEED_CONFIG) --only lock --out $(BUILD)/signoff/ci_speed
+	signoff run $(SPEED_AT_115_CONFIG) --only lock --out $(BUILD)/signoff/ci_speed_at_115
 
 # The flow through global placement, the equivalence of its netlist with the RTL, release 1.2's synthesis and its
-# equivalence, release 2.0's synthesis (1.3's resynthesis) and its equivalence, the patched bench, and the own checks
+# equivalence, release 2.0's synthesis (1.3's resynthesis) and its equivalence, 2.1's synthesis at 125 MHz and its
+# equivalence, the patched benches of 2.0 and of 2.1 at both periods, and the own checks
 ci-checks: place check-floorplan check-floorplan-case test-cells reset-x reset-x-bad lowpower-synth lowpower-equiv \
-  metal-synth-equiv metal-bench
+  metal-synth-equiv metal-bench speed-synth-equiv speed-bench
 	$(MAKE) equiv-scan SCAN_NETLIST=$(PNR_DIR)/5_place.v
 
 ci-early: $(PNR_DIR)/5_place.odb
@@ -62,12 +69,26 @@ drain-latency-bad:
 	  cat $(BUILD)/drain_latency_bad.log; echo "drain latency check passed a late port"; exit 1; fi
 	@echo "drain latency check failed the late port, as it must"
 
-# The project's own checks of release 2.0 beside sign-off: the patched bench and its failing cases, the proofs of
-# the synthesis and of the final netlist, the four-state reset run, the scan shift through every chain, the
-# floorplan's densities, hold buffers, TopMetal2, utilization, the spare and clock-rule reports, insertion and
-# final timing on corner extraction, and the views with their pin edges
-.PHONY: own-checks own-checks-1.3 own-checks-1.2 own-checks-1.1 signoff signoff-1.3 signoff-1.2 signoff-1.1
-own-checks: test-cells metal-bench metal-bench-cases metal-bench-path-cases metal-synth-equiv metal-reset-x \
+# The project's own checks of release 2.1 beside sign-off: the patched bench at both periods and its failing case,
+# the stamp error over the whole phase at both grades, the capture window and the load at 1PPS, the proofs of the
+# synthesis and of the final netlist, the four-state reset run, the scan shift through every chain, the floorplan's
+# densities, hold buffers, TopMetal2, utilization, the spare and clock-rule reports, insertion against 2.0's and
+# final timing on corner extraction at both grades, current density on the supply grid of 2.1 and 2.0, and the views
+# with their pins against 2.0's
+.PHONY: own-checks own-checks-2.0 own-checks-1.3 own-checks-1.2 own-checks-1.1
+.PHONY: signoff signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1
+own-checks: test-cells speed-bench speed-bench-cases speed-stamp-sweep speed-stamp-sweep-1.3 speed-capture-window \
+  speed-capture-window-case speed-pps-load speed-pps-load-case speed-synth-equiv speed-equiv speed-reset-x \
+  speed-scan-shift speed-check-floorplan speed-check-floorplan-case speed-check-hold-buffers check-hold-buffers-case \
+  speed-check-topmetal2 check-topmetal2-case speed-utilization utilization-bad speed-hold-report speed-spare-report \
+  speed-spare-report-case speed-clock-rules speed-clock-rules-case speed-insertion speed-insertion-bounds \
+  speed-insertion-bounds-case speed-final-timing speed-final-timing-115 final-corner-timing-case \
+  speed-current-density-checks
+	$(MAKE) HANDOFF_RELEASE=2.1 handoff check-views check-views-case check-lef-pins check-lef-pins-case check-pin-edges \
+	  check-pin-edges-case
+
+# The same of release 2.0
+own-checks-2.0: test-cells metal-bench metal-bench-cases metal-bench-path-cases metal-synth-equiv metal-reset-x \
   compact-equiv compact-scan-shift compact-check-floorplan compact-check-floorplan-case compact-check-hold-buffers \
   check-hold-buffers-case compact-check-topmetal2 check-topmetal2-case compact-utilization utilization-bad \
   compact-hold-report compact-spare-report compact-spare-report-case compact-clock-rules compact-clock-rules-case \
@@ -92,14 +113,22 @@ own-checks-1.1: test-cells reset-x reset-x-bad drain-latency drain-latency-bad s
   reset-sweep-bad bench-assert-bad bench-random bench-random-bad bench-sim-random internal-bench internal-bench-bad
 	$(MAKE) HANDOFF_RELEASE=1.1 handoff check-views check-views-case
 
-# Release 2.0 from a clean checkout: release 1.3's patched RTL and its synthesis, the layout on the compact outline
-# and its scripted ECO, the whole sign-off on the kit's libraries, the own checks and the views. SIGNOFF_FLAGS=--record
-# renews the configuration's row of runs/signoff.csv from the same run.
+# Release 2.1 from a clean checkout: release 2.0's layout first, whose pins and outline 2.1 keeps, then 2.1's
+# patched RTL and its synthesis at 125 MHz, its layout in 2.0's outline and its scripted ECO, the whole sign-off at
+# 125 MHz and at 115 MHz, one after the other, the own checks and the views. SIGNOFF_FLAGS=--record renews each
+# configuration's row of runs/signoff.csv from the same run.
 SIGNOFF_FLAGS ?=
 
-signoff: metal-synth compact-final
-	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_RUN)
+signoff: metal-synth compact-final speed-synth speed-final
+	signoff run $(SPEED_CONFIG) $(SIGNOFF_FLAGS) --out $(SPEED_SIGNOFF_RUN)
+	signoff run $(SPEED_AT_115_CONFIG) $(SIGNOFF_FLAGS) --out $(SPEED_AT_115_SIGNOFF_RUN)
 	$(MAKE) own-checks
+
+# Release 2.0 as it was signed off: release 1.3's patched RTL and its synthesis, the layout on the compact outline and
+# its scripted ECO, the whole sign-off, its own checks and its views
+signoff-2.0: metal-synth compact-final
+	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_RUN)
+	$(MAKE) own-checks-2.0
 
 # Release 1.3 as it was signed off: the 1.0 final DEF, release 1.2's synthesis and layout, the patches, the
 # resynthesis, the metal-only ECO on 1.2's routed layout, its whole sign-off, its own checks and its views
@@ -122,9 +151,13 @@ signoff-1.1: gds
 	$(MAKE) own-checks-1.1
 	$(MAKE) release-1.1-gds
 
-# The release bars on the released layout (2.0) and its views, and those of 1.3
-.PHONY: release release-1.3 release-1.2 release-1.1 release-1.0
-release: compact-final
+# The release bars on the released layout (2.1) and its views, and those of 2.0 and 1.3
+.PHONY: release release-2.0 release-1.3 release-1.2 release-1.1 release-1.0
+release: speed-final
+	$(MAKE) HANDOFF_RELEASE=2.1 handoff
+	signoff run $(SPEED_CONFIG) --release --out $(BUILD)/signoff/release_2.1
+
+release-2.0: compact-final
 	$(MAKE) HANDOFF_RELEASE=2.0 handoff
 	signoff run $(COMPACT_CONFIG) --release --out $(BUILD)/signoff/release
 
@@ -162,6 +195,25 @@ release-1.3-gds-case: gds lowpower-gds metal-synth metal-gds
 	@if $(call release_1_3_compare,$(METAL_DIR)/release_1.3_case/final.gds); then \
 	  echo "release-1.3-gds-case: a changed GDS passed"; exit 1; fi
 	@echo "release-1.3-gds-case: a GDS with one byte changed failed, as it must"
+
+# Release 2.0's GDS, rebuilt from the same checkout, against release 2.0's manifest (release_6)
+RELEASE_2_0_MANIFEST := runs/release_6/manifest.txt
+
+release_2_0_compare = $(call release_manifest_compare,$(RELEASE_2_0_MANIFEST),$(1),2.0)
+
+.PHONY: release-2.0-gds release-2.0-gds-case
+release-2.0-gds: metal-synth compact-final
+	@$(call release_2_0_compare,$(COMPACT_DIR)/final.gds) || { echo "release-2.0-gds FAIL"; exit 1; }
+	@echo "release-2.0-gds pass: the rebuilt GDS equals release 2.0's byte for byte"
+
+# The same GDS with one byte of its library name changed must differ
+release-2.0-gds-case: metal-synth compact-final
+	@mkdir -p $(COMPACT_DIR)/release_2.0_case
+	@cp $(COMPACT_DIR)/final.gds $(COMPACT_DIR)/release_2.0_case/final.gds
+	@printf 'X' | dd of=$(COMPACT_DIR)/release_2.0_case/final.gds bs=1 seek=40 conv=notrunc status=none
+	@if $(call release_2_0_compare,$(COMPACT_DIR)/release_2.0_case/final.gds); then \
+	  echo "release-2.0-gds-case: a changed GDS passed"; exit 1; fi
+	@echo "release-2.0-gds-case: a GDS with one byte changed failed, as it must"
 
 # The whole sign-off with the kit's extra DRC rules, which run on one core for over an hour
 SIGNOFF_EXTRA_CONFIG := $(BUILD)/signoff/harrisite_tap_extra.toml

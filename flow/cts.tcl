@@ -61,6 +61,39 @@ dict for {x iterms} $column_pins {
   }
 }
 
+# Where cts(sram_column_buffers) is set, the port buffer drives one buffer for each column, in the middle band beside
+# it, and that buffer the column's two channel buffers, so that no one net runs from the port into all four channels
+if {[info exists cts(sram_column_buffers)] && $cts(sram_column_buffers)} {
+  set centre_x [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+  set column 0
+  dict for {x iterms} $column_pins {
+    set box [[[lindex $iterms 0] getInst] getBBox]
+    if {[$box xMax] < $centre_x} {
+      set band_x [expr {[$box xMax] / double($dbu) + $floorplan(halo) + 10.0}]
+    } else {
+      set band_x [expr {[$box xMin] / double($dbu) - $floorplan(halo) - 10.0}]
+    }
+    set names {}
+    set ys {}
+    foreach inst [$block getInsts] {
+      if {[string match sram_clock_channel* [$inst getName]]} {
+        lassign [$inst getLocation] bx by
+        if {$bx >= [$box xMin] && $bx <= [$box xMax]} {
+          lappend names [$inst getName]/A
+          lappend ys [expr {$by / double($dbu)}]
+        }
+      }
+    }
+    if {[llength $names] != 2} {
+      error "the SRAM column at x [expr {$x}] um has [llength $names] channel buffers, not 2"
+    }
+    insert_buffer -buffer_cell $cts(sram_buffer) -load_pins [get_pins $names] \
+      -location [list $band_x [expr {([lindex $ys 0] + [lindex $ys 1]) / 2.0}]] \
+      -buffer_name sram_clock_column$column -net_name sram_clock_column$column
+    incr column
+  }
+}
+
 # Delay ahead of the axi_clk tree
 # The timer sees no way from core_clk to the axi_clk port, so the tree builder balances the two trees apart and
 # axi_clk's tree, of about a hundred registers, comes out far shorter. Buffers at its port bring its registers to

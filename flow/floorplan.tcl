@@ -220,6 +220,104 @@ for {set pass 0} {$pass < $floorplan(fence_passes)} {incr pass} {
 }
 puts "Floorplan: $fenced cells fenced by name, $joined more by their loads"
 
+# Where floorplan(window_fence) is set, the registers that its pattern names and the logic of their unit that feeds
+# them, that many levels back, stand in a fence of their own: the part of a channel between two shares of its width,
+# clear of the SRAM halos by floorplan(window_margin), where the capture registers stand along the pin edges
+if {[info exists floorplan(window_fence)]} {
+  lassign $floorplan(window_fence) window_name window_pattern window_unit window_levels window_channel window_from window_to
+  source flow/areas.tcl
+  set channel_box [dict get [layout_areas [expr {round($halo * $dbu)}]] $window_channel]
+  lassign $channel_box window_x0 window_y0 window_x1 window_y1
+  set window_margin [expr {round(($halo + $floorplan(window_margin)) * $dbu)}]
+  set window_region [odb::dbRegion_create $block $window_name]
+  $window_region setRegionType INCLUSIVE
+  odb::dbBox_create $window_region [expr {round($window_x0 + $window_from * ($window_x1 - $window_x0))}] \
+    [expr {$window_y0 + $window_margin}] [expr {round($window_x0 + $window_to * ($window_x1 - $window_x0))}] \
+    [expr {$window_y1 - $window_margin}]
+  set fence($window_name) [odb::dbGroup_create $window_region $window_name]
+  set window_members {}
+  foreach inst [$block getInsts] {
+    if {[regexp $window_pattern [$inst getName]]} {
+      lappend window_members $inst
+    }
+  }
+  set cone $window_members
+  for {set level 0} {$level < $window_levels} {incr level} {
+    set next {}
+    foreach inst $cone {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set driver [$other getInst]
+          if {[$other isOutputSignal] && [regexp $window_unit [$driver getName]]
+              && ![regexp {^sg13g2_(s?df|tie|slgcp)} [[$driver getMaster] getName]] && [lsearch -exact $window_members $driver] < 0} {
+            lappend next $driver
+            lappend window_members $driver
+          }
+        }
+      }
+    }
+    set cone $next
+  }
+  foreach inst $window_members {
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+      $group removeInst $inst
+    }
+    $fence($window_name) addInst $inst
+  }
+  puts "Floorplan: [llength $window_members] cells in the fence $window_name"
+}
+
+# Where floorplan(fence_by_drivers) is set, free logic whose inputs all come from one fence joins it too, for that
+# many passes forward through its cone, so that a unit's read port stands by the registers that it reads
+if {[info exists floorplan(fence_by_drivers)] && $floorplan(fence_by_drivers) > 0} {
+  set joined 0
+  for {set pass 0} {$pass < $floorplan(fence_by_drivers)} {incr pass} {
+    set changes 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isBlock]
+          || [regexp {^sg13g2_(s?df|tie|slgcp)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set groups {}
+      set inputs 0
+      set free 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        incr inputs
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [[$other getInst] getGroup]
+          }
+        }
+        if {$driver eq "" || $driver eq "NULL"} {
+          incr free
+        } else {
+          lappend groups [$driver getName]
+        }
+      }
+      set groups [lsort -unique $groups]
+      if {$inputs > 0 && $free == 0 && [llength $groups] == 1} {
+        $fence([lindex $groups 0]) addInst $inst
+        incr changes
+      }
+    }
+    incr joined $changes
+    if {$changes == 0} {
+      break
+    }
+  }
+  puts "Floorplan: $joined more cells fenced by their drivers"
+}
+
 # West pins, each stream at the height of its channel
 proc port_list {patterns} {
   set names {}

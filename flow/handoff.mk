@@ -1,5 +1,5 @@
-# Hand-off views of the final layout on the kit's installed libraries: release 2.0 by default, or release 1.3, 1.2
-# or 1.1 with HANDOFF_RELEASE, each in a folder of its own
+# Hand-off views of the final layout on the kit's installed libraries: release 2.0 by default, or release 2.1, 1.3,
+# 1.2 or 1.1 with HANDOFF_RELEASE, each in a folder of its own
 
 HANDOFF_RELEASE ?= 2.0
 ifeq ($(HANDOFF_RELEASE),2.0)
@@ -8,6 +8,25 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_ODB := $(BUILD)/compact/4_final.odb
 HANDOFF_DEF := $(BUILD)/compact/final.def
 HANDOFF_LAYOUT_GDS := $(BUILD)/compact/final.gds
+else ifeq ($(HANDOFF_RELEASE),2.1)
+# The ECO's final layout. Until it exists, a routed trial can stand in through the three HANDOFF_2_1_ paths, and
+# its views are then for development only.
+HANDOFF_2_1_ODB ?= $(BUILD)/speed/4_final.odb
+HANDOFF_2_1_DEF ?= $(BUILD)/speed/final.def
+HANDOFF_2_1_LAYOUT_GDS ?= $(BUILD)/speed/final.gds
+HANDOFF_DIR := $(BUILD)/handoff_2.1
+HANDOFF_WORK := $(BUILD)/handoff_2.1_work
+HANDOFF_ODB := $(HANDOFF_2_1_ODB)
+HANDOFF_DEF := $(HANDOFF_2_1_DEF)
+HANDOFF_LAYOUT_GDS := $(HANDOFF_2_1_LAYOUT_GDS)
+# The func mode is 125 MHz. The same layout is also signed off at 115 MHz, so its func constraints go with it
+# as one more SDC, with no Liberty of their own.
+HANDOFF_SDC_MODES := func func_115mhz shift
+HANDOFF_SDC_SOURCE_func := constraints/func_125mhz.sdc
+HANDOFF_SDC_SOURCE_func_115mhz := constraints/func.sdc
+HANDOFF_SDC_SOURCE_shift := constraints/shift.sdc
+HANDOFF_STAND_IN := $(foreach name,HANDOFF_2_1_ODB HANDOFF_2_1_DEF HANDOFF_2_1_LAYOUT_GDS,\
+  $(if $(filter file,$(origin $(name))),,$(name)=$($(name))))
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_DIR := $(BUILD)/handoff_1.1
 HANDOFF_WORK := $(BUILD)/handoff_1.1_work
@@ -27,10 +46,11 @@ HANDOFF_ODB := $(BUILD)/metal/final.odb
 HANDOFF_DEF := $(BUILD)/metal/final.def
 HANDOFF_LAYOUT_GDS := $(BUILD)/metal/final.gds
 else
-$(error HANDOFF_RELEASE is 2.0, 1.3, 1.2 or 1.1, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 2.0, 2.1, 1.3, 1.2 or 1.1, not $(HANDOFF_RELEASE))
 endif
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
+HANDOFF_SDC_MODES ?= $(HANDOFF_MODES)
 HANDOFF_RC_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 HANDOFF_RC_SCALE := typ_1p20V_25C 1.0 slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88
 STA := sta -no_splash -exit -threads 8
@@ -45,7 +65,7 @@ HANDOFF_PG_NETLIST := $(HANDOFF_DIR)/harrisite_tap_pg.v
 HANDOFF_LEF := $(HANDOFF_DIR)/harrisite_tap.lef
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/harrisite_tap_$(corner).spef)
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/harrisite_tap_$(mode)_$(corner).lib))
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/harrisite_tap_$(mode).sdc)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_DIR)/harrisite_tap_$(mode).sdc)
 HANDOFF_CELLS := $(HANDOFF_DIR)/approved_cells.txt $(HANDOFF_DIR)/dont_use_cells.txt
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) $(HANDOFF_LEF) $(HANDOFF_SPEFS) \
   $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_CELLS)
@@ -80,6 +100,20 @@ $(HANDOFF_SPEFS) &: flow/handoff_spef.tcl $(HANDOFF_ODB)
 
 # Each mode's constraints as written, with the driving cell no longer bound to the slow library, so that the file
 # reads at any corner; the timing model's copy has no driving cell at all
+ifeq ($(HANDOFF_RELEASE),2.1)
+# Release 2.1 names its SDC after mode and grade, so each file has a rule of its own
+define handoff_sdc_rule
+$(HANDOFF_DIR)/harrisite_tap_$(1).sdc: $(HANDOFF_SDC_SOURCE_$(1)) flow/handoff_sdc.tcl $(HANDOFF_ODB) $(HANDOFF_SPEFS) \
+  constraints/func.sdc constraints/functional.sdc
+	$$(call handoff_step,$$@,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs,$(corner))") \
+	  HANDOFF_MODE_SDC=$(HANDOFF_SDC_SOURCE_$(1)) HANDOFF_SDC=$(HANDOFF_WORK)/$(1)_written.sdc \
+	  $(PNR) -log $(HANDOFF_WORK)/logs/sdc_$(1).log flow/handoff_sdc.tcl > /dev/null \
+	  && sed -e "s/^set_driving_cell -library [^ ]* /set_driving_cell /" $(HANDOFF_WORK)/$(1)_written.sdc > $$@ \
+	  && grep -v "^set_driving_cell " $$@ > $(HANDOFF_WORK)/$(1)_model.sdc,sdc_$(1))
+endef
+$(foreach mode,$(HANDOFF_SDC_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
+else
 $(HANDOFF_DIR)/harrisite_tap_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl $(HANDOFF_ODB) $(HANDOFF_SPEFS) \
   constraints/functional.sdc
 	$(call handoff_step,$@,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
@@ -88,6 +122,7 @@ $(HANDOFF_DIR)/harrisite_tap_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl $(HAN
 	  $(PNR) -log $(HANDOFF_WORK)/logs/sdc_$*.log flow/handoff_sdc.tcl > /dev/null \
 	  && sed -e "s/^set_driving_cell -library [^ ]* /set_driving_cell /" $(HANDOFF_WORK)/$*_written.sdc > $@ \
 	  && grep -v "^set_driving_cell " $@ > $(HANDOFF_WORK)/$*_model.sdc,sdc_$*)
+endif
 
 $(HANDOFF_WORK)/%_model.sdc: $(HANDOFF_DIR)/harrisite_tap_%.sdc
 	@test -f $@
@@ -110,12 +145,14 @@ $(HANDOFF_DIR)/dont_use_cells.txt: $(CELLS_DIR)/dont_use.txt
 	$(call handoff_step,$@,cp $< $@,cells)
 
 # The manifest gives each view's size and checksum, and the command lines stay in the work folder. A run record
-# copies the manifest into runs/ and the command lines, which name the tools, into tools/handoff_commands/.
+# copies the manifest into runs/ and the command lines, which name the tools, into tools/handoff_commands/. Views of
+# a stand-in layout say so, with its paths on the manifest's command line.
 HANDOFF_COMMAND_LIST := $(HANDOFF_WORK)/command_lines.txt
 
 $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_COMMAND_LIST) &: flow/handoff_manifest.py $(HANDOFF_FILES)
 	python3 flow/handoff_manifest.py --dir $(HANDOFF_DIR) --commands $(HANDOFF_WORK)/commands \
-	  --commit "$$(git describe --always --dirty)" --command "make handoff HANDOFF_RELEASE=$(HANDOFF_RELEASE)" \
+	  --commit "$$(git describe --always --dirty)" \
+	  --command "$(strip make handoff HANDOFF_RELEASE=$(HANDOFF_RELEASE) $(HANDOFF_STAND_IN))" \
 	  --manifest $(HANDOFF_DIR)/MANIFEST.txt --command-list $(HANDOFF_COMMAND_LIST) $(notdir $(HANDOFF_FILES))
 
 .PHONY: handoff
@@ -165,9 +202,9 @@ check-views-liberty: scripts/check_views.py $(HANDOFF_LIBS) \
 
 check-views-sdc: scripts/check_views.py scripts/check_views_sdc.tcl $(HANDOFF_SDCS) $(HANDOFF_NETLIST)
 	@mkdir -p $(VIEWS_DIR)
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	  $(call views_readback,$(HANDOFF_DIR)/harrisite_tap_$(mode).sdc,$(corner),$(VIEWS_DIR)/readback_$(mode)_$(corner).log) || true;))
-	python3 scripts/check_views.py sdc $(foreach mode,$(HANDOFF_MODES),--mode $(mode) $(HANDOFF_DIR)/harrisite_tap_$(mode).sdc \
+	python3 scripts/check_views.py sdc $(foreach mode,$(HANDOFF_SDC_MODES),--mode $(mode) $(HANDOFF_DIR)/harrisite_tap_$(mode).sdc \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/readback_$(mode)_$(corner).log))
 
 # Each bad view must fail for the reason that its case names
@@ -204,13 +241,32 @@ check-views-case: scripts/check_views.py scripts/check_views_sdc.tcl $(VIEWS_LEF
 	  || { cat $$name.log; echo "check-views-case: $(VIEWS_SDC_CASE) failed for another reason"; exit 1; }; \
 	grep "^FAIL" $$name.log; echo "check-views-case: $(VIEWS_SDC_CASE) failed, as it must"
 
-# The abstract's pins against those of the release before: 1.3's against 1.2's, and 1.2's against the 1.0 layout,
-# which 1.1 kept. A drop-in must not move a pin. Release 2.0 places its pins anew, so check-pin-edges checks them.
+# The abstract's pins against those of the release before: 2.1's against 2.0's, 1.3's against 1.2's, and 1.2's
+# against the 1.0 layout, which 1.1 kept. A drop-in must not move a pin. Release 2.0 places its pins anew, so
+# check-pin-edges checks them.
 .PHONY: check-lef-pins check-lef-pins-case
 ifeq ($(HANDOFF_RELEASE),2.0)
 check-lef-pins check-lef-pins-case:
 	@echo "$@: release 2.0 has pins of its own and no earlier abstract to keep; make check-pin-edges checks them"
 	@exit 1
+else
+ifeq ($(HANDOFF_RELEASE),2.1)
+# Release 2.0's abstract is only built here when it is missing, so that a run of 2.1 never rewrites 2.0's views.
+# Its checksum must still be the one in release 2.0's manifest.
+LEF_PINS_REFERENCE := $(BUILD)/handoff/harrisite_tap.lef
+LEF_PINS_MANIFEST ?= runs/release_6/manifest.txt
+
+$(LEF_PINS_REFERENCE):
+	$(MAKE) --no-print-directory HANDOFF_RELEASE=2.0 $@
+
+.PHONY: check-lef-pins-reference
+check-lef-pins check-lef-pins-case: check-lef-pins-reference
+check-lef-pins-reference: $(LEF_PINS_REFERENCE) $(LEF_PINS_MANIFEST)
+	@released=$$(awk '$$1 == "harrisite_tap.lef" { print $$3 }' $(LEF_PINS_MANIFEST)); \
+	test -n "$$released" || { echo "$@: $(LEF_PINS_MANIFEST) lists no harrisite_tap.lef"; exit 1; }; \
+	echo "$$released  $(LEF_PINS_REFERENCE)" | sha256sum --check --status \
+	  || { echo "$@: $(LEF_PINS_REFERENCE) is not the abstract of $(LEF_PINS_MANIFEST)"; exit 1; }; \
+	echo "$@: $(LEF_PINS_REFERENCE) is the abstract of $(LEF_PINS_MANIFEST)"
 else
 ifeq ($(HANDOFF_RELEASE),1.3)
 LEF_PINS_ODB := $(BUILD)/lowpower/pnr/9_final.odb
@@ -224,6 +280,7 @@ $(LEF_PINS_REFERENCE): flow/handoff_lef.tcl $(LEF_PINS_ODB)
 	@mkdir -p $(dir $@)
 	HANDOFF_ODB=$(LEF_PINS_ODB) HANDOFF_LEF=$@ $(PNR) -log $(dir $@)lef.log flow/handoff_lef.tcl > /dev/null \
 	  || { tail -20 $(dir $@)lef.log; exit 1; }
+endif
 
 check-lef-pins: scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(HANDOFF_LEF)
 	python3 scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(HANDOFF_LEF)
@@ -249,8 +306,9 @@ pin-table: scripts/pin_table.py $(HANDOFF_LEF)
 
 # Every pin of the abstract on the edge that the floorplan settings plan for it, every pin in the table, every
 # row of the table in the abstract, and every port of the hand-off netlist a pin. Release 2.0's flow reads its
-# own settings over those of 1.2 and 1.0, and the check reads them in the same order.
-ifeq ($(HANDOFF_RELEASE),2.0)
+# own settings over those of 1.2 and 1.0, and the check reads them in the same order. Release 2.1 keeps 2.0's pins,
+# so it is checked on the same settings and the committed table.
+ifneq ($(filter 2.0 2.1,$(HANDOFF_RELEASE)),)
 PIN_EDGE_SETTINGS ?= flow/settings/floorplan.tcl flow/lowpower.tcl flow/settings/compact.tcl
 else
 PIN_EDGE_SETTINGS ?= flow/settings/floorplan.tcl

@@ -316,9 +316,10 @@ if {[checked bands]} {
     }
     lassign $band($name) x0 y0 x1 y1
     set density [expr {$area / (($x1 - $x0) * ($y1 - $y0))}]
-    verdict bands [expr {$density <= $floorplan(band_density)}] \
+    set limit [expr {[info exists floorplan(band_density,$name)] ? $floorplan(band_density,$name) : $floorplan(band_density)}]
+    verdict bands [expr {$density <= $limit}] \
       [format "%-6s %6.1f x %6.1f um, %5.1f %% (limit %.0f %%)" $name [expr {$x1 - $x0}] [expr {$y1 - $y0}] \
-        [expr {100 * $density}] [expr {100 * $floorplan(band_density)}]]
+        [expr {100 * $density}] [expr {100 * $limit}]]
   }
   set index 0
   foreach channel $channels {

@@ -1,0 +1,37 @@
+# Release 2.1's settings over those of release 2.0, by stage
+
+# Clock tree: flow/tree_bands.tcl places the buffers by their loads, leaf buffers among them included
+set cts(leaf_buffers) none
+
+# SRAM clock branch: a buffer for each column in the middle band, between the port buffer and the channel buffers
+# The port buffer drove 5.4 mm of wire into all four channels, and the lower channel of column 1 took its clock at
+# 2.10 ns, after the registers that launch its inputs (speed_trial_1)
+set cts(sram_column_buffers) 1
+
+# Fences: logic fed by one fence alone joins it, two levels deep, which takes in each FIFO's read multiplexer
+# Stream 5's read multiplexer stood free in column 1's lower channel, 300 um below its FIFO and 500 um from its
+# writer, on the worst path into the filter's window at +0.114 ns (speed_trial_1). Followed to the end of the cone,
+# the rule took 2,554 cells into the bands and the ingress bands to 68.6% (speed_trial_3).
+set floorplan(fence_by_drivers) 2
+
+
+# Clock tree: buffers at the core_clk port bring its mean arrival to release 2.0's, since the chip's budgets count
+# from it, and axi_clk to 2.0's too. Targets are the placement's estimate after the tree. On speed_trial_3 the
+# extraction read core_clk 0.216 ns earlier than 2.0's 1.807 ns at slow, 0.141 at typical and 0.099 at fast. One
+# buf_4 at the port added 0.316, 0.209 and 0.154 ns on the extraction and only 0.212 ns on the estimate
+# (speed_trial_7), so the port takes the stronger buf_8, and the target allows for the estimate's shortfall.
+set cts(delay_buffer) sg13g2_buf_8
+set cts(insertion_targets) {core_clk 2.00 axi_clk 1.85}
+
+# The filter's window select between the two ingress bands: the window registers and the last level of the
+# filter's logic that feeds them, in the middle third of column 0's upper channel. With the two levels that take in
+# the stream pairs, 512 wires ran into the fence, and gcells on its west side overflowed (speed_trial_10). Both ingress bands came to
+# 68.5% after placement with the read multiplexers beside their FIFOs (speed_trial_3, speed_trial_6, where the
+# placer's target density of 0.68 left them as they were), and the east band could give them no width: 12 um and
+# 7.2 um less of it overflowed 77 and 99 gcell edges beside the drain pins (speed_trial_5, speed_trial_8).
+set floorplan(window_margin) 30
+set floorplan(window_fence) {window {^u_filter[./]window_q} {^u_filter[./]} 1 channel0upper 0.33 0.67}
+
+# Bands: the west band, 66.5% after placement with the window select out of it, gives 3.84 um to the middle band,
+# which came to 68.2% (speed_trial_9). The east band keeps its width.
+set floorplan(band_widths) {296.16 345.44 150.24}
