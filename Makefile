@@ -119,10 +119,13 @@ own-checks-1.1: test-cells reset-x reset-x-bad drain-latency drain-latency-bad s
 # configuration's row of runs/signoff.csv from the same run.
 SIGNOFF_FLAGS ?=
 
+# Both sign-offs and the own checks run whatever the first gives, and the target fails if any of them failed.
 signoff: metal-synth compact-final speed-synth speed-final
-	signoff run $(SPEED_CONFIG) $(SIGNOFF_FLAGS) --out $(SPEED_SIGNOFF_RUN)
-	signoff run $(SPEED_AT_115_CONFIG) $(SIGNOFF_FLAGS) --out $(SPEED_AT_115_SIGNOFF_RUN)
-	$(MAKE) own-checks
+	@status=0; \
+	signoff run $(SPEED_CONFIG) $(SIGNOFF_FLAGS) --out $(SPEED_SIGNOFF_RUN) || status=1; \
+	signoff run $(SPEED_AT_115_CONFIG) $(SIGNOFF_FLAGS) --out $(SPEED_AT_115_SIGNOFF_RUN) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	test $$status -eq 0 || { echo "make signoff FAIL: a sign-off or an own check failed"; exit 1; }
 
 # Release 2.0 as it was signed off: release 1.3's patched RTL and its synthesis, the layout on the compact outline and
 # its scripted ECO, the whole sign-off, its own checks and its views

@@ -465,3 +465,189 @@ later metal change can't run a wire on the next track. Fifty spare groups stand 
 holds release 1.2's six logic cells, their ties and a scan flip-flop on the nearest ungated leaf of its area's
 clock, stitched into a chain of that clock.
 
+Release 2.1: the 125 MHz speed grade
+-------------------------------------
+
+Release 2.1 runs ``core_clk`` at 125 MHz (8.0 ns) and ``axi_clk`` at 62.5 MHz (16.0 ns) in release 2.0's slot,
+with 2.0's outline, pins and pin order, so that the chip's floorplan and its routes to the block stay as they are.
+The function is 1.3's with one change, the timestamp offset, which moves from 12 to 16 ns in both grades, and the
+ID becomes ``0x48540003``. The same layout is signed off at 115 MHz on 2.0's limits, so that one abstract serves
+both parts. ``rx_clk`` keeps 8.0 ns and stays asynchronous to ``core_clk``, and every crossing, exception and reset
+bridge is 2.0's.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+Setup uncertainty is 3% of each period: 0.24 ns on ``core_clk`` and ``rx_clk``, 0.48 ns on ``axi_clk``. The
+chip's routes and the memory writer across the die keep their delay when the clock speeds up, so the port budgets
+stay 2.0's in nanoseconds: rx 3.2 ns, drain 5.65 ns in and out, AXI 7.8 ns in and out. The drain's paths inside
+the block shrink from 3.05 to 8.0 - 5.65 = 2.35 ns, less the uncertainty, so ``drain_ready``'s fan-out to the
+output and skid registers at the east pins is followed as a class of its own in every trial. The budgets count
+from each clock's mean arrival at its registers, and the chip balances to 2.0's, so each clock's mean insertion
+must stay within 50 ps of 2.0's at every corner (1.807, 1.169 and 0.800 ns for ``core_clk`` at slow, typical and
+fast; 1.528, 1.003 and 0.697 for ``rx_clk``; 1.744, 1.091 and 0.743 for ``axi_clk``).
+
+The constraints of the 125 MHz grade set the core period and the two uncertainties and then source those of 2.0
+(``constraints/func_125mhz.sdc`` for sign-off, ``harrisite_tap_125mhz.sdc`` for the flow and
+``lowpower_synth_125mhz.sdc`` for synthesis). Synthesis of the patched RTL with 1.2's clock gating at 8.0 ns gives
+54,286 cells and 2,218,934 um2, close to 1.3's at 8.695 ns.
+
+Timestamp offset
+~~~~~~~~~~~~~~~~
+
+A stamp is the local time at the ``rx_clk`` pin edge that sampled the frame's first byte, and the block reaches it
+by reading its time unit some cycles later and taking a fixed offset off. The offset must match the cycles of the
+path, which we count here register by register from the RTL. Call the pin edge E0, and C\ *j* the last ``core_clk``
+edge before it, so that local time at the pin edge is the accumulator after C\ *j*. C\ *a* is the first core edge at
+which stage1 of ``u_frame_sync`` takes the new frame number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - unit
+     - register
+   * - E0 (``rx_clk``)
+     - ``tap_ingress``
+     - pin registers: ``pin_start_q``, ``pin_valid_q``
+   * - E0 + 8 ns
+     - ``tap_ingress``
+     - byte stage: ``byte_start_q``
+   * - E0 + 16 ns
+     - ``tap_ingress``
+     - frame logic on the gated clock: ``frame_gray_q`` advances (``start_now``)
+   * - C\ *a* (``core_clk``)
+     - ``tap_sync``
+     - ``u_frame_sync.stage1_q``
+   * - C\ *a* + 1
+     - ``tap_sync``
+     - ``u_frame_sync.stage2_q``
+   * - C\ *a* + 2
+     - ``tap_ingress``
+     - ``sof_valid_q``, ``sof_number_q``
+   * - C\ *a* + 3
+     - ``tap_ring_writer``
+     - timestamp queue: ``stamp_ns_q``, ``stamp_sec_q``
+
+In ``tap_time`` the stamp trails the accumulator by three registers (``replica_ns``, ``stamp_early_ns`` and
+``stamp_ns``), so the value that the writer stores at C\ *a* + 3 is the accumulator after C\ *a* - 1, less
+STAMP_OFFSET_NS. The error of a stamp is therefore
+
+  error = (*a* - 1 - *j*) x increment - STAMP_OFFSET_NS
+
+less the fraction of the local time, which the stamp drops. E0 lies up to one core period T after C\ *j*, and the
+frame number changes 2 x 8 = 16 ns after E0, so *a* - *j* follows from where E0 falls in the core cycle.
+
+At 125 MHz, T = 8 ns, and C\ *j* + 3 is the first core edge at or after the change for every phase, so a start
+taken in time gives *a* - *j* = 3 and an error of 2 x 8 - offset. When the change lands just before C\ *j* + 3,
+inside the first stage's capture window, the start is taken a cycle later, 3 x 8 - offset. Release 1.3's offset of
+12 ns gives +4 and +12 ns, the second outside the 9 ns. An offset of 16 ns, the two ``rx_clk`` cycles of the
+path, gives 0 and +8 ns.
+
+At 115 MHz, T = 8.695652 ns. When E0 comes less than 2T - 16 = 1.391 ns after C\ *j*, the change lands before
+C\ *j* + 2 and *a* - *j* = 2; otherwise it is 3. The errors are T - 16 = -7.304 ns and 2T - 16 = +1.391 ns, and a
+start of the first kind taken a cycle later gives +1.391 ns as well. The dropped fraction takes up to 1 ns more off,
+so the range is -8.3 to +1.4 ns. With 12 ns it was -4.3 to +5.4 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk``
+     - offset
+     - *a* - *j*
+     - error
+   * - 125 MHz
+     - 12 ns (1.3, 2.0)
+     - 3, or 4 a cycle late
+     - +4, +12 ns
+   * - 125 MHz
+     - 16 ns (2.1)
+     - 3, or 4 a cycle late
+     - 0, +8 ns
+   * - 115 MHz
+     - 12 ns (1.3, 2.0)
+     - 2 or 3
+     - -4.3 to +5.4 ns
+   * - 115 MHz
+     - 16 ns (2.1)
+     - 2 or 3
+     - -8.3 to +1.4 ns
+
+Both figures rest on the capture window of the first stage, measured from the pin edges: its late edge is the
+``rx_clk`` insertion of ``frame_gray_q`` plus clock to Q and wire, less the ``core_clk`` insertion of stage1, plus
+setup, and its early edge the same with the early delays, less hold. A start is taken in time when the next core
+edge follows the change by more than the late edge. At 115 MHz the late edge must stay below 2T - 16 = 1.39 ns,
+since beyond it a start whose change lands between 1.39 ns and the late edge before C\ *j* + 3 is taken at
+C\ *j* + 4, 3T - 16 = +10.1 ns. At 125 MHz a late edge up to 8 ns keeps +8 ns, and an early edge below 0 would add
+-8 ns, also within the 9 ns. ``make speed-capture-window`` measures the window at slow and fast with sign-off's 5%
+derate. On release 2.0's layout and sign-off parasitics it reads an early edge of +0.225 ns (stream 2 at fast) and
+late edges of 1.153 to 1.484 ns at slow. Every stream but 5 stays below the limit, the closest being stream 7 at
+1.310 ns, while stream 5 reads 1.448 and 1.484 ns. The path of its bit 1 runs through six hold buffers, 0.7 ns at
+slow, and that of stream 0 bit 0 through five, although the constraints do not check hold on these paths. The 2.1
+layout must keep them short enough for the 1.39 ns at slow, or the 115 MHz grade can stamp up to +10.1 ns.
+
+A load at 1PPS takes three core edges from the ``pps_in`` pin edge: the two stages of ``u_pps_sync`` and the event,
+which loads the accumulator with SET_NS + 26 at the third edge. Counted back to the last core edge before the pin
+edge, local time there is SET_NS + 26 - 3T, 2 ns ahead at 125 MHz and 0.087 ns behind at 115 MHz with the reset
+increment. The servo aims at PPS_NS = 26, the same instant, and keeps the same lead. The interface page gives the
+correction that the driver applies at 125 MHz, and ``make speed-pps-load`` checks both figures.
+
+Floorplan
+~~~~~~~~~
+
+The before trial (``speed_before``) laid 2.1's netlist out with 2.0's settings. It read +0.211 ns at slow on the
+corner extraction of the routed layout, but 38 gcell edges overflowed at global route, and a clock net that ran
+from one channel of column 0 into the other went round through a band and brought 37,800 um2 of hold buffers into
+that channel. The fixes, each tried in its own trial (``speed_trial_1`` to ``speed_trial_14``):
+
+- Clock buffers whose loads stand on both sides of an SRAM, or in the north band and a channel, go into the band
+  beside the column at the mean height of their loads (``flow/tree_bands.tcl``). Metal1 to Metal4 are blocked over
+  the SRAMs and Metal5 runs east-west, so such a net has to run through a band, and the tree builder's straight
+  line misses that.
+- The SRAM clock branch gets a buffer for each column in the middle band, between the port buffer and the channel
+  buffers, so that no net runs from the port into all four channels. The hold buffers fell from 6.6 to 4.0% of
+  the cell area.
+- Free logic whose inputs all come from one fence joins it, two levels deep, which takes each FIFO's read
+  multiplexer into its ingress band (``floorplan(fence_by_drivers)``). Stream 5's multiplexer had stood in column
+  1's lower channel, 300 um below its FIFO. This cut the overflow from 35 to 3 edges and lifted the window select
+  class by 1.3 ns.
+- The filter's window registers and the gates that drive them stand in the middle third of column 0's upper
+  channel, between the two ingress bands (``floorplan(cone_fences)``), and the west band gives 3.84 um to the
+  middle band. The read multiplexers had taken both ingress bands to 68.5% after placement.
+- ``core_clk`` is brought to 2.0's insertion by a target for its mean on the placement's estimate, with buf_8 at
+  the port.
+
+The east band keeps 150.24 um: 12 and 7.2 um less of it overflowed 77 and 99 edges beside the drain pins. A fence
+for the time unit's servo in column 1's upper channel freed the middle band but overflowed 55 edges and made
+``core_clk``'s trunks late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - 2.0 (um)
+     - 2.1 (um)
+     - placed density, placement / final (``speed_1``)
+   * - west (ingress 0 to 3, filter)
+     - 300.00
+     - 296.16
+     - FIGURE
+   * - middle (ingress 4 to 7, time unit, gather of column 0)
+     - 341.60
+     - 345.44
+     - FIGURE
+   * - east (drain)
+     - 150.24
+     - 150.24
+     - FIGURE
+   * - north (register unit, AXI slave)
+     - 100 high
+     - 100 high
+     - FIGURE
+   * - channels 0 to 3 (writers; the window select in channel 0)
+     - 273.7 high
+     - 273.7 high
+     - FIGURE
+
+The grid, the tree, the chains and the spares are 2.0's: the trunks on ``clock_trunk``, the SRAM tap early, the
+chains stitched after the tree, and a scanned spare flip-flop in each group.

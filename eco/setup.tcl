@@ -32,6 +32,53 @@ set unbuffered_nets {}
 set removed [eco_unbuffer_late {*}$eco(unbuffer) unbuffered_nets]
 puts "ECO: [llength $removed] hold buffers taken out"
 repair_timing -setup -setup_margin $eco(setup_margin) {*}$eco(setup_options) {*}$::eco_setup_args
+
+# Where eco(insertion_reference) gives a clock's mean arrival at slow, as sign-off reads it, the buffers at that
+# clock's port take the size that brings sign-off's figure nearest to it. Sizing leaves the nets as they are, so the
+# arrival is timed on sign-off's parasitics, and the offset between this timing and sign-off's figure of the
+# before-run is taken off.
+if {[info exists eco(insertion_reference)]} {
+  set stream [open [file join [file dirname [file dirname $::env(ECO_SPEF_SLOW)]] report.json]]
+  set report [read $stream]
+  close $stream
+  foreach {clock reference} $eco(insertion_reference) {
+    set key clock_arrival_${clock}_func_slow_1p08V_125C_ns
+    if {![regexp "\"$key\": (\[-0-9.eE\]+)\[,\}\]" $report -> signoff]} {
+      error "the before-run gives no figure $key"
+    }
+    set pins [register_clock_pins $clock]
+    set offset [expr {$signoff - [lindex [arrival_figures $pins slow] 2]}]
+    set buffers [get_cells -quiet ${clock}_insertion*]
+    if {![llength $buffers]} {
+      if {$signoff > $reference - $eco(insertion_tolerance)} {
+        puts [format "ECO: %s at %.3f ns against %.3f, no buffer at its port" $clock $signoff $reference]
+        continue
+      }
+      # A tree that came out short gets a buffer at its port, beside the pin, which then takes its size as below
+      set box [[[ord::get_db_block] findBTerm $clock] getBBox]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      set buffers [list [insert_buffer -buffer_cell [lindex $eco(insertion_sizes) end] -net $clock -location $location \
+        -buffer_name ${clock}_insertion_eco -net_name ${clock}_insertion_eco]]
+      puts [format "ECO: %s at %.3f ns against %.3f, a buffer added at its port" $clock $signoff $reference]
+    }
+    set best ""
+    foreach size $eco(insertion_sizes) {
+      foreach buffer $buffers {
+        replace_cell $buffer $size
+      }
+      set mean [expr {[lindex [arrival_figures $pins slow] 2] + $offset}]
+      puts [format "ECO: %s with %s at its port: %.3f ns against %.3f" $clock $size $mean $reference]
+      if {$best eq "" || abs($mean - $reference) < abs([lindex $best 1] - $reference)} {
+        set best [list $size $mean]
+      }
+    }
+    foreach buffer $buffers {
+      replace_cell $buffer [lindex $best 0]
+    }
+    puts [format "ECO: %s takes %s at its port, %.3f ns against %.3f" $clock {*}$best $reference]
+  }
+}
 puts "ECO: [eco_rename_added $start $eco(prefix)] new cells renamed"
 eco_legalize $start
 set nets [eco_touched_nets $start]

@@ -35,8 +35,8 @@ $(COMPACT_BEFORE)/report.json: $(COMPACT_CONFIG) signoff/harrisite_tap_compact.l
   constraints/shift.sdc $(PNR_DIR)/final.gds $(PNR_DIR)/9_final.odb
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(COMPACT_CONFIG) --only timing,electrical -D layout=$(PNR_DIR)/final --out $(COMPACT_BEFORE) \
-	  > $(BUILD)/signoff/compact_before.log 2>&1; echo "before-run exit $$?" >> $(BUILD)/signoff/compact_before.log
-	@tail -2 $(BUILD)/signoff/compact_before.log
+	  > $(COMPACT_BEFORE).log 2>&1; echo "before-run exit $$?" >> $(COMPACT_BEFORE).log
+	@tail -2 $(COMPACT_BEFORE).log
 	@test -s $(COMPACT_BEFORE)/parasitics/$(ECO_CORNER_SLOW).spef && test -s $(COMPACT_BEFORE)/parasitics/$(ECO_CORNER_FAST).spef \
 	  || { echo "the before-run left no parasitics"; exit 1; }
 

@@ -220,11 +220,12 @@ for {set pass 0} {$pass < $floorplan(fence_passes)} {incr pass} {
 }
 puts "Floorplan: $fenced cells fenced by name, $joined more by their loads"
 
-# Where floorplan(window_fence) is set, the registers that its pattern names and the logic of their unit that feeds
-# them, that many levels back, stand in a fence of their own: the part of a channel between two shares of its width,
-# clear of the SRAM halos by floorplan(window_margin), where the capture registers stand along the pin edges
-if {[info exists floorplan(window_fence)]} {
-  lassign $floorplan(window_fence) window_name window_pattern window_unit window_levels window_channel window_from window_to
+# Where floorplan(cone_fences) is set, for each entry the registers that its pattern names and the logic of their
+# unit that feeds them, that many levels back, stand in a fence of their own: the part of a channel between two
+# shares of its width, clear of the SRAM halos by floorplan(window_margin), where the capture registers stand along
+# the pin edges
+foreach window_fence [expr {[info exists floorplan(cone_fences)] ? $floorplan(cone_fences) : {}}] {
+  lassign $window_fence window_name window_pattern window_unit window_levels window_channel window_from window_to
   source flow/areas.tcl
   set channel_box [dict get [layout_areas [expr {round($halo * $dbu)}]] $window_channel]
   lassign $channel_box window_x0 window_y0 window_x1 window_y1

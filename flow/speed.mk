@@ -17,9 +17,10 @@ SPEED_FLOW = $(MAKE) --no-print-directory COMPACT=1 SPEED=1 FLOOR_PINS_DEF=$(SPE
 
 # Pins and pin order from 2.0's final layout, which make builds first
 ifeq ($(SPEED),1)
-$(PNR_DIR)/1_floorplan.odb: $(SPEED_PINS_DEF) flow/pins_from_def.tcl flow/settings/compact.tcl
+$(PNR_DIR)/1_floorplan.odb: $(SPEED_PINS_DEF) flow/pins_from_def.tcl flow/settings/compact.tcl flow/settings/speed.tcl
 $(PNR_DIR)/6_cts.odb: $(POST_TREE_TCL) flow/tree_bands.tcl flow/areas.tcl
 $(COMPACT_BEFORE)/report.json: signoff/harrisite_tap_125mhz.limits.toml constraints/func_125mhz.sdc
+$(COMPACT_DIR)/1_setup.odb: flow/settings/speed.tcl
 endif
 
 # Release 2.1's layout and its ECO: build/speed/final.def, .gds, .v and 4_final.odb
@@ -73,3 +74,15 @@ speed-trial-timing:
 	  INSERTION_SPEF_DIR=$(SPEED_FLOW_DIR)/pnr/reports/final_corner_spef INSERTION_SDC=constraints/func_125mhz.sdc \
 	  INSERTION_OUT=$(SPEED_FLOW_DIR)/pnr/reports/clock_insertion.txt
 	@grep -E "^(core_clk|rx_clk|axi_clk) +all " $(SPEED_FLOW_DIR)/pnr/reports/clock_insertion.txt
+
+# The kit's extra DRC rules on release 2.1's GDS, since every mask is new: the drc check alone, from a copy of the
+# configuration with the extra rules on, which it writes into the build folder
+SPEED_EXTRA_CONFIG := $(BUILD)/signoff/harrisite_tap_125mhz_extra.toml
+
+.PHONY: speed-signoff-extra
+speed-signoff-extra:
+	@mkdir -p $(BUILD)/signoff
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = .*/patience = 10/' $(SPEED_CONFIG) \
+	  > $(SPEED_EXTRA_CONFIG)
+	grep -qx 'extra_rules = true' $(SPEED_EXTRA_CONFIG)
+	signoff run $(SPEED_EXTRA_CONFIG) --only drc --out $(BUILD)/signoff/speed_extra

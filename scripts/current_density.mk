@@ -19,11 +19,12 @@ compact-current-density:
 speed-current-density:
 	$(call current_density,$(CURRENT_DENSITY_DEF),$(CURRENT_DENSITY_IR),$(CURRENT_DENSITY_DIR)/speed.txt)
 
-# Cases on 2.0's layout and release run, each with its exit status and message. Twelve times the currents
+# Cases on 2.0's layout and release run (or another layout and run: CURRENT_DENSITY_CASE_DEF, CURRENT_DENSITY_RUN), each with its exit status and message. Twelve times the currents
 # overload the rails across the channel mouths, and a segment on no drawn shape or a CSV of no segment stops the
 # check.
 CURRENT_DENSITY_CASES := $(CURRENT_DENSITY_DIR)/case
-CURRENT_DENSITY_RUN := $(abspath $(BUILD)/signoff/release)
+CURRENT_DENSITY_RUN ?= $(abspath $(BUILD)/signoff/release)
+CURRENT_DENSITY_CASE_DEF ?= $(BUILD)/compact/final.def
 CURRENT_DENSITY_SCALE := awk -f tests/cases/current_density_scaled.awk
 CURRENT_DENSITY_EXPECT_scaled := 1 FAIL Metal1 rails, across channel mouths:
 CURRENT_DENSITY_EXPECT_off_grid := 2 ERROR: segment on no drawn shape: VDD Metal1 (5.000, 5.000)-(6.000, 5.000)
@@ -38,7 +39,7 @@ current_density_case_run = rm -rf $(CURRENT_DENSITY_CASES)/$(1) && mkdir -p $(CU
 
 # The check on a case, which must end with the expected status and print the expected line
 current_density_expect = expect='$(CURRENT_DENSITY_EXPECT_$(1))'; log=$(CURRENT_DENSITY_CASES)/$(1).log; \
-  status=0; $(call current_density,$(BUILD)/compact/final.def,$(CURRENT_DENSITY_CASES)/$(1)/ir,$${log%.log}.txt) \
+  status=0; $(call current_density,$(CURRENT_DENSITY_CASE_DEF),$(CURRENT_DENSITY_CASES)/$(1)/ir,$${log%.log}.txt) \
     > $$log 2>&1 || status=$$?; \
   if [ $$status -ne $${expect%% *} ]; then tail -5 $$log; \
     echo "FAIL: the current density check gave $$status on the $(1) case, not $${expect%% *}"; exit 1; fi; \

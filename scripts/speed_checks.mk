@@ -110,9 +110,11 @@ speed-final-timing-115:
 	  FINAL_TIMING_DIR=$(SPEED_DIR)/reports_115 FINAL_TIMING_SPEF_DIR=$(SPEED_DIR)/reports/final_corner_spef \
 	  $(if $(wildcard $(SPEED_AT_115_SIGNOFF_RUN)/report.json),FINAL_TIMING_SIGNOFF=$(SPEED_AT_115_SIGNOFF_RUN)/report.json)
 
-# Current density on the supply grid of 2.1 and of 2.0
+# Current density on the supply grid of 2.1, and its cases on 2.1's layout and sign-off run. Release 2.0's check
+# (compact-current-density) reads 2.0's release run, which this build does not make.
 .PHONY: speed-current-density-checks
 speed-current-density-checks:
 	$(MAKE) --no-print-directory speed-current-density CURRENT_DENSITY_DEF=$(SPEED_DIR)/final.def \
 	  CURRENT_DENSITY_IR=$(SPEED_SIGNOFF_RUN)/ir
-	$(MAKE) --no-print-directory compact-current-density current-density-case
+	$(MAKE) --no-print-directory current-density-case CURRENT_DENSITY_CASE_DEF=$(SPEED_DIR)/final.def \
+	  CURRENT_DENSITY_RUN=$(abspath $(SPEED_SIGNOFF_RUN))

@@ -60,6 +60,16 @@ modes = ["func"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+# The bench's short runs at 115 MHz's period as well, since the same layout serves that grade: at 8.0 ns alone no run
+# sees writer 7's bypass compare with a header pointer bit stuck, which the short run at 8.695 ns catches. The bench
+# takes the first period that it is given, so these runs keep 8.695 ns.
+[[extra_bench]]
+top = "harrisite_tap_tb"
+files = ["build/speed/src/model/tap_model_pkg.sv", "build/speed/src/tb/tap_scoreboard_pkg.sv", "build/speed/src/tb/harrisite_tap_tb.sv"]
+inc = ["build/speed/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+period_ns=8.695 +test=short", "+period_ns=8.695 +test=order"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -15,23 +15,35 @@ set cts(sram_column_buffers) 1
 set floorplan(fence_by_drivers) 2
 
 
-# Clock tree: buffers at the core_clk port bring its mean arrival to release 2.0's, since the chip's budgets count
+# Clock tree: buffers at the core_clk port bring its mean arrival near release 2.0's, since the chip's budgets count
 # from it, and axi_clk to 2.0's too. Targets are the placement's estimate after the tree. On speed_trial_3 the
-# extraction read core_clk 0.216 ns earlier than 2.0's 1.807 ns at slow, 0.141 at typical and 0.099 at fast. One
-# buf_4 at the port added 0.316, 0.209 and 0.154 ns on the extraction and only 0.212 ns on the estimate
-# (speed_trial_7), so the port takes the stronger buf_8, and the target allows for the estimate's shortfall.
-set cts(delay_buffer) sg13g2_buf_8
-set cts(insertion_targets) {core_clk 2.00 axi_clk 1.85}
+# extraction read core_clk 0.216 ns earlier than 2.0's 1.807 ns at slow, 0.141 at typical and 0.099 at fast, about
+# one buffer's delay at each corner. One buf_4 added 0.316 ns at slow on the extraction and 0.212 ns on the
+# estimate (speed_trial_7), so the ECO sizes the port buffers to the reference (below).
+set cts(insertion_targets) {core_clk 2.08 axi_clk 1.85}
 
-# The filter's window select between the two ingress bands: the window registers and the last level of the
-# filter's logic that feeds them, in the middle third of column 0's upper channel. With the two levels that take in
-# the stream pairs, 512 wires ran into the fence, and gcells on its west side overflowed (speed_trial_10). Both ingress bands came to
+# The filter's window select between the two ingress bands: the window registers and the two levels of the
+# filter's logic that feed them, in the middle third of column 0's upper channel. With the last level alone the west
+# band came to 68.2% after placement and 15 edges overflowed (speed_trial_11, speed_trial_12). Both ingress bands came to
 # 68.5% after placement with the read multiplexers beside their FIFOs (speed_trial_3, speed_trial_6, where the
 # placer's target density of 0.68 left them as they were), and the east band could give them no width: 12 um and
 # 7.2 um less of it overflowed 77 and 99 gcell edges beside the drain pins (speed_trial_5, speed_trial_8).
 set floorplan(window_margin) 30
-set floorplan(window_fence) {window {^u_filter[./]window_q} {^u_filter[./]} 1 channel0upper 0.33 0.67}
+set floorplan(cone_fences) {
+  {window {^u_filter[./]window_q} {^u_filter[./]} 2 channel0upper 0.33 0.67}
+}
 
 # Bands: the west band, 66.5% after placement with the window select out of it, gives 3.84 um to the middle band,
-# which came to 68.2% (speed_trial_9). The east band keeps its width.
-set floorplan(band_widths) {296.16 345.44 150.24}
+# which came to 68.2% (speed_trial_9). The east band keeps its width. The time unit's servo in column 1's upper
+# channel took the middle band to 62.7% (speed_trial_13), but its wires to the north band crossed the column, 55
+# gcell edges overflowed, and core_clk's tree, rerouted around them, came to 2.60 ns on the global route and left
+# the drain_ready class at -0.456 ns (speed_trial_14), so the servo stays in the middle band. With the middle band
+# at 72.1% on the routed layout of speed_trial_10, 1.92 um of the west band go to it.
+set floorplan(band_widths) {294.24 347.36 150.24}
+
+# ECO: the buffers at each clock's port sized to bring its mean arrival at slow nearest to release 2.0's
+# (signoff_7), since the trees of equal settings came out up to 110 ps apart from one floorplan to the next. A tree
+# more than 30 ps short gets a buffer at its port first: rx_clk came 95 ps early on speed_trial_15.
+set eco(insertion_reference) {core_clk 1.807 rx_clk 1.528 axi_clk 1.744}
+set eco(insertion_tolerance) 0.030
+set eco(insertion_sizes) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
