@@ -33,6 +33,54 @@ set removed [eco_unbuffer_late {*}$eco(unbuffer) unbuffered_nets]
 puts "ECO: [llength $removed] hold buffers taken out"
 repair_timing -setup -setup_margin $eco(setup_margin) {*}$eco(setup_options) {*}$::eco_setup_args
 
+# Where eco(direct_sinks) names input pins, each takes its driver's net ahead of any chain of plain buffers, and a
+# buffer then left without a load comes out. Hold buffers on a net that also feeds a scan input delay the
+# functional branch, which has no hold check.
+if {[info exists eco(direct_sinks)]} {
+  set block [ord::get_db_block]
+  set rewired 0
+  set dropped 0
+  foreach pattern $eco(direct_sinks) {
+    foreach pin [get_pins $pattern] {
+      set iterm [$block findITerm [get_full_name $pin]]
+      set net [$iterm getNet]
+      set source $net
+      while {$source ne "NULL"} {
+        set driver [$source getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set source [[[$driver getInst] findITerm A] getNet]
+      }
+      if {$source eq "NULL" || $source eq $net} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $source
+      lappend unbuffered_nets [$source getName] [$net getName]
+      incr rewired
+      while {$net ne $source} {
+        set loads 0
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+          break
+        }
+        set buffer [[$net getFirstOutput] getInst]
+        set next [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr dropped
+        set net $next
+      }
+    }
+  }
+  puts "ECO: $rewired pins take their driver's net ahead of its buffers, $dropped buffers left without a load taken out"
+}
+
 # Where eco(insertion_reference) gives a clock's mean arrival at slow, as sign-off reads it, the buffers at that
 # clock's port take the size that brings sign-off's figure nearest to it. Sizing leaves the nets as they are, so the
 # arrival is timed on sign-off's parasitics, and the offset between this timing and sign-off's figure of the

@@ -20,7 +20,7 @@ ifeq ($(SPEED),1)
 $(PNR_DIR)/1_floorplan.odb: $(SPEED_PINS_DEF) flow/pins_from_def.tcl flow/settings/compact.tcl flow/settings/speed.tcl
 $(PNR_DIR)/6_cts.odb: $(POST_TREE_TCL) flow/tree_bands.tcl flow/areas.tcl
 $(COMPACT_BEFORE)/report.json: signoff/harrisite_tap_125mhz.limits.toml constraints/func_125mhz.sdc
-$(COMPACT_DIR)/1_setup.odb: flow/settings/speed.tcl
+$(COMPACT_DIR)/1_setup.odb: flow/settings/speed_eco.tcl
 endif
 
 # Release 2.1's layout and its ECO: build/speed/final.def, .gds, .v and 4_final.odb

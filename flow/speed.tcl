@@ -3,4 +3,5 @@
 uplevel #0 {
   source flow/compact.tcl
   source flow/settings/speed.tcl
+  source flow/settings/speed_eco.tcl
 }

@@ -41,9 +41,3 @@ set floorplan(cone_fences) {
 # at 72.1% on the routed layout of speed_trial_10, 1.92 um of the west band go to it.
 set floorplan(band_widths) {294.24 347.36 150.24}
 
-# ECO: the buffers at each clock's port sized to bring its mean arrival at slow nearest to release 2.0's
-# (signoff_7), since the trees of equal settings came out up to 110 ps apart from one floorplan to the next. A tree
-# more than 30 ps short gets a buffer at its port first: rx_clk came 95 ps early on speed_trial_15.
-set eco(insertion_reference) {core_clk 1.807 rx_clk 1.528 axi_clk 1.744}
-set eco(insertion_tolerance) 0.030
-set eco(insertion_sizes) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
