@@ -343,3 +343,52 @@ A second reading of the plan found four more cases.
      - Passed (``compact_1``): 50 spare flip-flops on 50 leaves, each in a chain, within -0.154 to +0.020 ns of the
        mean of its 8 nearest registers at slow; 16 chains of 13,024 registers shift clean; sign-off passes.
 
+   * - G1
+     - At 125 MHz with the increment written to 8.0 ns, the start of a frame reaches the core synchronizer 16 ns
+       after its pin edge, exactly two periods. When the next ``core_clk`` edge follows the ``rx_clk`` edge by less
+       than the first stage's capture window, the start is taken a cycle later and the stamp comes out
+       3 x 8 - 12 = +12 ns late, outside the 9 ns of the interface page. The bench at 8.0 ns holds one phase and
+       simulates without delays, so it can't show this.
+     - high
+     - The stamp offset moves from 12 to about 16 ns in both grades (ID ``0x48540003``). The load at 1PPS keeps
+       26 ns, so at 125 MHz local time leads the pin edge by 2 ns, which the driver takes off. At 115 MHz the
+       window's late edge must stay under 2 x 8.695 - 16 = 1.39 ns, so the ECO gives each synchronizer's first
+       stage the ``frame_gray_q`` net ahead of the hold buffers of its scan hop.
+     - ``make speed-stamp-sweep`` (core at 8.003 and 8.698 ns, increment written, phase over a whole cycle) and its
+       1.3 case; ``make speed-capture-window`` at slow and fast on sign-off's parasitics; ``make speed-pps-load``
+       and its case; the bench at both periods (``make speed-bench``).
+     - Passed (``speed_1``): 0 to +8 ns at 125 MHz and -8.3 to +1.35 ns at 115 MHz; 1.3's offset reaches +12 ns
+       at 125 MHz and fails; the load leads by +2.000 ns at 125 MHz. The window's late edge came to 1.62 to
+       1.83 ns before the ECO's change and reads as in ``speed_1`` after it.
+   * - G2
+     - With budgets of 65% and 45% of the new periods the chip's drain and AXI paths, whose wires and memory writer
+       keep their delay, could miss by 0.45 ns while the block signs off; with 2.0's 5.65 ns the drain's paths
+       inside the block shrink from 3.05 to 2.35 ns.
+     - high
+     - The lock keeps 2.0's budgets in nanoseconds; ``drain_ready``'s fan-out is a class of every trial; each
+       clock's mean insertion within 50 ps of 2.0's, which the ECO meets by sizing the buffers at the ports.
+     - Sign-off's port budgets; ``flow/timing_classes.tcl`` in every trial; ``make speed-insertion-bounds`` and
+       its case.
+     - See ``speed_1`` and ``signoff_8``: the ``drain_ready`` class and the insertion by clock and corner.
+   * - G3
+     - A trial accepted at +0.10 ns at global route lands near -0.18 ns at sign-off, since 2.0's trial read
+       +0.70 ns there and signed off at +0.422 ns.
+     - medium
+     - A trial is accepted at +0.40 ns at global route, or with its worst classes at +0.10 ns on sign-off's
+       corner extraction.
+     - Each trial's global route and, for the timed trials, the corner extraction by class
+       (``make speed-trial-timing``); the final timing on the corner extraction against sign-off
+       (``make speed-final-timing``).
+     - Passed: on 2.1's floorplan the global route read +0.336 ns and the extraction +0.051 ns before the ECO
+       (``speed_trial_15``); the global route read 0.28 ns better than the extraction in 2.0 and up to 0.29 ns
+       worse in 2.1's trials, so trials were judged on the extraction. The final timing is in ``signoff_8``.
+   * - G4
+     - A west band at 69% after placement passes a 72% placement check and ends near 73%, since 2.0 grew 3.6 to 9
+       points from placement to the final layout and 2.1 repairs more.
+     - medium
+     - At most 68% in the ingress bands and 63% in the channels and the north band after placement, 72% on the
+       final layout.
+     - ``make speed-check-floorplan`` after placement and on the final layout; ``make speed-check-floorplan-case``.
+     - Passed (``speed_1``): 67.8 and 67.2% in the ingress bands and 58.0% at most elsewhere after placement;
+       71.6% at most on the final layout. The read multiplexers beside their FIFOs, which mended the window class
+       and the overflow, had taken both ingress bands to 68.5% (``speed_trial_3``).

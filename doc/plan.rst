@@ -612,12 +612,17 @@ that channel. The fixes, each tried in its own trial (``speed_trial_1`` to ``spe
   1's lower channel, 300 um below its FIFO. This cut the overflow from 35 to 3 edges and lifted the window select
   class by 1.3 ns.
 - The filter's window registers and the gates that drive them stand in the middle third of column 0's upper
-  channel, between the two ingress bands (``floorplan(cone_fences)``), and the west band gives 3.84 um to the
+  channel, between the two ingress bands (``floorplan(cone_fences)``), and the west band gives 5.76 um to the
   middle band. The read multiplexers had taken both ingress bands to 68.5% after placement.
-- ``core_clk`` is brought to 2.0's insertion by a target for its mean on the placement's estimate, with buf_8 at
-  the port.
+- Each clock's mean insertion is brought to 2.0's by the ECO: the buffers at its port take the size whose timing
+  on sign-off's parasitics comes nearest to 2.0's figure at slow, and a tree that came more than 30 ps short gets
+  a buffer first. The trees of equal settings came out up to 110 ps apart from one floorplan to the next.
+- The ECO gives each frame-number synchronizer's first stage the net of ``frame_gray_q`` ahead of the hold
+  buffers of its scan hop, which had brought the capture window's late edge to 1.62 to 1.83 ns at slow. It reads
+  1.096 ns after the change, under the 1.39 ns of the section above.
 
-The east band keeps 150.24 um: 12 and 7.2 um less of it overflowed 77 and 99 edges beside the drain pins. A fence
+The global route of the kept trial overflows 7 gcell edges, against 2.0's 9. The east band keeps 150.24 um: 12
+and 7.2 um less of it overflowed 77 and 99 edges beside the drain pins. A fence
 for the time unit's servo in column 1's upper channel freed the middle band but overflowed 55 edges and made
 ``core_clk``'s trunks late.
 
@@ -630,24 +635,24 @@ for the time unit's servo in column 1's upper channel freed the middle band but 
      - placed density, placement / final (``speed_1``)
    * - west (ingress 0 to 3, filter)
      - 300.00
-     - 296.16
-     - FIGURE
+     - 294.24
+     - 67.8% / 71.6%
    * - middle (ingress 4 to 7, time unit, gather of column 0)
      - 341.60
-     - 345.44
-     - FIGURE
+     - 347.36
+     - 67.2% / 71.4%
    * - east (drain)
      - 150.24
      - 150.24
-     - FIGURE
+     - 44.4% / 48.8%
    * - north (register unit, AXI slave)
      - 100 high
      - 100 high
-     - FIGURE
+     - 58.0% / 67.7%
    * - channels 0 to 3 (writers; the window select in channel 0)
      - 273.7 high
      - 273.7 high
-     - FIGURE
+     - 45.4 to 52.9% / 53.6 to 59.5%
 
 The grid, the tree, the chains and the spares are 2.0's: the trunks on ``clock_trunk``, the SRAM tap early, the
 chains stitched after the tree, and a scanned spare flip-flop in each group.

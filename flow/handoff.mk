@@ -1,7 +1,7 @@
-# Hand-off views of the final layout on the kit's installed libraries: release 2.0 by default, or release 2.1, 1.3,
+# Hand-off views of the final layout on the kit's installed libraries: release 2.1 by default, or release 2.0, 1.3,
 # 1.2 or 1.1 with HANDOFF_RELEASE, each in a folder of its own
 
-HANDOFF_RELEASE ?= 2.0
+HANDOFF_RELEASE ?= 2.1
 ifeq ($(HANDOFF_RELEASE),2.0)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work

@@ -86,3 +86,8 @@ speed-signoff-extra:
 	  > $(SPEED_EXTRA_CONFIG)
 	grep -qx 'extra_rules = true' $(SPEED_EXTRA_CONFIG)
 	signoff run $(SPEED_EXTRA_CONFIG) --only drc --out $(BUILD)/signoff/speed_extra
+
+# The README's picture: release 2.1's final layout, 480 pixels wide
+.PHONY: speed-readme-picture
+speed-readme-picture: $(SPEED_DIR)/reports/final.png
+	convert $< -resize 480x -colors 256 doc/images/layout.png
