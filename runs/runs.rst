@@ -435,3 +435,163 @@ Runs
      - 0
      - 74,522
      - 1,416,894
+   * - :doc:`speed_before`
+     - ``987a822``, working tree
+     - 2.1's netlist on 2.0's floorplan and settings, routed and timed on the corner extraction
+     - +0.211 ns (extraction); +0.035 ns (router, global route)
+     - 0
+     - +0.020 ns (extraction)
+     - 38
+     - 0
+     - 77,387
+     -
+   * - :doc:`speed_trial_1`
+     - working tree
+     - clock buffers by their loads
+     - +0.117 ns (extraction)
+     - 0
+     - +0.023 ns (extraction)
+     - 39
+     - 0
+     -
+     -
+   * - :doc:`speed_trial_2`
+     - working tree
+     - an SRAM clock buffer for each column
+     - +0.268 ns (extraction)
+     - 0
+     - +0.022 ns (extraction)
+     - 35
+     - 0
+     -
+     -
+   * - :doc:`speed_trial_3`
+     - working tree
+     - read ports fenced with their FIFOs: ingress bands over 68%
+     - +0.321 ns (extraction)
+     - 0
+     - +0.052 ns (extraction)
+     - 3
+     - 0
+     -
+     -
+   * - :doc:`speed_trial_5`
+     - working tree
+     - 12 um of the east band to the ingress bands
+     - +0.241 ns (router, global route)
+     - 0
+     -
+     - 77
+     -
+     -
+     -
+   * - :doc:`speed_trial_6`
+     - working tree
+     - the placer's target density at 0.68
+     - +0.375 ns (router, global route)
+     - 0
+     -
+     - 40
+     -
+     -
+     -
+   * - :doc:`speed_trial_7`
+     - working tree
+     - buf_4 at the core_clk port: 100 ps late
+     - +0.423 ns (extraction)
+     - 0
+     - +0.047 ns (extraction)
+     - 49
+     - 0
+     -
+     -
+   * - :doc:`speed_trial_8`
+     - working tree
+     - 7.2 um of the east band, stopped at global route
+     -
+     -
+     -
+     - 101
+     -
+     -
+     -
+   * - :doc:`speed_trial_9`
+     - working tree
+     - the window select in column 0's upper channel
+     - +0.371 ns (router, global route)
+     - 0
+     -
+     - 13
+     -
+     -
+     -
+   * - :doc:`speed_trial_10`
+     - working tree
+     - 3.84 um of the west band to the middle band
+     - +0.363 ns (extraction)
+     - 0
+     - +0.022 ns (extraction)
+     - 10
+     - 0
+     -
+     -
+   * - :doc:`speed_trial_11`
+     - working tree
+     - the window select's last level alone
+     - +0.336 ns (router, global route)
+     - 0
+     -
+     - 15
+     -
+     -
+     -
+   * - :doc:`speed_trial_12`
+     - working tree
+     - buf_8 at the core_clk port
+     - +0.340 ns (extraction)
+     - 0
+     - +0.027 ns (extraction)
+     - 15
+     - 0
+     -
+     -
+   * - :doc:`speed_trial_13`
+     - working tree
+     - the time unit's servo in column 1's upper channel
+     - -0.233 ns (router, global route)
+     -
+     -
+     - 55
+     -
+     -
+     -
+   * - :doc:`speed_trial_14`
+     - working tree
+     - the servo fence with the west band widened
+     - -0.456 ns (router, global route)
+     -
+     -
+     - 23
+     -
+     -
+     -
+   * - :doc:`speed_trial_15`
+     - working tree
+     - the two-level window fence, bands 294.24, 347.36, 150.24 um: 2.1's floorplan
+     - +0.051 ns (extraction)
+     - 0
+     - +0.029 ns (extraction)
+     - 7
+     - 0
+     -
+     -
+   * - :doc:`speed_1`
+     - ``d2e2a03``, working tree
+     - 2.1's layout and ECO
+     - +0.312 ns (extraction)
+     - 0
+     - +0.042 ns (extraction, shift)
+     - 7 at global route
+     - 0
+     - 74,533
+     - 1,416,738
