@@ -359,7 +359,7 @@ A second reading of the plan found four more cases.
        and its case; the bench at both periods (``make speed-bench``).
      - Passed (``speed_1``): 0 to +8 ns at 125 MHz and -8.3 to +1.35 ns at 115 MHz; 1.3's offset reaches +12 ns
        at 125 MHz and fails; the load leads by +2.000 ns at 125 MHz. The window's late edge came to 1.62 to
-       1.83 ns before the ECO's change and reads as in ``speed_1`` after it.
+       1.83 ns at slow before the ECO's change and 0.886 to 1.096 ns after it, under 1.39 ns.
    * - G2
      - With budgets of 65% and 45% of the new periods the chip's drain and AXI paths, whose wires and memory writer
        keep their delay, could miss by 0.45 ns while the block signs off; with 2.0's 5.65 ns the drain's paths
@@ -369,7 +369,10 @@ A second reading of the plan found four more cases.
        clock's mean insertion within 50 ps of 2.0's, which the ECO meets by sizing the buffers at the ports.
      - Sign-off's port budgets; ``flow/timing_classes.tcl`` in every trial; ``make speed-insertion-bounds`` and
        its case.
-     - See ``speed_1`` and ``signoff_8``: the ``drain_ready`` class and the insertion by clock and corner.
+     - Partly open (``signoff_8``): the ``drain_ready`` class reads +0.396 ns at slow at sign-off, within 2.0's
+       budgets; ``axi_clk``'s insertion is within 46 ps of 2.0's, but ``core_clk`` is 60 ps late at slow and
+       ``rx_clk`` 195, 112 and 69 ps late, after three attempts (``speed_trial_7``, ``speed_trial_12``,
+       ``speed_1``); the pending list gives the cause.
    * - G3
      - A trial accepted at +0.10 ns at global route lands near -0.18 ns at sign-off, since 2.0's trial read
        +0.70 ns there and signed off at +0.422 ns.
@@ -381,7 +384,9 @@ A second reading of the plan found four more cases.
        (``make speed-final-timing``).
      - Passed: on 2.1's floorplan the global route read +0.336 ns and the extraction +0.051 ns before the ECO
        (``speed_trial_15``); the global route read 0.28 ns better than the extraction in 2.0 and up to 0.29 ns
-       worse in 2.1's trials, so trials were judged on the extraction. The final timing is in ``signoff_8``.
+       worse in 2.1's trials, so trials were judged on the extraction. Sign-off reads +0.312 ns after the ECO, and
+       the corner extraction agrees with it mode by mode and corner by corner (``make speed-final-timing``,
+       ``signoff_8``).
    * - G4
      - A west band at 69% after placement passes a 72% placement check and ends near 73%, since 2.0 grew 3.6 to 9
        points from placement to the final layout and 2.1 repairs more.
