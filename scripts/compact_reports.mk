@@ -34,7 +34,8 @@ compact-spare-report:
 
 # The report must fail on the chain list without one spare flip-flop's line, on that flip-flop and on the length of
 # its chain alone
-SPARE_CASE := tests/cases/spare_chain_missing.sed
+SPARE_CASE ?= tests/cases/spare_chain_missing.sed
+SPARE_CASE_FLOP ?= spare_west_0_sdfrbp_1
 SPARE_CASE_CHAINS := $(COMPACT_REPORTS_DIR)/spare_chain_missing.txt
 SPARE_CASE_OUT := $(COMPACT_REPORTS_DIR)/spare_chain_missing_report.txt
 
@@ -46,11 +47,11 @@ compact-spare-report-case:
 	  { echo "spare report case: $(SPARE_CASE) did not take exactly one line out of $(SPARE_REPORT_CHAINS)"; exit 1; }
 	@if $(call spare_report,$(SPARE_CASE_CHAINS),$(SPARE_CASE_OUT)); then \
 	  cat $(SPARE_CASE_OUT); echo "spare report passed a spare flip-flop missing from the chain list"; exit 1; fi
-	@grep -q "^spare-report FAIL spare_west_0_sdfrbp_1: on no chain of " $(SPARE_CASE_OUT) || \
+	@grep -q "^spare-report FAIL $(SPARE_CASE_FLOP): on no chain of " $(SPARE_CASE_OUT) || \
 	  { cat $(SPARE_CASE_OUT) 2>/dev/null || tail -5 $(SPARE_CASE_OUT:.txt=.log); \
 	    echo "spare report failed the case, but not on the missing flip-flop"; exit 1; }
 	@if grep "^spare-report FAIL " $(SPARE_CASE_OUT) | grep -v \
-	    -e "FAIL spare_west_0_sdfrbp_1: on no chain of " -e "FAIL chain [0-9]*: the chain list gives "; then \
+	    -e "FAIL $(SPARE_CASE_FLOP): on no chain of " -e "FAIL chain [0-9]*: the chain list gives "; then \
 	  echo "spare report failed the case on more than the missing flip-flop"; exit 1; fi
 	@grep "^spare-report FAIL" $(SPARE_CASE_OUT)
 	@echo "spare report failed the bad case, as it must"

@@ -68,7 +68,8 @@ SPEED_REPORT_VARS = SPARE_REPORT_DEF=$(SPEED_DIR)/final.def SPARE_REPORT_CHAINS=
   SPARE_REPORT_SPEF=$(wildcard $(SPEED_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef) \
   SPARE_REPORT_SDC=constraints/func_125mhz.sdc SPARE_REPORT_OUT=$(SPEED_OWN_DIR)/spare_report.txt \
   CLOCK_RULES_DEF=$(SPEED_DIR)/final.def CLOCK_RULES_EXPECT=$(SPEED_PNR_DIR)/reports/6_route_rules.txt \
-  CLOCK_RULES_OUT=$(SPEED_OWN_DIR)/clock_rules.txt COMPACT_REPORTS_DIR=$(SPEED_OWN_DIR)
+  CLOCK_RULES_OUT=$(SPEED_OWN_DIR)/clock_rules.txt COMPACT_REPORTS_DIR=$(SPEED_OWN_DIR) \
+  SPARE_CASE=tests/cases/spare_chain_missing_middle.sed SPARE_CASE_FLOP=spare_middle_0_sdfrbp_1
 
 .PHONY: speed-spare-report speed-spare-report-case speed-clock-rules speed-clock-rules-case
 speed-spare-report speed-spare-report-case speed-clock-rules speed-clock-rules-case:

@@ -263,10 +263,10 @@ speed-capture-window: scripts/capture_window.tcl $(SPEED_SRC)/patched
 	  $(call speed_stamp_offset,$(SPEED_SRC)/rtl/tap_time.sv) "$(SPEED_CAPTURE_GRADES)" \
 	  $(foreach corner,$(SPEED_CAPTURE_CORNERS),$(SPEED_CAPTURE_DIR)/$(corner).tsv)
 
-# A missing SPEF must stop a session, and so must a layout where one stream's first stage is gone: release 2.0's
-# DEF with stage1_q[1] of stream 5 renamed, read at slow.
-SPEED_CAPTURE_CASE_DEF := $(BUILD)/compact/final.def
-SPEED_CAPTURE_CASE_SPEF_DIR := $(BUILD)/signoff/release/parasitics
+# A missing SPEF must stop a session, and so must a layout where one stream's first stage is gone: the DEF with
+# stage1_q[1] of stream 5 renamed, read at slow on its parasitics.
+SPEED_CAPTURE_CASE_DEF ?= $(SPEED_CAPTURE_DEF)
+SPEED_CAPTURE_CASE_SPEF_DIR ?= $(SPEED_CAPTURE_SPEF_DIR)
 
 speed-capture-window-case: scripts/capture_window.tcl tests/cases/capture_window_renamed.sed
 	@dir=$(SPEED_STAMP_DIR)/window_cases; rm -rf $$dir && mkdir -p $$dir/no_spef $$dir/renamed; \
