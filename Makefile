@@ -83,7 +83,11 @@ own-checks: test-cells speed-bench speed-bench-cases speed-stamp-sweep speed-sta
   speed-check-topmetal2 check-topmetal2-case speed-utilization utilization-bad speed-hold-report speed-spare-report \
   speed-spare-report-case speed-clock-rules speed-clock-rules-case speed-insertion speed-insertion-bounds \
   speed-insertion-bounds-case speed-final-timing speed-final-timing-115 final-corner-timing-case \
-  speed-current-density-checks
+  speed-current-density-checks speed-views
+
+# The views as a target of their own, so that make -k builds and checks them when another own check has failed
+.PHONY: speed-views
+speed-views:
 	$(MAKE) HANDOFF_RELEASE=2.1 handoff check-views check-views-case check-lef-pins check-lef-pins-case check-pin-edges \
 	  check-pin-edges-case
 

@@ -2,15 +2,82 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``harrisite_tap`` as a hard block. The ports and registers are
-specified in the interface page. ``make handoff`` builds the views listed in the README into ``build/handoff``.
-Use release 2.0, the compact derivative described first below, whose figures come from its clean rebuild (run
-``signoff_7``). The sections after it describe releases 1.3 down to 1.0, which share one outline and stay
-buildable from the same checkout (``make handoff HANDOFF_RELEASE=1.3`` and so on); their figures come from the runs
-named beside them.
+specified in the interface page. ``make handoff`` builds the views listed in the README into
+``build/handoff_2.1``. Use release 2.1, the 125 MHz speed grade described first below, whose figures come from its
+clean rebuild (run ``signoff_8``), for either part of the chip: its one layout is signed off at 125 MHz and at
+115 MHz. Release 2.0 follows, then releases 1.3 down to 1.0, which stay buildable from the same checkout (``make
+handoff HANDOFF_RELEASE=2.0`` and so on); their figures come from the runs named beside them.
 
-Releases 1.1 to 2.0 are signed off on the kit's installed Liberty, revision 0.1.4, with the SRAM's kit views,
+Releases 1.1 to 2.1 are signed off on the kit's installed Liberty, revision 0.1.4, with the SRAM's kit views,
 which is what synthesis, the layout and the views were built with. Release 1.0 was signed off on sign-off's default
 copy of the standard-cell Liberty, revision 0.1.3.
+
+Release 2.1, the 125 MHz speed grade
+------------------------------------
+
+Release 2.1 drops into release 2.0's slot: the outline, the pins, their places and their order are 2.0's
+(sign-off's frozen check against 2.0's final layout, and ``make check-lef-pins``), so the chip's floorplan and its
+routes to the block stay as they are. ``doc/pin_table.txt`` is the pin map of both. The ID is ``0x48540003``. What
+changed since 2.0: ``core_clk`` may run at 125 MHz and ``axi_clk`` at 62.5 MHz; the timestamp offset is 16 ns
+instead of 12; and every mask, the netlist and the views are new. The supply straps are 2.0's.
+
+Both grades use the same GDS, netlists, LEF, Liberty and SPEF. The written SDC of ``func`` comes for each grade:
+``harrisite_tap_func.sdc`` at 125 MHz and ``harrisite_tap_func_115mhz.sdc`` at 115 MHz, with ``harrisite_tap_shift.sdc``
+for scan. The port budgets are 2.0's in nanoseconds at both grades (rx 3.2 ns, drain 5.65 ns in and out, AXI 7.8 ns
+in and out), since the chip's routes keep their delay.
+
+Software at 125 MHz writes INCR_NS = 8 and INCR_FRAC = 0 after every core reset, before it loads the time or
+enables the servo: the increment resets to 115 MHz's period and the servo cannot absorb the 0.7 ns. A load at 1PPS
+counts its synchronizer as 26 ns, three cycles at 115 MHz, so at 125 MHz local time stays 2.000 ns ahead of the
+pin edge of the pulse after a load, with the servo on or off, and the driver takes 2 ns off every timestamp and
+captured time (the interface page gives an example). At 115 MHz the lead is -0.087 ns, and no correction is made.
+
+The stamp error, the header timestamp less the local time at the ``rx_clk`` edge that sampled the frame's first
+byte, is 0 to +8 ns at 125 MHz and -8.3 to +1.4 ns at 115 MHz over the whole phase between the two clocks (``make
+speed-stamp-sweep``), within the 9 ns of the interface page. At 115 MHz this rests on the first stage of each
+frame-number synchronizer taking a change within 1.39 ns of an ``rx_clk`` edge: the layout's window reaches
+1.096 ns at slow (``make speed-capture-window``).
+
+The insertion delay from each clock port to its registers, the mean arrival at all the registers of each clock as
+sign-off measures it, against 2.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (1.08 V, 125 C)
+     - typical (1.2 V, 25 C)
+     - fast (1.32 V, -40 C)
+     - against 2.0
+   * - ``core_clk``
+     - 1.867 ns
+     - 1.194 ns
+     - 0.813 ns
+     - +60, +25 and +13 ps
+   * - ``rx_clk``
+     - 1.723 ns
+     - 1.115 ns
+     - 0.766 ns
+     - +195, +112 and +69 ps
+   * - ``axi_clk``
+     - 1.790 ns
+     - 1.118 ns
+     - 0.761 ns
+     - +46, +27 and +18 ps
+
+``core_clk`` and ``rx_clk`` miss the 50 ps that the plan allows at slow, ``rx_clk`` at every corner (the README's
+open items give the cause). A chip that balances to 2.0's delays must take these figures for 2.1; the block's own
+budgets count from them. The clock rules of 2.0 stand.
+
+Workload power (eight streams at line rate, typical corner, sign-off's ``power`` in ``signoff_8``): 84.7 mW at
+125 MHz (clock network 26.3, registers 50.0, logic 5.9, SRAMs 2.5 mW) and 81.2 mW at 115 MHz, against 81.0 mW
+for 2.0. The block's own static drop is 1.66 mV (0.138%) on the worse rail.
+
+The chip generates its scan patterns anew. The chains are 2.0's in number, clock and length: chain 0 of 110
+registers on ``axi_clk``, chains 1 to 5 of 895 or 896 on ``rx_clk``, and chains 6 to 15 of 843 or 844 on
+``core_clk``, 13,024 registers in all (``build/speed/pnr/chains.txt``). The spares are 2.0's in kind: 50 groups of
+release 1.2's six logic cells and an ``sdfrbp_1`` scan flip-flop on an ungated leaf of its area's clock, 350 logic
+cells in all, 0.51% of the 68,121 instances when they were added (``make speed-spare-report``).
 
 Release 2.0 on the compact slot
 -------------------------------

@@ -2,7 +2,7 @@ release_7: the release bars on release 2.1
 ==========================================
 
 ``make handoff HANDOFF_RELEASE=2.1`` and ``signoff run signoff/harrisite_tap_125mhz.toml --release`` in the working
-tree at ``9c71240``, on the layout of ``speed_1`` (final GDS sha256 ``f501d97e...``), while the clean rebuild
+tree at ``9c71240``, on the layout of ``speed_1`` (final GDS sha256 ``dc95e15a...``), while the clean rebuild
 (``signoff_8``) was still building its layouts: the session had no time left to run the release after it. The
 release run took 24 minutes.
 

@@ -595,3 +595,43 @@ Runs
      - 0
      - 74,533
      - 1,416,738
+   * - :doc:`signoff_8`
+     - ``9c71240``
+     - clean checkout: 2.0's and 2.1's layouts, 2.1's whole sign-off at 125 and 115 MHz: SIGNOFF OPEN on the mutant bar, every other check passing
+     - +0.312 ns (sign-off); +0.920 ns at 115 MHz
+     - 0
+     - +0.042 ns (sign-off, shift)
+     - 7 at global route
+     - 0
+     - 74,533
+     - 1,416,738
+   * - :doc:`release_7`
+     - ``9c71240``, working tree
+     - release bars on release 2.1: mutants open and no record row yet, 29 passed
+     - +0.312 ns (sign-off)
+     - 0
+     - +0.042 ns (sign-off, shift)
+     - as ``signoff_8``
+     - 0
+     - 74,533
+     - 1,416,738
+   * - :doc:`rebuild_2`
+     - ``9c71240``
+     - 2.0's GDS rebuilt from 2.1's checkout, equal to release_6's manifest byte for byte
+     - +0.422 ns (as ``signoff_7``)
+     - 0
+     - +0.054 ns (as ``signoff_7``)
+     - as ``signoff_7``
+     - 0
+     - 74,522
+     - 1,416,894
+   * - :doc:`signoff_extra_4`
+     - ``9c71240``, working tree
+     - the kit's extra DRC rules on 2.1's GDS: 862 rules, no marker, 2 h 4 min
+     - as ``signoff_8``
+     - 0
+     - as ``signoff_8``
+     - as ``signoff_8``
+     - 0
+     - 74,533
+     - 1,416,738
