@@ -25,6 +25,7 @@ include flow/compact.mk
 include scripts/feeds.mk
 include scripts/compact_reports.mk
 include eco/speed/speed.mk
+include tests/mutants/extra_bench.mk
 include flow/speed.mk
 include scripts/speed_checks.mk
 include scripts/current_density.mk
@@ -53,7 +54,7 @@ ci-signoff:
 # equivalence, release 2.0's synthesis (1.3's resynthesis) and its equivalence, 2.1's synthesis at 125 MHz and its
 # equivalence, the patched benches of 2.0 and of 2.1 at both periods, and the own checks
 ci-checks: place check-floorplan check-floorplan-case test-cells reset-x reset-x-bad lowpower-synth lowpower-equiv \
-  metal-synth-equiv metal-bench speed-synth-equiv speed-bench
+  metal-synth-equiv metal-bench speed-synth-equiv speed-bench extra-bench extra-bench-case
 	$(MAKE) equiv-scan SCAN_NETLIST=$(PNR_DIR)/5_place.v
 
 ci-early: $(PNR_DIR)/5_place.odb
@@ -77,7 +78,7 @@ drain-latency-bad:
 # with their pins against 2.0's
 .PHONY: own-checks own-checks-2.0 own-checks-1.3 own-checks-1.2 own-checks-1.1
 .PHONY: signoff signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1
-own-checks: test-cells speed-bench speed-bench-cases speed-stamp-sweep speed-stamp-sweep-1.3 speed-capture-window \
+own-checks: test-cells speed-bench speed-bench-cases extra-bench extra-bench-case speed-stamp-sweep speed-stamp-sweep-1.3 speed-capture-window \
   speed-capture-window-case speed-pps-load speed-pps-load-case speed-synth-equiv speed-equiv speed-reset-x \
   speed-scan-shift speed-check-floorplan speed-check-floorplan-case speed-check-hold-buffers check-hold-buffers-case \
   speed-check-topmetal2 check-topmetal2-case speed-utilization utilization-bad speed-hold-report speed-spare-report \

@@ -1,0 +1,138 @@
+# Extra bench of release 2.1: the patched bench with further tests, its runs, and its failing case
+
+EXTRA_TB_DIR := $(SPEED_SRC)/extra_tb
+EXTRA_BENCH_DIR := $(BUILD)/extra_bench
+EXTRA_TESTS := tests/mutants/harrisite_tap_extra_tests.svh
+EXTRA_TESTS_NAME := $(notdir $(EXTRA_TESTS))
+EXTRA_BENCH_TB := $(EXTRA_TB_DIR)/$(TB_TOP).sv
+EXTRA_BENCH_FILES := $(SPEED_SRC)/model/tap_model_pkg.sv $(SPEED_SRC)/tb/tap_scoreboard_pkg.sv $(EXTRA_BENCH_TB)
+EXTRA_BENCH_INCLUDES := -I$(EXTRA_TB_DIR) -I$(SPEED_SRC)/tb
+EXTRA_BENCH_BINARY := $(EXTRA_BENCH_DIR)/rtl_2.1/verilator/$(TB_TOP)
+EXTRA_BENCH_RUNS := $(EXTRA_BENCH_DIR)/runs.txt
+EXTRA_BENCH_PERIOD := +period_ns=8
+EXTRA_NEW_TESTS := read_after_core_reset rx_reset_at_decision
+EXTRA_OLD_RUNS := +period_ns=8.695 +test=short,+period_ns=8.695 +test=order
+
+# Starts from random flop values, on the good RTL only
+EXTRA_RANDOM_STARTS := +verilator+seed+1 +verilator+rand+reset+1,+verilator+seed+2 +verilator+rand+reset+2,+verilator+seed+7 +verilator+rand+reset+2
+EXTRA_MUTANT_START := +verilator+seed+1 +verilator+rand+reset+1
+
+# The main bench with the extra tests included after the sweep and dispatched in place of run_test
+$(EXTRA_BENCH_TB): $(SPEED_SRC)/patched $(EXTRA_TESTS)
+	@mkdir -p $(EXTRA_TB_DIR)
+	@sed -e '/^ *`include "harrisite_tap_sweep.svh"$$/a\    `include "$(EXTRA_TESTS_NAME)"' \
+	  -e 's/^\( *\)bench\.run_test();$$/\1bench.run_extra_test();/' $(SPEED_SRC)/tb/$(TB_TOP).sv > $@.tmp
+	@test "$$(grep -c '^ *`include "$(EXTRA_TESTS_NAME)"$$' $@.tmp)" = 1 \
+	  || { echo "$(EXTRA_BENCH_TB): the include of $(EXTRA_TESTS_NAME) is not there exactly once"; rm -f $@.tmp; exit 1; }
+	@test "$$(grep -c '^ *bench\.run_extra_test();$$' $@.tmp)" = 1 \
+	  || { echo "$(EXTRA_BENCH_TB): bench.run_test() is not replaced exactly once"; rm -f $@.tmp; exit 1; }
+	@test "$$(grep -c 'run_test();' $@.tmp)" = 0 \
+	  || { echo "$(EXTRA_BENCH_TB): a call of run_test() is left in the module"; rm -f $@.tmp; exit 1; }
+	@cp $(EXTRA_TESTS) $(EXTRA_TB_DIR)/$(EXTRA_TESTS_NAME)
+	@mv $@.tmp $@
+
+$(EXTRA_BENCH_RUNS): tests/mutants/extra_bench.mk
+	@mkdir -p $(EXTRA_BENCH_DIR)
+	@{ for test in $(EXTRA_NEW_TESTS); do echo "+test=$$test"; echo "+period_ns=8.695 +test=$$test"; done; \
+	  echo "$(EXTRA_OLD_RUNS)" | tr ',' '\n'; } > $@
+
+# The extra bench on a set of RTL files into a folder: folder, RTL files
+define extra_bench_build
+test -n "$(2)" || { echo "no RTL files for $(1)"; exit 1; }; \
+mkdir -p $(1)/verilator && \
+$(VERILATOR) $(TB_VERILATOR_FLAGS) $(EXTRA_BENCH_INCLUDES) -Mdir $(1)/verilator -o $(TB_TOP) \
+  $(TB_MODELS) $(2) $(EXTRA_BENCH_FILES) > $(1)/verilator/build.log 2>&1 \
+  || { grep -m 20 "%Error" $(1)/verilator/build.log; exit 1; }
+endef
+
+$(EXTRA_BENCH_BINARY): $(SPEED_SRC)/patched $(SPEED_DESIGN) $(EXTRA_BENCH_TB)
+	@$(call extra_bench_build,$(EXTRA_BENCH_DIR)/rtl_2.1,$(SPEED_BENCH_RTL))
+
+.PHONY: extra-bench extra-bench-build extra-bench-random extra-bench-mutants extra-bench-case
+
+extra-bench-build: $(EXTRA_BENCH_BINARY)
+
+extra-bench: METAL_BENCH_RUNS = $(EXTRA_BENCH_RUNS)
+extra-bench: TB_PERIOD = $(EXTRA_BENCH_PERIOD)
+extra-bench: $(EXTRA_BENCH_BINARY) $(EXTRA_BENCH_RUNS)
+	@mkdir -p $(EXTRA_BENCH_DIR)/rtl_2.1/runs
+	@echo "extra bench, patched RTL, $(EXTRA_BENCH_PERIOD) last:"
+	@$(call metal_bench_runs,$(EXTRA_BENCH_BINARY),$(EXTRA_BENCH_DIR)/rtl_2.1/runs)
+	@! grep -q " FAIL " $(EXTRA_BENCH_DIR)/rtl_2.1/runs/verdicts || { \
+	  echo "failed: $$(grep " FAIL " $(EXTRA_BENCH_DIR)/rtl_2.1/runs/verdicts | cut -d ' ' -f 1 | tr '\n' ' ')"; exit 1; }
+
+# The new tests from random flop values at both periods
+extra-bench-random: $(EXTRA_BENCH_BINARY)
+	@dir=$(EXTRA_BENCH_DIR)/rtl_2.1/random; rm -rf $$dir && mkdir -p $$dir; failed=""; \
+	echo "$(EXTRA_RANDOM_STARTS)" | tr ',' '\n' > $$dir/starts.txt; \
+	while read -r start; do \
+	  for test in $(EXTRA_NEW_TESTS); do for period in 8.695 8; do \
+	    name=$$(echo "$$start +period_ns=$$period +test=$$test" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	    timeout $(METAL_RUN_LIMIT) $(EXTRA_BENCH_BINARY) $$start +period_ns=$$period +test=$$test \
+	      > $$dir/$$name.log 2>&1 < /dev/null; \
+	    if [ $$? -eq 0 ] && $(call tb_judge,$$dir/$$name.log); then echo "  $$name pass"; \
+	    else echo "  $$name FAIL"; failed="$$failed $$name"; fi; \
+	  done; done; \
+	done < $$dir/starts.txt; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+
+# Faults by sed on a copy of the patched RTL: file and sed expression of each. The sed must change exactly one line.
+# read_done_kept leaves the read done toggle as it was through a core reset. The numbered ones are the sign-off
+# survivors, made here for one stream each as sign-off draws them.
+EXTRA_MUTANTS := 20 25 27
+EXTRA_MUTANT_FILE_read_done_kept := tap_regs.sv
+EXTRA_MUTANT_SED_read_done_kept := /^ *bus_read_done <= 1.b0;$$/d
+EXTRA_MUTANT_FILE_20 := tap_regs.sv
+EXTRA_MUTANT_SED_20 := /^ *read_taken <= 1.b0;$$/d
+EXTRA_MUTANT_FILE_25 := tap_ring_writer.sv
+EXTRA_MUTANT_SED_25 := s/^\( *request_dead <= request & ~filt_dec_valid & \)(request_dead | hold);$$/\1((STREAM == 1) ? 1\x27b0 : (request_dead | hold));/
+EXTRA_MUTANT_FILE_27 := tap_ring_writer.sv
+EXTRA_MUTANT_SED_27 := s/^\( *request_dead <= \)request & ~filt_dec_valid & (request_dead | hold);$$/\1((STREAM == 5) ? 1\x27b0 : (request \& ~filt_dec_valid)) \& (request_dead | hold);/
+
+# A faulty copy of the RTL and its binary: fault name
+define extra_mutant_build
+dir=$(EXTRA_BENCH_DIR)/mutant_$(1); rm -rf $$dir && mkdir -p $$dir && cp -r $(SPEED_SRC)/rtl $$dir/ \
+  && sed -e '$(EXTRA_MUTANT_SED_$(1))' $(SPEED_SRC)/rtl/$(EXTRA_MUTANT_FILE_$(1)) > $$dir/rtl/$(EXTRA_MUTANT_FILE_$(1)) \
+  || { echo "mutant $(1): ERROR, the copy failed"; exit 1; }; \
+changed=$$(diff $(SPEED_SRC)/rtl/$(EXTRA_MUTANT_FILE_$(1)) $$dir/rtl/$(EXTRA_MUTANT_FILE_$(1)) | grep -c '^<'); \
+test "$$changed" = 1 || { echo "mutant $(1): ERROR, the sed changed $$changed lines"; exit 1; }; \
+$(call extra_bench_build,$$dir,$(patsubst $(SPEED_SRC)/%,$$dir/%,$(SPEED_BENCH_RTL)))
+endef
+
+# The new tests on a faulty copy and on the good RTL, from the start that sign-off gives its runs: fault name
+define extra_mutant_runs
+dir=$(EXTRA_BENCH_DIR)/mutant_$(1); caught=""; \
+for test in $(EXTRA_NEW_TESTS); do for period in 8 8.695; do \
+  for side in mutant good; do \
+    if [ $$side = mutant ]; then binary=$$dir/verilator/$(TB_TOP); else binary=$(EXTRA_BENCH_BINARY); fi; \
+    log=$$dir/$$side.$$test.$$period.log; \
+    timeout $(METAL_RUN_LIMIT) $$binary $(EXTRA_MUTANT_START) +period_ns=$$period +test=$$test > $$log 2>&1 < /dev/null; \
+    if [ $$? -eq 0 ] && $(call tb_judge,$$log); then verdict=pass; else verdict=FAIL; fi; \
+    echo "  mutant $(1), $$side RTL, +test=$$test +period_ns=$$period: $$verdict"; \
+    if [ $$side = mutant ] && [ $$verdict = FAIL ]; then caught="$$caught $$test@$$period"; fi; \
+  done; \
+done; done; \
+echo "$$caught" > $$dir/caught
+endef
+
+extra-bench-mutants: $(EXTRA_BENCH_BINARY) $(SPEED_SRC)/patched $(SPEED_DESIGN) $(EXTRA_BENCH_TB)
+	@$(foreach n,$(EXTRA_MUTANTS),$(call extra_mutant_build,$(n)); $(call extra_mutant_runs,$(n)); )
+
+# Release 2.1's RTL with EXTRA_CASE applied must fail the new read test by one of its checks after a reset. Sign-off's
+# survivor 20, read_taken left out of the reset, is not the default: the flop clears at the first core_clk edge in
+# reset, so the ports never see it. The run starts from zeros, since read_done_kept with its flop at one from the
+# start already hangs the start-up.
+EXTRA_CASE ?= read_done_kept
+EXTRA_CASE_TEST := read_after_core_reset
+EXTRA_CASE_FAIL := ^BENCH FAIL [0-9.]* ns: .*after .*reset
+
+extra-bench-case: $(EXTRA_BENCH_BINARY) $(SPEED_SRC)/patched $(SPEED_DESIGN) $(EXTRA_BENCH_TB)
+	@$(call extra_mutant_build,$(EXTRA_CASE))
+	@dir=$(EXTRA_BENCH_DIR)/mutant_$(EXTRA_CASE); log=$$dir/case.log; \
+	timeout $(METAL_RUN_LIMIT) $$dir/verilator/$(TB_TOP) +test=$(EXTRA_CASE_TEST) $(EXTRA_BENCH_PERIOD) \
+	  > $$log 2>&1 < /dev/null; \
+	if [ $$? -eq 0 ] && $(call tb_judge,$$log); then \
+	  echo "case $(EXTRA_CASE): MISSED, +test=$(EXTRA_CASE_TEST) passed on the faulty copy"; exit 1; fi; \
+	grep -q "$(EXTRA_CASE_FAIL)" $$log || { echo "case $(EXTRA_CASE): ERROR, the run failed otherwise"; \
+	  grep -m 3 "^BENCH FAIL\|%Error" $$log; tail -n 3 $$log; exit 1; }; \
+	echo "case $(EXTRA_CASE): caught, $$(grep -m 1 "$(EXTRA_CASE_FAIL)" $$log | cut -c 1-150)"
