@@ -635,3 +635,23 @@ Runs
      - 0
      - 74,533
      - 1,416,738
+   * - :doc:`mutant_probe_1`
+     - ``1d44901``, working tree
+     - 2.1's mutant bar tried again: ten times the patience, and new tests on sign-off's mutated netlist; still 25 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`release_8`
+     - ``688ebc9``, working tree
+     - ``make release`` on 2.1 after the clean rebuild: 30 passed, the mutant bar failed (24 of 30 by the bench alone)
+     - +0.312 ns (sign-off)
+     - 0
+     - +0.042 ns (sign-off, shift)
+     - 7 at global route
+     - 0
+     - 74,533
+     - 1,416,738
