@@ -9,12 +9,29 @@ source flow/settings/finish.tcl
 source eco/settings.tcl
 source eco/common.tcl
 
+# Where a release adds it (ECO_HOLD_MODE=shift), a second hold stage follows, in scan shift under the shift
+# constraints alone: stage 1 may move the clock trees' arrivals at their ports, and in shift all three clocks run in
+# step, so the crossings between rx_clk and core_clk, which have no hold check in the functional constraints, are
+# timed for hold there. As in the routing flow's shift stage, that session reads the shift mode's constraints alone,
+# since the functional exceptions would stay in a session that had read them.
+if {[info exists ::env(ECO_HOLD_MODE)] && $::env(ECO_HOLD_MODE) eq "shift"} {
+  source flow/settings/route.tcl
+  set ::env(SDC_FILE) $route(shift_sdc)
+  set stage 2_shift
+  set input 2_hold
+} else {
+  set stage 2_hold
+  set input 1_setup
+}
+
 set ::clock_tree_built 1
-load_design $::env(RESULTS_DIR)/1_setup.odb
+load_design $::env(RESULTS_DIR)/$input.odb
+# The release's settings, read with the design
+set margin [expr {$stage eq "2_shift" ? $eco(shift_hold_margin) : $eco(hold_margin)}]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $floorplan(signal_layers) -]
 eco_read_parasitics
-eco_timing 2_hold_timing_before.txt
+eco_timing ${stage}_timing_before.txt
 
 set ::eco_setup_args {}
 set ::eco_hold_args {}
@@ -27,13 +44,13 @@ set start [eco_read_snapshot $::env(RESULTS_DIR)/start_cells.txt]
 set before [eco_snapshot]
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco(hold_margin) {*}$::eco_hold_args
+repair_timing -hold -hold_margin $margin {*}$::eco_hold_args
 puts "ECO: [eco_rename_added $start $eco(prefix)] new cells renamed"
 eco_legalize $before
 set nets [eco_touched_nets $before]
 puts "ECO: [dict size $nets] nets touched, [eco_destroy_wires $nets] wires taken off"
 global_route -end_incremental
 
-eco_write_changes $start [report_file 2_hold_changes.txt]
-eco_timing 2_hold_timing.txt
-save_stage 2_hold
+eco_write_changes $start [report_file ${stage}_changes.txt]
+eco_timing ${stage}_timing.txt
+save_stage $stage

@@ -7,7 +7,12 @@ source eco/settings.tcl
 source eco/common.tcl
 
 set ::clock_tree_built 1
-load_design $::env(RESULTS_DIR)/2_hold.odb
+# The stage before: hold (2_hold), or where a release adds it, hold in scan shift (ECO_ROUTE_INPUT=2_shift)
+if {[info exists ::env(ECO_ROUTE_INPUT)] && $::env(ECO_ROUTE_INPUT) ne ""} {
+  load_design $::env(RESULTS_DIR)/$::env(ECO_ROUTE_INPUT).odb
+} else {
+  load_design $::env(RESULTS_DIR)/2_hold.odb
+}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $floorplan(signal_layers) -]
 

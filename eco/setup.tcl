@@ -82,13 +82,40 @@ if {[info exists eco(direct_sinks)]} {
 }
 
 # Where eco(insertion_reference) gives a clock's mean arrival at slow, as sign-off reads it, the buffers at that
-# clock's port take the size that brings sign-off's figure nearest to it. Sizing leaves the nets as they are, so the
-# arrival is timed on sign-off's parasitics, and the offset between this timing and sign-off's figure of the
-# before-run is taken off.
+# clock's port take the size that brings sign-off's figure nearest to it; a single buffer there may also come out.
+# Sizing leaves the nets as they are, so the arrival is timed on sign-off's parasitics, and the offset between this
+# timing and sign-off's figure of the before-run is taken off.
+proc eco_port_buffer_bypass {buffer on} {
+  # The loads of the buffer's output move to its input net (on) or back (off); the buffer stays until it is dropped
+  set block [ord::get_db_block]
+  set inst [$block findInst [get_full_name $buffer]]
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm X] getNet]
+  if {$on} {
+    set ::eco_bypass_loads($buffer) {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend ::eco_bypass_loads($buffer) $iterm
+        $iterm disconnect
+        $iterm connect $in
+      }
+    }
+  } else {
+    foreach iterm $::eco_bypass_loads($buffer) {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  }
+  return [list [$in getName] [$out getName]]
+}
+
 if {[info exists eco(insertion_reference)]} {
   set stream [open [file join [file dirname [file dirname $::env(ECO_SPEF_SLOW)]] report.json]]
   set report [read $stream]
   close $stream
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set placed_at [dict create]
   foreach {clock reference} $eco(insertion_reference) {
     set key clock_arrival_${clock}_func_slow_1p08V_125C_ns
     if {![regexp "\"$key\": (\[-0-9.eE\]+)\[,\}\]" $report -> signoff]} {
@@ -102,13 +129,32 @@ if {[info exists eco(insertion_reference)]} {
         puts [format "ECO: %s at %.3f ns against %.3f, no buffer at its port" $clock $signoff $reference]
         continue
       }
-      # A tree that came out short gets a buffer at its port, beside the pin, which then takes its size as below
-      set box [[[ord::get_db_block] findBTerm $clock] getBBox]
-      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      # A tree that came out short gets a buffer at the root, beside the cells that the port's net feeds, so that
+      # the port's own wire stays as it was timed and the new net stays short
+      set x 0.0
+      set y 0.0
+      set loads 0
+      set group NULL
+      foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+        if {$group eq "NULL"} {
+          set group [[$iterm getInst] getGroup]
+        }
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        incr loads
+      }
+      set location [list [expr {$x / $loads}] [expr {$y / $loads}]]
       set buffers [list [insert_buffer -buffer_cell [lindex $eco(insertion_sizes) end] -net $clock -location $location \
         -buffer_name ${clock}_insertion_eco -net_name ${clock}_insertion_eco]]
-      puts [format "ECO: %s at %.3f ns against %.3f, a buffer added at its port" $clock $signoff $reference]
+      set inst [$block findInst [get_full_name [lindex $buffers 0]]]
+      dict set placed_at $inst $location
+      # It joins the root's fence, which keeps out the cells of others when it is legalized
+      if {$group ne "NULL"} {
+        $group addInst $inst
+      }
+      puts [format "ECO: %s at %.3f ns against %.3f, a buffer added at its root, at %.1f %.1f um" $clock $signoff \
+        $reference {*}$location]
     }
     set best ""
     foreach size $eco(insertion_sizes) {
@@ -124,11 +170,42 @@ if {[info exists eco(insertion_reference)]} {
     foreach buffer $buffers {
       replace_cell $buffer [lindex $best 0]
     }
+    # A single buffer that CTS put at the port may come out; its loads then take the port's net
+    if {[llength $buffers] == 1 && ![dict exists $placed_at [$block findInst [get_full_name [lindex $buffers 0]]]]} {
+      set buffer [lindex $buffers 0]
+      lassign [eco_port_buffer_bypass $buffer 1] in out
+      set mean [expr {[lindex [arrival_figures $pins slow] 2] + $offset}]
+      puts [format "ECO: %s without the buffer at its port: %.3f ns against %.3f" $clock $mean $reference]
+      if {abs($mean - $reference) < abs([lindex $best 1] - $reference)} {
+        set inst [$block findInst [get_full_name $buffer]]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy [$block findNet $out]
+        lappend unbuffered_nets $in
+        puts [format "ECO: %s takes its port's buffer out, %.3f ns against %.3f" $clock $mean $reference]
+        continue
+      }
+      eco_port_buffer_bypass $buffer 0
+    }
     puts [format "ECO: %s takes %s at its port, %.3f ns against %.3f" $clock {*}$best $reference]
   }
 }
 puts "ECO: [eco_rename_added $start $eco(prefix)] new cells renamed"
 eco_legalize $start
+# A buffer added at a root must stay there: legalizing it far off puts a long wire on the clock that the sizing above
+# did not time (speed_1's rx_clk buffer was legalized about 530 um from the pin, and its nets went there and back)
+if {[info exists placed_at]} {
+  dict for {inst location} $placed_at {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set moved [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - [lindex $location 0]) +
+      abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - [lindex $location 1])}]
+    puts [format "ECO: %s legalized %.1f um from its root" [$inst getName] $moved]
+    if {$moved > $eco(insertion_max_move)} {
+      error [format "%s was legalized %.1f um from its root, more than %.1f um" [$inst getName] $moved \
+        $eco(insertion_max_move)]
+    }
+  }
+}
 set nets [eco_touched_nets $start]
 set block [ord::get_db_block]
 foreach name $unbuffered_nets {

@@ -21,6 +21,13 @@ $(PNR_DIR)/1_floorplan.odb: $(SPEED_PINS_DEF) flow/pins_from_def.tcl flow/settin
 $(PNR_DIR)/6_cts.odb: $(POST_TREE_TCL) flow/tree_bands.tcl flow/areas.tcl
 $(COMPACT_BEFORE)/report.json: signoff/harrisite_tap_125mhz.limits.toml constraints/func_125mhz.sdc
 $(COMPACT_DIR)/1_setup.odb: flow/settings/speed_eco.tcl
+# Hold in scan shift after the ECO's hold stage, since stage 1 moves the trees' arrivals at their ports
+$(COMPACT_DIR)/2_shift.odb: eco/hold.tcl flow/settings/route.tcl flow/settings/speed_eco.tcl $(PNR_ECO_HOOK) \
+  $(COMPACT_DIR)/2_hold.odb $(ECO_COMMON) $(FLOW_COMMON)
+	$(call compact_eco_stage,2_shift,eco/hold.tcl)
+$(COMPACT_DIR)/2_shift.odb: private export ECO_HOLD_MODE := shift
+$(COMPACT_DIR)/3_route.odb: $(COMPACT_DIR)/2_shift.odb
+$(COMPACT_DIR)/3_route.odb: private export ECO_ROUTE_INPUT := 2_shift
 endif
 
 # Release 2.1's layout and its ECO: build/speed/final.def, .gds, .v and 4_final.odb

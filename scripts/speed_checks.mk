@@ -4,7 +4,7 @@ SPEED_OWN_DIR := $(SPEED_DIR)/own
 SPEED_SIGNOFF_RUN := $(BUILD)/signoff/speed
 SPEED_AT_115_SIGNOFF_RUN := $(BUILD)/signoff/speed_at_115
 SPEED_STAGE_LOGS := $(foreach stage,$(COMPACT_STAGES),$(SPEED_PNR_DIR)/logs/$(stage).log)
-SPEED_ECO_LOGS := $(foreach stage,1_setup 2_hold,$(SPEED_DIR)/logs/$(stage).log)
+SPEED_ECO_LOGS := $(foreach stage,1_setup 2_hold 2_shift,$(SPEED_DIR)/logs/$(stage).log)
 
 # Equivalence of the final netlist with its chains against the patched RTL, the shift through every chain and
 # the four-state reset run of the patched RTL
