@@ -82,8 +82,8 @@ own-checks: test-cells speed-bench speed-bench-cases extra-bench extra-bench-cas
   speed-capture-window-case speed-pps-load speed-pps-load-case speed-synth-equiv speed-equiv speed-reset-x \
   speed-scan-shift speed-check-floorplan speed-check-floorplan-case speed-check-hold-buffers check-hold-buffers-case \
   speed-check-topmetal2 check-topmetal2-case speed-utilization utilization-bad speed-hold-report speed-spare-report \
-  speed-spare-report-case speed-clock-rules speed-clock-rules-case speed-insertion speed-insertion-bounds \
-  speed-insertion-bounds-case speed-final-timing speed-final-timing-115 final-corner-timing-case \
+  speed-spare-report-case speed-clock-rules speed-clock-rules-case speed-clock-rules-removed-case speed-insertion \
+  speed-insertion-bounds speed-insertion-bounds-case speed-final-timing speed-final-timing-115 final-corner-timing-case \
   speed-current-density-checks speed-views
 
 # The views as a target of their own, so that make -k builds and checks them when another own check has failed

@@ -116,6 +116,7 @@ if {[info exists eco(insertion_reference)]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set placed_at [dict create]
+  set removed_clock_nets {}
   foreach {clock reference} $eco(insertion_reference) {
     set key clock_arrival_${clock}_func_slow_1p08V_125C_ns
     if {![regexp "\"$key\": (\[-0-9.eE\]+)\[,\}\]" $report -> signoff]} {
@@ -181,6 +182,7 @@ if {[info exists eco(insertion_reference)]} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy [$block findNet $out]
         lappend unbuffered_nets $in
+        lappend removed_clock_nets $out
         puts [format "ECO: %s takes its port's buffer out, %.3f ns against %.3f" $clock $mean $reference]
         continue
       }
@@ -188,6 +190,13 @@ if {[info exists eco(insertion_reference)]} {
     }
     puts [format "ECO: %s takes %s at its port, %.3f ns against %.3f" $clock {*}$best $reference]
   }
+  # The clock nets taken out with their port's buffer, for the check of the trunks' rule
+  set stream [open [report_file 1_setup_removed_clock_nets.txt] w]
+  puts $stream "# Clock nets that ECO stage 1 took out with the buffer at their port, one a line"
+  foreach name $removed_clock_nets {
+    puts $stream $name
+  }
+  close $stream
 }
 puts "ECO: [eco_rename_added $start $eco(prefix)] new cells renamed"
 eco_legalize $start

@@ -303,6 +303,18 @@ def read_expected(path):
     return names
 
 
+def read_removed(path):
+    """Net names, one a line; '#' starts a comment. The file may name none."""
+    names = []
+    with open(path) as stream:
+        for line in stream:
+            words = line.split("#", 1)[0].split()
+            if len(words) > 1:
+                raise ParseError(f"{path}: more than one name on a line: {line.strip()}")
+            names += [plain(word) for word in words]
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF")
@@ -310,6 +322,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="technology LEF, for its layers and vias")
     parser.add_argument("--expect", help="report whose table names the nets that must take the rule")
     parser.add_argument("--out", help="table, also printed")
+    parser.add_argument("--removed", help="file naming, one a line, expected nets that a later stage took out")
     args = parser.parse_args()
 
     lines = []
@@ -320,6 +333,7 @@ def main():
         for lef in args.lef:
             read_lef(lef, layer_types, lef_vias)
         expected = read_expected(args.expect) if args.expect else []
+        removed = read_removed(args.removed) if args.removed else []
         units, rules, nets = read_def(args.def_file, layer_types, lef_vias)
     except (OSError, ParseError) as error:
         print(f"clock-rules FAIL: {error}", file=sys.stderr)
@@ -375,7 +389,15 @@ def main():
                  + " ".join(f"{via_totals.get(cut, 0):>7d}" for cut in cuts) + f" {sum(via_totals.values()):>6d}")
     lines.append("")
 
-    # Expected trunk nets
+    # Expected trunk nets; one that a later stage took out must be gone from the DEF
+    for name in removed:
+        if name not in expected:
+            failures.append(f"net {name}: listed as taken out, but not among the expected nets")
+        elif name in nets:
+            failures.append(f"net {name}: listed as taken out, but still in the DEF")
+    expected = [name for name in expected if name not in removed]
+    if removed:
+        lines.append(f"{len(removed)} expected nets taken out by a later stage ({args.removed}): {' '.join(removed)}")
     for name in expected:
         if name not in nets:
             failures.append(f"net {name}: not in the DEF")

@@ -61,10 +61,12 @@ CLOCK_RULES_DEF ?= $(BUILD)/compact/final.def
 CLOCK_RULES_NAME ?= clock_trunk
 CLOCK_RULES_EXPECT ?= $(BUILD)/compact/pnr/reports/6_route_rules.txt
 CLOCK_RULES_OUT ?= $(COMPACT_REPORTS_DIR)/clock_rules.txt
+# Expected nets that a later stage took out, where a release's ECO writes them (none in 2.0)
+CLOCK_RULES_REMOVED ?=
 
 define clock_rules_report
 python3 scripts/clock_rules_report.py $(1) $(CLOCK_RULES_NAME) --lef $(COMPACT_REPORTS_TECH_LEF) \
-  --expect $(CLOCK_RULES_EXPECT) --out $(2)
+  --expect $(CLOCK_RULES_EXPECT) $(if $(CLOCK_RULES_REMOVED),--removed $(CLOCK_RULES_REMOVED)) --out $(2)
 endef
 
 .PHONY: compact-clock-rules compact-clock-rules-case

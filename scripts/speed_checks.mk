@@ -69,11 +69,25 @@ SPEED_REPORT_VARS = SPARE_REPORT_DEF=$(SPEED_DIR)/final.def SPARE_REPORT_CHAINS=
   SPARE_REPORT_SDC=constraints/func_125mhz.sdc SPARE_REPORT_OUT=$(SPEED_OWN_DIR)/spare_report.txt \
   CLOCK_RULES_DEF=$(SPEED_DIR)/final.def CLOCK_RULES_EXPECT=$(SPEED_PNR_DIR)/reports/6_route_rules.txt \
   CLOCK_RULES_OUT=$(SPEED_OWN_DIR)/clock_rules.txt COMPACT_REPORTS_DIR=$(SPEED_OWN_DIR) \
+  CLOCK_RULES_REMOVED=$(SPEED_DIR)/reports/1_setup_removed_clock_nets.txt \
   SPARE_CASE=tests/cases/spare_chain_missing_middle.sed SPARE_CASE_FLOP=spare_middle_0_sdfrbp_1
 
 .PHONY: speed-spare-report speed-spare-report-case speed-clock-rules speed-clock-rules-case
 speed-spare-report speed-spare-report-case speed-clock-rules speed-clock-rules-case:
 	$(MAKE) --no-print-directory $(subst speed-,compact-,$@) $(SPEED_REPORT_VARS)
+
+# A net listed as taken out by the ECO while the DEF still holds it must fail the report: core_clk's port net
+.PHONY: speed-clock-rules-removed-case
+speed-clock-rules-removed-case: scripts/clock_rules_report.py tests/cases/clock_rules_removed_present.txt
+	@mkdir -p $(SPEED_OWN_DIR)
+	@if python3 scripts/clock_rules_report.py $(SPEED_DIR)/final.def clock_trunk --lef $(COMPACT_REPORTS_TECH_LEF) \
+	  --expect $(SPEED_PNR_DIR)/reports/6_route_rules.txt --removed tests/cases/clock_rules_removed_present.txt \
+	  --out $(SPEED_OWN_DIR)/clock_rules_removed_case.txt > /dev/null; then \
+	  echo "speed-clock-rules-removed-case: a net listed as taken out but still routed passed"; exit 1; fi
+	@grep -q "^clock-rules FAIL net core_clk: listed as taken out, but still in the DEF$$" \
+	  $(SPEED_OWN_DIR)/clock_rules_removed_case.txt || { tail -3 $(SPEED_OWN_DIR)/clock_rules_removed_case.txt; \
+	  echo "speed-clock-rules-removed-case: failed for another reason"; exit 1; }
+	@echo "speed-clock-rules-removed-case: core_clk listed as taken out failed, as it must"
 
 # Insertion of each clock at three corners on sign-off's parasitics, and each clock's mean within 50 ps of release
 # 2.0's at every corner (signoff_7), since the port budgets count from it; the same with 2.0's core_clk 0.1 ns
