@@ -359,20 +359,24 @@ A second reading of the plan found four more cases.
        and its case; the bench at both periods (``make speed-bench``).
      - Passed (``speed_1``): 0 to +8 ns at 125 MHz and -8.3 to +1.35 ns at 115 MHz; 1.3's offset reaches +12 ns
        at 125 MHz and fails; the load leads by +2.000 ns at 125 MHz. The window's late edge came to 1.62 to
-       1.83 ns at slow before the ECO's change and 0.886 to 1.096 ns after it, under 1.39 ns.
+       1.83 ns at slow before the ECO's change and 0.886 to 1.096 ns after it, under 1.39 ns; with the ECO's shift
+       hold stage it reaches 1.106 ns (``signoff_9``).
    * - G2
      - With budgets of 65% and 45% of the new periods the chip's drain and AXI paths, whose wires and memory writer
        keep their delay, could miss by 0.45 ns while the block signs off; with 2.0's 5.65 ns the drain's paths
        inside the block shrink from 3.05 to 2.35 ns.
      - high
      - The lock keeps 2.0's budgets in nanoseconds; ``drain_ready``'s fan-out is a class of every trial; each
-       clock's mean insertion within 50 ps of 2.0's, which the ECO meets by sizing the buffers at the ports.
+       clock's mean insertion within 50 ps of 2.0's, which the ECO meets at the ports and the tree's root.
      - Sign-off's port budgets; ``flow/timing_classes.tcl`` in every trial; ``make speed-insertion-bounds`` and
        its case.
-     - Partly open (``signoff_8``): the ``drain_ready`` class reads +0.396 ns at slow at sign-off, within 2.0's
-       budgets; ``axi_clk``'s insertion is within 46 ps of 2.0's, but ``core_clk`` is 60 ps late at slow and
-       ``rx_clk`` 195, 112 and 69 ps late, after three attempts (``speed_trial_7``, ``speed_trial_12``,
-       ``speed_1``); the pending list gives the cause.
+     - Passed (``signoff_9``): the ``drain_ready`` class reads +0.408 ns at slow at sign-off, within 2.0's budgets;
+       each clock's insertion is within 50 ps of 2.0's at every corner, ``core_clk`` -25, -29 and -24 ps, ``rx_clk``
+       +4, -14 and -19 ps, ``axi_clk`` +46, +27 and +18 ps at slow, typical and fast. It had missed after three
+       attempts (``speed_trial_7``, ``speed_trial_12``, ``speed_1``: ``core_clk`` +60 ps and ``rx_clk`` +195 ps at
+       slow); the fourth found the cause in the layout, a buffer added at the ``rx_clk`` pin and legalized 530 um
+       off, outside the west band's fence, and a ``core_clk`` port buffer that no size could bring within bounds
+       (``speed_insertion_1``).
    * - G3
      - A trial accepted at +0.10 ns at global route lands near -0.18 ns at sign-off, since 2.0's trial read
        +0.70 ns there and signed off at +0.422 ns.
@@ -386,7 +390,7 @@ A second reading of the plan found four more cases.
        (``speed_trial_15``); the global route read 0.28 ns better than the extraction in 2.0 and up to 0.29 ns
        worse in 2.1's trials, so trials were judged on the extraction. Sign-off reads +0.312 ns after the ECO, and
        the corner extraction agrees with it mode by mode and corner by corner (``make speed-final-timing``,
-       ``signoff_8``).
+       ``signoff_8``, and again after the insertion ECO in ``signoff_9``).
    * - G4
      - A west band at 69% after placement passes a 72% placement check and ends near 73%, since 2.0 grew 3.6 to 9
        points from placement to the final layout and 2.1 repairs more.
@@ -395,5 +399,5 @@ A second reading of the plan found four more cases.
        final layout.
      - ``make speed-check-floorplan`` after placement and on the final layout; ``make speed-check-floorplan-case``.
      - Passed (``speed_1``): 67.8 and 67.2% in the ingress bands and 58.0% at most elsewhere after placement;
-       71.6% at most on the final layout. The read multiplexers beside their FIFOs, which mended the window class
+       71.6% at most on the final layout (the same in ``signoff_9``). The read multiplexers beside their FIFOs, which mended the window class
        and the overflow, had taken both ingress bands to 68.5% (``speed_trial_3``).

@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip team that places ``harrisite_tap`` as a hard block. The ports and registers are
 specified in the interface page. ``make handoff`` builds the views listed in the README into
 ``build/handoff_2.1``. Use release 2.1, the 125 MHz speed grade described first below, whose figures come from its
-clean rebuild (run ``signoff_8``), for either part of the chip: its one layout is signed off at 125 MHz and at
+clean rebuild (run ``signoff_9``), for either part of the chip: its one layout is signed off at 125 MHz and at
 115 MHz. Release 2.0 follows, then releases 1.3 down to 1.0, which stay buildable from the same checkout (``make
 handoff HANDOFF_RELEASE=2.0`` and so on); their figures come from the runs named beside them.
 
@@ -30,13 +30,14 @@ Software at 125 MHz writes INCR_NS = 8 and INCR_FRAC = 0 after every core reset,
 enables the servo: the increment resets to 115 MHz's period and the servo cannot absorb the 0.7 ns. A load at 1PPS
 counts its synchronizer as 26 ns, three cycles at 115 MHz, so at 125 MHz local time stays 2.000 ns ahead of the
 pin edge of the pulse after a load, with the servo on or off, and the driver takes 2 ns off every timestamp and
-captured time (the interface page gives an example). At 115 MHz the lead is -0.087 ns, and no correction is made.
+captured time (the interface page gives an example). At 115 MHz the lead is -0.130 to -0.087 ns, and no
+correction is made.
 
 The stamp error, the header timestamp less the local time at the ``rx_clk`` edge that sampled the frame's first
 byte, is 0 to +8 ns at 125 MHz and -8.3 to +1.4 ns at 115 MHz over the whole phase between the two clocks (``make
 speed-stamp-sweep``), within the 9 ns of the interface page. At 115 MHz this rests on the first stage of each
 frame-number synchronizer taking a change within 1.39 ns of an ``rx_clk`` edge: the layout's window reaches
-1.096 ns at slow (``make speed-capture-window``).
+1.106 ns at slow (``make speed-capture-window``).
 
 The insertion delay from each clock port to its registers, the mean arrival at all the registers of each clock as
 sign-off measures it, against 2.0's:
@@ -50,27 +51,28 @@ sign-off measures it, against 2.0's:
      - fast (1.32 V, -40 C)
      - against 2.0
    * - ``core_clk``
-     - 1.867 ns
-     - 1.194 ns
-     - 0.813 ns
-     - +60, +25 and +13 ps
+     - 1.782 ns
+     - 1.140 ns
+     - 0.776 ns
+     - -25, -29 and -24 ps
    * - ``rx_clk``
-     - 1.723 ns
-     - 1.115 ns
-     - 0.766 ns
-     - +195, +112 and +69 ps
+     - 1.532 ns
+     - 0.989 ns
+     - 0.678 ns
+     - +4, -14 and -19 ps
    * - ``axi_clk``
      - 1.790 ns
      - 1.118 ns
      - 0.761 ns
      - +46, +27 and +18 ps
 
-``core_clk`` and ``rx_clk`` miss the 50 ps that the plan allows at slow, ``rx_clk`` at every corner (the README's
-open items give the cause). A chip that balances to 2.0's delays must take these figures for 2.1; the block's own
-budgets count from them. The clock rules of 2.0 stand.
+Each clock lies within the 50 ps of 2.0's that the plan allows, at every corner, so a chip that balances to 2.0's
+delays keeps them for 2.1. The ECO took out the buffer at the ``core_clk`` port and added one at the ``rx_clk``
+tree's root (``speed_insertion_1``). The block's own budgets count from each clock's mean arrival. The clock rules
+of 2.0 stand.
 
-Workload power (eight streams at line rate, typical corner, sign-off's ``power`` in ``signoff_8``): 84.7 mW at
-125 MHz (clock network 26.3, registers 50.0, logic 5.9, SRAMs 2.5 mW) and 81.2 mW at 115 MHz, against 81.0 mW
+Workload power (eight streams at line rate, typical corner, sign-off's ``power`` in ``signoff_9``): 84.7 mW at
+125 MHz (clock network 26.2, registers 50.0, logic 5.9, SRAMs 2.5 mW) and 81.2 mW at 115 MHz, against 81.0 mW
 for 2.0. The block's own static drop is 1.66 mV (0.138%) on the worse rail.
 
 The chip generates its scan patterns anew. The chains are 2.0's in number, clock and length: chain 0 of 110

@@ -615,8 +615,11 @@ that channel. The fixes, each tried in its own trial (``speed_trial_1`` to ``spe
   channel, between the two ingress bands (``floorplan(cone_fences)``), and the west band gives 5.76 um to the
   middle band. The read multiplexers had taken both ingress bands to 68.5% after placement.
 - Each clock's mean insertion is brought to 2.0's by the ECO: the buffers at its port take the size whose timing
-  on sign-off's parasitics comes nearest to 2.0's figure at slow, and a tree that came more than 30 ps short gets
-  a buffer first. The trees of equal settings came out up to 110 ps apart from one floorplan to the next.
+  on sign-off's parasitics comes nearest to 2.0's figure at slow, or a single one comes out where that is nearer;
+  a tree that came more than 30 ps short gets a buffer first, at its root and in its root's fence, so that no new
+  wire goes untimed. The trees of equal settings came out up to 110 ps apart from one floorplan to the next. A
+  hold stage in scan shift follows the ECO's hold stage, since the moved arrivals change the crossings between
+  ``rx_clk`` and ``core_clk``, which only shift times for hold.
 - The ECO gives each frame-number synchronizer's first stage the net of ``frame_gray_q`` ahead of the hold
   buffers of its scan hop, which had brought the capture window's late edge to 1.62 to 1.83 ns at slow. It reads
   1.096 ns after the change, under the 1.39 ns of the section above.

@@ -655,3 +655,23 @@ Runs
      - 0
      - 74,533
      - 1,416,738
+   * - :doc:`speed_insertion_1`
+     - ``7375785``, working tree
+     - 2.1's ECO again on ``speed_1``'s routed database: the ``core_clk`` port buffer out, the ``rx_clk`` root buffer in its fence, a shift hold stage; every insertion within 50 ps of 2.0's
+     - +0.312 ns (sign-off)
+     - 0
+     - +0.050 ns (sign-off, shift)
+     - 7 at global route
+     - 0
+     - 74,639
+     - 1,417,712
+   * - :doc:`signoff_9`
+     - ``7375785``
+     - clean checkout beside the lock: 2.0's and 2.1's layouts, 2.1's whole sign-off at 125 and 115 MHz: SIGNOFF OPEN on the mutant bar, 29 passed in each; the trunk rule check fixed after it
+     - +0.312 ns (sign-off); +0.920 ns at 115 MHz
+     - 0
+     - +0.050 ns (sign-off, shift)
+     - 7 at global route
+     - 0
+     - 74,639
+     - 1,417,712
