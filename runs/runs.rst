@@ -675,3 +675,23 @@ Runs
      - 0
      - 74,639
      - 1,417,712
+   * - :doc:`signoff_extra_5`
+     - ``7375785``, working tree
+     - the kit's extra DRC rules on 2.1's GDS after the insertion ECO: 862 rules, no marker, 1 h 36 min
+     - as ``signoff_9``
+     - 0
+     - as ``signoff_9``
+     - as ``signoff_9``
+     - 0
+     - 74,639
+     - 1,417,712
+   * - :doc:`release_9`
+     - ``e536938``, clean clone
+     - ``make release`` on 2.1 after the insertion ECO: 30 passed, the mutant bar failed, 25 of 30 by the bench alone (mutant 8 set aside, 29 not caught at 8.0 ns)
+     - +0.312 ns (sign-off)
+     - 0
+     - +0.050 ns (sign-off, shift)
+     - 7 at global route
+     - 0
+     - 74,639
+     - 1,417,712
