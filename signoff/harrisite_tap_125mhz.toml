@@ -61,9 +61,11 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 
 # The bench's short and order runs at 115 MHz's period as well, since the same layout serves that grade. With the
-# core and receive clocks both at 8.0 ns the bench keeps one phase between them, and no run at 8.0 ns catches the
-# settings crossing's send with 'want_q & ~in_flight' stuck at 1 (control mutant 109 of run mutant_probe_2), which
-# the short run at 8.695 ns does. The bench takes the first period that it is given, so these runs keep 8.695 ns.
+# core and receive clocks both at 8.0 ns the bench keeps one phase between them, and no run at 8.0 ns catches writer
+# 7's bypass compare with a header pointer bit stuck (mutant 29) or the settings crossing's send with
+# 'want_q & ~in_flight' stuck at 1 (control mutant 109), which the short run at 8.695 ns catches. The short run at
+# seed 2 catches 29 at 8.0 ns, but sign-off's design check allows the bench no more than its twelve runs
+# (release_10). The bench takes the first period that it is given, so these runs keep 8.695 ns.
 [[extra_bench]]
 top = "harrisite_tap_tb"
 files = ["build/speed/src/model/tap_model_pkg.sv", "build/speed/src/tb/tap_scoreboard_pkg.sv", "build/speed/src/tb/harrisite_tap_tb.sv"]

@@ -77,8 +77,7 @@
       "+test=axi",
       "+test=time",
       "+test=resets",
-      "+test=framing +seed=2",
-      "+test=short +seed=2"
+      "+test=framing +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
