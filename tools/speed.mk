@@ -51,3 +51,4 @@ speed-equiv-layout: $(SPEED_SYNTH_DIR)/harrisite_tap.reference_noscan.v
 	cd $(realpath $(BUILD))/speed/eqcheck_$(SPEED_EQUIV_NAME) && $(EQUIV) --config job.yaml > run.log 2>&1 \
 	  || { tail -5 run.log; exit 1; }
 	@tail -1 $(realpath $(BUILD))/speed/eqcheck_$(SPEED_EQUIV_NAME)/run.log
+include tools/write_gate.mk
