@@ -695,3 +695,23 @@ Runs
      - 0
      - 74,639
      - 1,417,712
+   * - :doc:`mutant_probe_2`
+     - ``9c5c250`` to ``2c0d275``, working tree
+     - 2.1's mutant bar tried a third time: a bench seed that catches mutant 29 at 8.0 ns (over the twelve-run bar, taken out), the equivalence checker on mutant 8 (no answer), and an own proof that mutant 8 changes no output; still 25 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`release_10`
+     - ``db38511``, working tree
+     - ``make release`` on 2.1 with a thirteenth bench run: 29 passed; the design check failed (13 runs, at most 12) and the mutant bar (25 of 30: 29 caught, 8 not set aside)
+     - +0.312 ns (sign-off)
+     - 0
+     - +0.050 ns (sign-off, shift)
+     - 7 at global route
+     - 0
+     - 74,639
+     - 1,417,712

@@ -1,0 +1,73 @@
+mutant_probe_2: the open mutant bar of release 2.1 tried a third time
+=====================================================================
+
+The sign-off tool's notes of this session ask for every row with a 'tool:' reason to be tried again. 2.1's only
+such rows are the mutant bar at both grades (25 of 30 against 26). This run tried three things, at ``9c5c250`` and
+the commits after it: a better test for mutant 29 in the bench, the release run with that test, and a proof of the
+project's own that mutant 8 changes no output.
+
+A seed that catches mutant 29 at 8.0 ns
+---------------------------------------
+
+Mutant 29 (writer 7's bypass compare with bit 6 of the header pointer stuck at 1) was caught only by the bench's
+short run at 8.695 ns. Sign-off's compiled mutant bench of ``signoff_9`` ran the short, order, workload, framing,
+filter and enable tests with seeds 1 to 8 at 8.0 ns with ``+signoff_mutant=29`` (``seed_runs.txt``). Three runs
+failed it, the short test at seeds 2, 4 and 7 (``drain idle for 5 cycles after the record ... while another ring's
+record waited``), and the same three passed without a mutant. Sixteen runs of the short and order tests at seeds 1
+to 8 did not catch control mutant 109 at 8.0 ns.
+
+``+test=short +seed=2`` went into both design descriptions of 2.1 (``db38511``). ``make speed-bench`` passed all 13
+runs at both periods (10.4 s and 9.7 s). The mutant check alone at 125 MHz (``signoff run ... --only mutants``,
+349 s, ``ordinary_mutants.txt``) then caught 25 of 30 and 29 among them, with the design's own bench catching 25
+(83.3%, from 24): mutant 8 survived, its proof stopping at the CPU limit from a model whose first line differs from
+those of ``signoff_9`` and ``release_9``.
+
+The release run with that run (``release_10``) failed the design check, which allows no more than twelve bench
+runs, as sign-off's help on it says, and failed the mutant bar at 25 of 30 again: 29 was caught and 8 was not set aside. The run was taken out
+(``b04f26f``). A bench of twelve runs that catches 29 at 8.0 ns would have to give up one of the runs that the
+issue keeps, so none was.
+
+The equivalence checker on mutant 8
+-----------------------------------
+
+Mutant 8 inverts ``scan_en`` at the ``SCE`` pin of writer 0's write gate; ``scan_en`` is held at 0 outside scan,
+so the gate stays open. Reading the writer gives the reason why no test can see it: the gate is shut only when the
+stream is disabled and nothing is pending (no frame, request, stamp, owed drop, counter pulse, FIFO entry, start or
+hold), and in that state every register behind it would load the value it already holds. The one exception,
+``request_dead`` at 1 with ``request`` at 0, cannot be reached, since ``request_dead`` rises only while ``request``
+stays high.
+
+The equivalence checker was given the writer alone, with ``scan_en`` at 0 against 1 (``tools/write_gate.mk``). It
+gave no answer in either mode tried: in strict mode it found no relation between the registers, and in reset mode
+its own checker refused the prover's certificate (``tools/README.rst``). Neither is a pass.
+
+An own proof of mutant 8
+------------------------
+
+``make write-gate-proof`` (``2c0d275``) builds a miter of two copies of ring writer 0 in Yosys
+(``tests/mutants/write_gate_sides.sv``): ``scan_en`` at 0 on one side, at 1 on the other, every other input
+shared. The SRAM macro is cut out of both: its read data is one input that both copies share, and the pins that the
+writer drives (enable, write, address, data) are compared with the outputs. Equal pins in every cycle give equal
+contents and so equal read data, so sharing the read data is sound. The clock gate is a latch-based model that
+follows the kit's Liberty function of ``sg13g2_slgcp_1``; ``clk2fflogic`` puts it and every flop on one global
+step, with ``core_clk`` a free input. ABC's ``pdr`` proved the miter's output never rises from a start of zeros,
+under any inputs (126 s; 127 s in the make target). Since the rest of the design is the same on both sides and
+meets writer 0 only at its ports, mutant 8 changes no output of the design.
+
+``make write-gate-proof-case`` runs the same proof on a writer whose gate no longer opens for a FIFO entry alone
+(``tests/cases/write_gate_busy_without_fifo.sed``) and must end in a counterexample: pdr found one in frame 1.
+The target also fails when a port of the writer is left unconnected on either side. Both targets run among the own
+checks of ``make signoff`` and in CI.
+
+What stays open
+---------------
+
+The mutant bar stays one short at both grades in every run, and its rows in ``signoff/pending`` keep their 'tool:'
+reason, with the own proof named as the check that stands in for mutant 8. Survivors 20, 25, 27 and 28 are as
+``mutant_probe_1`` found: hidden by the specification's reset rules, by reasoning and by runs, not by a proof. No
+proof was written for them.
+
+The record's other check: the corrected line of sign-off's closing notes, that each timing view be written in a
+run of its own, was compared with ``flow/handoff_liberty.tcl``, which reads one corner a session. In ``signoff_9``'s
+views of 2.1, ``drain_first``'s clock-to-output at the first table point reads 2.446 ns at slow, 1.527 ns at typical
+and 1.020 ns at fast.
