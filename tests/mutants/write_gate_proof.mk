@@ -1,7 +1,8 @@
 # Own proof for sign-off's mutant 8 of release 2.1 (scan_en inverted at the SCE pin of ring writer 0's write gate),
 # which sign-off's own set-aside proof leaves undecided at its CPU limit: the mutant changes no output of the writer
 # and no pin of its SRAM, from a start of zeros and under any inputs, so it changes no output of the design. The
-# proof is ABC's pdr on the miter of write_gate_sides.sv; its case is a writer whose gate misses an open condition.
+# proof is ABC's pdr on the miter of the side in write_gate_sides.sv with scan_en at 0 and at 1; its case is a
+# writer whose gate misses an open condition.
 
 WRITE_GATE_DIR := $(BUILD)/write_gate_proof
 WRITE_GATE_FILES := tests/mutants/write_gate_models.sv $(SPEED_SRC)/rtl/tap_clock_gate.sv \
@@ -14,21 +15,24 @@ WRITE_GATE_CPU := 900
 YOSYS ?= yosys
 YOSYS_ABC ?= yosys-abc
 
-# Every port of the writer must be connected by name on both sides, or the miter would leave an output out
+# Every port of the writer must be connected by name in the side, or the miter would leave an output out
 WRITE_GATE_PORTS := import re, sys; \
   ports = lambda text: set(re.findall(r"^ *(?:input|output) +logic +(?:\[[^]]*\] *)?(\w+)", text, re.M)); \
   writer = ports(open(sys.argv[1]).read().split(");")[0]); \
-  sides = open(sys.argv[2]).read(); \
-  missing = [(side, port) for side in ("gated", "open") for port in sorted(writer) \
-    if "." + port + "(" not in sides.split("module writer0_" + side)[1].split("endmodule")[0]]; \
-  sys.exit("write gate proof: ERROR, ports of the writer not connected on a side: %s" % missing if missing else 0)
+  side = open(sys.argv[2]).read(); \
+  missing = [port for port in sorted(writer) if "." + port + "(" not in side]; \
+  sys.exit("write gate proof: ERROR, ports of the writer not connected in the side: %s" % missing if missing else 0)
+
+# One side of the miter: SCAN_EN, module name, writer file
+write_gate_read = read_slang --ignore-assertions --ignore-timing -G SCAN_EN=$(1) --top writer0_side \
+  $(WRITE_GATE_FILES) $(3) $(WRITE_GATE_SIDES); rename writer0_side writer0_$(2)
 
 # Miter of one writer file and pdr on it: folder, writer file. Leaves the folder's verdict file: proved,
 # counterexample or none.
 define write_gate_prove
 rm -rf $(1) && mkdir -p $(1) && \
 python3 -c '$(WRITE_GATE_PORTS)' $(2) $(WRITE_GATE_SIDES) && \
-$(YOSYS) -q -l $(1)/miter.log -p 'read_slang --ignore-assertions --ignore-timing --top writer0_gated --top writer0_open $(WRITE_GATE_FILES) $(2) $(WRITE_GATE_SIDES); script $(WRITE_GATE_SCRIPT); write_aiger -zinit $(1)/miter.aig' \
+$(YOSYS) -q -l $(1)/miter.log -p '$(call write_gate_read,0,gated,$(2)); $(call write_gate_read,1,open,$(2)); script $(WRITE_GATE_SCRIPT); write_aiger -zinit $(1)/miter.aig' \
   > /dev/null 2>&1 || { echo "write gate proof: ERROR, the miter of $(2) was not built"; tail -5 $(1)/miter.log; exit 1; }; \
 start=$$(date +%s); \
 TMPDIR=/tmp prlimit --cpu=$(WRITE_GATE_CPU) --core=0 $(YOSYS_ABC) \

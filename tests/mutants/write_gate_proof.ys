@@ -1,5 +1,6 @@
 # Proof that mutant 8 changes no output of ring writer 0, from a start of zeros and under any inputs: the miter
-# of the two sides of write_gate_sides.sv, read by the make file's read_slang line ahead of this script.
+# of the side of write_gate_sides.sv read twice by the make file ahead of this script, as writer0_gated (scan_en at
+# 0) and writer0_open (scan_en at 1).
 #
 # Each side loses its SRAM macro: the macro's data output becomes an input of the side, which the miter shares, and
 # the writer's drive of the macro's pins (enable, write, address, data; read enable is enable and not write)

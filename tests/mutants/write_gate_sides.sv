@@ -1,7 +1,10 @@
-// The two sides of the proof of tests/mutants/write_gate_proof.mk: ring writer 0 with its scan_en input at 0, as
-// the design runs it outside scan, and at 1, which is sign-off's mutant 8 (scan_en inverted at the SCE pin of the
-// write gate, the writer's only use of that input) under the same hold of scan_en at 0. Every other port is shared.
-module writer0_gated (
+// The side of the proof of tests/mutants/write_gate_proof.mk: ring writer 0 with its scan_en input tied to SCAN_EN.
+// The proof reads it twice, as writer0_gated with SCAN_EN at 0, as the design runs the writer outside scan, and as
+// writer0_open with SCAN_EN at 1, which is sign-off's mutant 8 (scan_en inverted at the SCE pin of the write gate,
+// the writer's only use of that input) under the same hold of scan_en at 0. Every other port is shared.
+module writer0_side #(
+  parameter bit SCAN_EN = 1'b0
+) (
   input logic core_clk,
   input logic core_reset_n,
   input logic test_mode,
@@ -40,80 +43,7 @@ module writer0_gated (
     .core_clk(core_clk),
     .core_reset_n(core_reset_n),
     .test_mode(test_mode),
-    .scan_en(1'b0),
-    .enable(enable),
-    .hold(hold),
-    .sof_valid(sof_valid),
-    .sof_number(sof_number),
-    .fifo_valid(fifo_valid),
-    .fifo_data(fifo_data),
-    .fifo_tag(fifo_tag),
-    .fifo_pop(fifo_pop),
-    .stamp_sec(stamp_sec),
-    .stamp_ns(stamp_ns),
-    .filt_req_valid(filt_req_valid),
-    .filt_req_window(filt_req_window),
-    .filt_req_count(filt_req_count),
-    .filt_dec_valid(filt_dec_valid),
-    .filt_dec_rule(filt_dec_rule),
-    .count_frame(count_frame),
-    .count_drop(count_drop),
-    .count_fcs(count_fcs),
-    .head_valid(head_valid),
-    .head_pending(head_pending),
-    .head_sec(head_sec),
-    .head_ns(head_ns),
-    .head_words(head_words),
-    .take(take),
-    .read_request(read_request),
-    .read_done(read_done),
-    .emit_valid(emit_valid),
-    .emit_first(emit_first),
-    .emit_last(emit_last),
-    .emit_data(emit_data)
-  );
-endmodule
-
-module writer0_open (
-  input logic core_clk,
-  input logic core_reset_n,
-  input logic test_mode,
-  input logic enable,
-  input logic hold,
-  input logic sof_valid,
-  input logic [1:0] sof_number,
-  input logic fifo_valid,
-  input logic [63:0] fifo_data,
-  input logic [11:0] fifo_tag,
-  output logic fifo_pop,
-  input logic [47:0] stamp_sec,
-  input logic [29:0] stamp_ns,
-  output logic filt_req_valid,
-  output logic [63:0] filt_req_window,
-  output logic [3:0] filt_req_count,
-  input logic filt_dec_valid,
-  input logic [3:0] filt_dec_rule,
-  output logic count_frame,
-  output logic count_drop,
-  output logic count_fcs,
-  output logic head_valid,
-  output logic head_pending,
-  output logic [47:0] head_sec,
-  output logic [29:0] head_ns,
-  output logic [7:0] head_words,
-  input logic take,
-  input logic read_request,
-  output logic read_done,
-  output logic emit_valid,
-  output logic emit_first,
-  output logic emit_last,
-  output logic [63:0] emit_data
-);
-  tap_ring_writer #(.STREAM(0)) u_writer (
-    .core_clk(core_clk),
-    .core_reset_n(core_reset_n),
-    .test_mode(test_mode),
-    .scan_en(1'b1),
+    .scan_en(SCAN_EN),
     .enable(enable),
     .hold(hold),
     .sof_valid(sof_valid),
