@@ -13,17 +13,17 @@ WRITE_GATE_EQUIV_WALL := 900
 write-gate-equiv: $(SPEED_SRC)/patched
 	@mkdir -p $(BUILD)/write_gate_proof/equiv
 	rm -rf $(WRITE_GATE_EQUIV_DIR)/in && mkdir -p $(WRITE_GATE_EQUIV_DIR)/in
-	$(SYNTH) ref --top writer0_gated $(addprefix --lib ,$(SYNTH_LIBS)) --ignore-assertions \
+	$(SYNTH) ref --top writer0_side -G SCAN_EN=0 $(addprefix --lib ,$(SYNTH_LIBS)) --ignore-assertions \
 	  -o $(WRITE_GATE_EQUIV_DIR)/in/gated.ref.v $(WRITE_GATE_EQUIV_RTL) > $(WRITE_GATE_EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -5 $(WRITE_GATE_EQUIV_DIR)/ref.log; exit 1; }
-	$(SYNTH) --top writer0_open $(addprefix --lib ,$(SYNTH_LIBS)) --threads 4 --same-polarity --ignore-assertions \
+	$(SYNTH) --top writer0_side -G SCAN_EN=1 $(addprefix --lib ,$(SYNTH_LIBS)) --threads 4 --same-polarity --ignore-assertions \
 	  -o $(WRITE_GATE_EQUIV_DIR)/in/open.v $(WRITE_GATE_EQUIV_RTL) > $(WRITE_GATE_EQUIV_DIR)/synth.log 2>&1 \
 	  || { tail -5 $(WRITE_GATE_EQUIV_DIR)/synth.log; exit 1; }
 	@printf '%s\n' "input_paths:" \
 	  "  - ['in/gated.ref.v', 'in/gated.ref.v.boxes']" \
 	  "  - ['in/open.v', 'in/gated.ref.v.boxes']" \
-	  "verilog_design1_top: 'writer0_gated'" \
-	  "verilog_design2_top: 'writer0_open'" \
+	  "verilog_design1_top: 'writer0_side'" \
+	  "verilog_design2_top: 'writer0_side'" \
 	  "liberty_files: [$(foreach lib,$(SYNTH_LIBS),'$(lib)',)]" \
 	  "golden_x: free" "coarse_cells: true" "clock: ['core_clk']" "registers: free" \
 	  "mode: reset" "reset: {core_reset_n: 0}" "reset_cycles: 2" "clock_gates: as_enables" \
