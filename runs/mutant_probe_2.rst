@@ -44,14 +44,14 @@ its own checker refused the prover's certificate (``tools/README.rst``). Neither
 An own proof of mutant 8
 ------------------------
 
-``make write-gate-proof`` (``2c0d275``) builds a miter of two copies of ring writer 0 in Yosys
-(``tests/mutants/write_gate_sides.sv``): ``scan_en`` at 0 on one side, at 1 on the other, every other input
-shared. The SRAM macro is cut out of both: its read data is one input that both copies share, and the pins that the
+``make write-gate-proof`` (``2c0d275``; from ``6733269`` one side module read twice) builds a miter of two copies
+of ring writer 0 in Yosys (``tests/mutants/write_gate_sides.sv``): ``scan_en`` at 0 on one side, at 1 on the other,
+every other input shared. The SRAM macro is cut out of both: its read data is one input that both copies share, and the pins that the
 writer drives (enable, write, address, data) are compared with the outputs. Equal pins in every cycle give equal
 contents and so equal read data, so sharing the read data is sound. The clock gate is a latch-based model that
 follows the kit's Liberty function of ``sg13g2_slgcp_1``; ``clk2fflogic`` puts it and every flop on one global
 step, with ``core_clk`` a free input. ABC's ``pdr`` proved the miter's output never rises from a start of zeros,
-under any inputs (126 s; 127 s in the make target). Since the rest of the design is the same on both sides and
+under any inputs (126 s by hand, 127 s in the make target, 110 s after ``6733269``, 106 s in CI at ``3f99870``). Since the rest of the design is the same on both sides and
 meets writer 0 only at its ports, mutant 8 changes no output of the design.
 
 ``make write-gate-proof-case`` runs the same proof on a writer whose gate no longer opens for a FIFO entry alone
