@@ -136,3 +136,53 @@ extra-bench-case: $(EXTRA_BENCH_BINARY) $(SPEED_SRC)/patched $(SPEED_DESIGN) $(E
 	grep -q "$(EXTRA_CASE_FAIL)" $$log || { echo "case $(EXTRA_CASE): ERROR, the run failed otherwise"; \
 	  grep -m 3 "^BENCH FAIL\|%Error" $$log; tail -n 3 $$log; exit 1; }; \
 	echo "case $(EXTRA_CASE): caught, $$(grep -m 1 "$(EXTRA_CASE_FAIL)" $$log | cut -c 1-150)"
+
+# The new tests in the simulator as well, four-state from its start, at both periods, and the case there: the
+# simulator reports a failed assertion through its exit status alone, so a run passes only with status 0.
+EXTRA_SIM_DIR := $(EXTRA_BENCH_DIR)/rtl_2.1/sim
+EXTRA_SIM_INCLUDES := $(patsubst -I%,+incdir+%,$(EXTRA_BENCH_INCLUDES))
+
+# The simulator's file list: list file, RTL files
+define extra_sim_list
+printf "%s\n" $(EXTRA_SIM_INCLUDES) $(TB_MODELS) $(2) $(EXTRA_BENCH_FILES) > $(1)
+endef
+
+# One run in the simulator: list file, log, plusargs. Leaves the exit status in the log's .status file.
+define extra_sim_run
+timeout $(METAL_RUN_LIMIT) $(SIM) $(SIM_FLAGS) $(SIM_THREADS_FLAG) -f $(1) $(SIM_TOP_FLAG) $(TB_TOP) $(SIM_SEED_FLAG) 1 \
+  $(3) > $(2) 2>&1; echo $$? > $(2).status
+endef
+
+# The case starts the design from zeros, as its Verilator run does: four-state, the flop that the case leaves out of
+# the reset is unknown from the start, and the bench's check of unknown AXI outputs fails it before the read test.
+EXTRA_SIM_CASE_START := $(SIM_START_ZEROS) $(SIM_START_MODULE_FLAG) harrisite_tap
+
+.PHONY: extra-bench-sim extra-bench-sim-case
+
+extra-bench-sim: $(SPEED_SRC)/patched $(SPEED_DESIGN) $(EXTRA_BENCH_TB)
+	@test -n "$(SPEED_BENCH_RTL)" || { echo "no RTL files: $(SPEED_DESIGN) is missing or lists none"; exit 1; }
+	@rm -rf $(EXTRA_SIM_DIR) && mkdir -p $(EXTRA_SIM_DIR)
+	@$(call extra_sim_list,$(EXTRA_SIM_DIR)/bench.f,$(SPEED_BENCH_RTL))
+	@echo "extra bench in the simulator, patched RTL:"; failed=""; \
+	for test in $(EXTRA_NEW_TESTS); do for period in 8 8.695; do \
+	  name=test=$$test,period_ns=$$period; log=$(EXTRA_SIM_DIR)/$$name.log; \
+	  $(call extra_sim_run,$(EXTRA_SIM_DIR)/bench.f,$$log,+test=$$test +period_ns=$$period); \
+	  if [ "$$(cat $$log.status)" = 0 ] && $(call tb_judge,$$log); then echo "  $$name pass"; \
+	  else echo "  $$name FAIL (exit $$(cat $$log.status))"; failed="$$failed $$name"; fi; \
+	done; done; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+
+extra-bench-sim-case: $(SPEED_SRC)/patched $(SPEED_DESIGN) $(EXTRA_BENCH_TB)
+	@dir=$(EXTRA_BENCH_DIR)/sim_case_$(EXTRA_CASE); rm -rf $$dir && mkdir -p $$dir && cp -r $(SPEED_SRC)/rtl $$dir/ \
+	  && sed -e '$(EXTRA_MUTANT_SED_$(EXTRA_CASE))' $(SPEED_SRC)/rtl/$(EXTRA_MUTANT_FILE_$(EXTRA_CASE)) \
+	    > $$dir/rtl/$(EXTRA_MUTANT_FILE_$(EXTRA_CASE)) || { echo "case $(EXTRA_CASE): ERROR, the copy failed"; exit 1; }; \
+	changed=$$(diff $(SPEED_SRC)/rtl/$(EXTRA_MUTANT_FILE_$(EXTRA_CASE)) $$dir/rtl/$(EXTRA_MUTANT_FILE_$(EXTRA_CASE)) | grep -c '^<'); \
+	test "$$changed" = 1 || { echo "case $(EXTRA_CASE): ERROR, the sed changed $$changed lines"; exit 1; }; \
+	$(call extra_sim_list,$$dir/bench.f,$(patsubst $(SPEED_SRC)/%,$$dir/%,$(SPEED_BENCH_RTL))); \
+	log=$$dir/case.log; \
+	$(call extra_sim_run,$$dir/bench.f,$$log,$(EXTRA_SIM_CASE_START) +test=$(EXTRA_CASE_TEST) $(EXTRA_BENCH_PERIOD)); \
+	if [ "$$(cat $$log.status)" = 0 ] && $(call tb_judge,$$log); then \
+	  echo "case $(EXTRA_CASE) in the simulator: MISSED, +test=$(EXTRA_CASE_TEST) passed on the faulty copy"; exit 1; fi; \
+	grep -q "$(EXTRA_CASE_FAIL)" $$log || { echo "case $(EXTRA_CASE) in the simulator: ERROR, the run failed otherwise"; \
+	  grep -m 3 "^BENCH FAIL\|rror" $$log; tail -n 3 $$log; exit 1; }; \
+	echo "case $(EXTRA_CASE) in the simulator: caught, $$(grep -m 1 "$(EXTRA_CASE_FAIL)" $$log | cut -c 1-150)"
