@@ -75,9 +75,8 @@ drain-latency-bad:
 
 # The project's own checks of release 2.1 beside sign-off: the patched bench at both periods and its failing case,
 # the extra bench in both simulators and the proof that mutant 8 of the draw changes no output, each with its case,
-# the stamp error
-# over the whole phase at both grades, the capture window and the load at 1PPS, the proofs of the synthesis and of
-# the final netlist, the four-state reset run, the scan shift through every chain, the floorplan's
+# the stamp error over the whole phase at both grades, the capture window and the load at 1PPS, the proofs of the
+# synthesis and of the final netlist, the four-state reset run, the scan shift through every chain, the floorplan's
 # densities, hold buffers, TopMetal2, utilization, the spare and clock-rule reports, insertion against 2.0's and
 # final timing on corner extraction at both grades, current density on the supply grid of 2.1 and 2.0, and the views
 # with their pins against 2.0's
