@@ -1,6 +1,7 @@
-# Proof that mutant 8 changes no output of ring writer 0, from a start of zeros and under any inputs: the miter
-# of the side of write_gate_sides.sv read twice by the make file ahead of this script, as writer0_gated (scan_en at
-# 0) and writer0_open (scan_en at 1).
+# Miter of two ring writers, writer0_gated and writer0_open, which the make file reads from writer_side.sv ahead
+# of this script: for mutant 8 the RTL's writer with scan_en at 0 and at 1, for mutant 28 the RTL's writer and the
+# mutated one. Its one output rises when any output of the two sides differs; pdr proves that it never does, from a
+# start of zeros and under any inputs.
 #
 # Each side loses its SRAM macro: the macro's data output becomes an input of the side, which the miter shares, and
 # the writer's drive of the macro's pins (enable, write, address, data; read enable is enable and not write)

@@ -1,9 +1,11 @@
-// The side of the proof of tests/mutants/write_gate_proof.mk: ring writer 0 with its scan_en input tied to SCAN_EN.
-// The proof reads it twice, as writer0_gated with SCAN_EN at 0, as the design runs the writer outside scan, and as
-// writer0_open with SCAN_EN at 1, which is sign-off's mutant 8 (scan_en inverted at the SCE pin of the write gate,
-// the writer's only use of that input) under the same hold of scan_en at 0. Every other port is shared.
+// The side of the writer proofs of tests/mutants/mutant_proofs.mk: a ring writer (STREAM, 0 for writer 0) with its
+// scan_en input tied to SCAN_EN. The proof of mutant 8 reads it twice, as writer0_gated with SCAN_EN at 0, as the
+// design runs the writer outside scan, and as writer0_open with SCAN_EN at 1, which is sign-off's mutant 8 (scan_en
+// inverted at the SCE pin of the write gate, the writer's only use of that input) under the same hold of scan_en at
+// 0. The proof of mutant 28 reads it with the RTL's writer and with the mutated one. Every other port is shared.
 module writer0_side #(
-  parameter bit SCAN_EN = 1'b0
+  parameter bit SCAN_EN = 1'b0,
+  parameter int STREAM = 0
 ) (
   input logic core_clk,
   input logic core_reset_n,
@@ -39,7 +41,7 @@ module writer0_side #(
   output logic emit_last,
   output logic [63:0] emit_data
 );
-  tap_ring_writer #(.STREAM(0)) u_writer (
+  tap_ring_writer #(.STREAM(STREAM)) u_writer (
     .core_clk(core_clk),
     .core_reset_n(core_reset_n),
     .test_mode(test_mode),

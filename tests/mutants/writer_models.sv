@@ -1,4 +1,4 @@
-// Models for the proof of tests/mutants/write_gate_proof.mk, written for it and read by nothing else.
+// Models for the writer proofs of tests/mutants/mutant_proofs.mk, written for them and read by nothing else.
 // The clock gate: a latch that is open while CLK is low and holds GATE or SCE, and an AND with CLK. The kit's
 // Liberty gives sg13g2_slgcp_1 as a clock-gating cell of kind latch_posedge_precontrol with GCLK = CLK * int_GATE.
 module sg13g2_slgcp_1 (

@@ -1,0 +1,123 @@
+# Own proofs for survivors of sign-off's mutant draw of release 2.1 that no test can catch, since they change no
+# output: ABC's pdr on a Yosys miter of the RTL's unit and the mutated one, from a start of zeros under any inputs.
+# - mutant 8, scan_en inverted at the SCE pin of ring writer 0's write gate, which sign-off's own set-aside proof
+#   leaves undecided at its CPU limit (make write-gate-proof): writer 0 with scan_en at 0 against 1;
+# - mutant 28, writer 4's request_dead never reset (make mutant-proof-28): the writer against the one of
+#   tests/cases/mutant_28_unreset.patch; both writer proofs leave core_clk and the reset free (writer_miter.ys);
+# - mutant 20, read_taken of the register unit never reset (make mutant-proof-20): tap_regs against the one of
+#   tests/cases/mutant_20_unreset.patch, on a model whose resets hold over at least one clock edge (regs_miter.ys).
+# Each has a case that must end in a counterexample. Mutants 25 and 27 change writer outputs, and what hides them
+# lies in the filter's timing and the length of the hold, outside one unit; they have no proof.
+
+MUTANT_PROOF_DIR := $(BUILD)/mutant_proofs
+WRITER_PROOF_FILES := tests/mutants/writer_models.sv $(SPEED_SRC)/rtl/tap_clock_gate.sv \
+  $(SPEED_SRC)/rtl/tap_sram_512x64.sv
+WRITER_SIDE := tests/mutants/writer_side.sv
+WRITE_GATE_CASE := tests/cases/write_gate_busy_without_fifo.sed
+# CPU seconds for pdr; the writer proofs took up to about two minutes (run mutant_probe_2)
+MUTANT_PROOF_CPU := 900
+# The register unit's parameter in the design
+REGS_RULES := $(shell sed -n 's/^ *localparam int RULES = \([0-9]*\);.*/\1/p' $(SPEED_SRC)/rtl/harrisite_tap.sv 2>/dev/null)
+YOSYS ?= yosys
+YOSYS_ABC ?= yosys-abc
+
+# Every port of the writer must be connected by name in the side, or the miter would leave an output out
+WRITER_PORTS := import re, sys; \
+  ports = lambda text: set(re.findall(r"^ *(?:input|output) +logic +(?:\[[^]]*\] *)?(\w+)", text, re.M)); \
+  writer = ports(open(sys.argv[1]).read().split(");")[0]); \
+  side = open(sys.argv[2]).read(); \
+  missing = [port for port in sorted(writer) if "." + port + "(" not in side]; \
+  sys.exit("mutant proof: ERROR, ports of the writer not connected in the side: %s" % missing if missing else 0)
+
+# One writer side: module name, writer file, SCAN_EN, STREAM
+writer_side_read = read_slang --ignore-assertions --ignore-timing -G SCAN_EN=$(3) -G STREAM=$(4) --top writer0_side \
+  $(WRITER_PROOF_FILES) $(2) $(WRITER_SIDE); rename writer0_side writer0_$(1)
+
+# One register unit: module name, file
+regs_read = read_slang --ignore-assertions --ignore-timing -G RULES=$(REGS_RULES) --top tap_regs $(2); \
+  rename tap_regs regs_$(1)
+
+# Miter and pdr: folder, Yosys commands that read both sides, miter script. Leaves the folder's verdict file:
+# proved, counterexample or none.
+define mutant_prove
+rm -rf $(1) && mkdir -p $(1) && \
+$(YOSYS) -q -l $(1)/miter.log -p '$(2); script $(3); write_aiger -zinit $(1)/miter.aig' > /dev/null 2>&1 \
+  || { echo "mutant proof: ERROR, the miter of $(1) was not built"; tail -5 $(1)/miter.log; exit 1; }; \
+start=$$(date +%s); \
+TMPDIR=/tmp prlimit --cpu=$(MUTANT_PROOF_CPU) --core=0 $(YOSYS_ABC) \
+  -c 'read_aiger $(1)/miter.aig; strash; scleanup; &get; &lcorr; &scl; &put; pdr' > $(1)/pdr.log 2>&1; \
+status=$$?; echo "$$(( $$(date +%s) - start )) s" > $(1)/seconds; \
+if [ $$status -eq 0 ] && grep -q "^Property proved" $(1)/pdr.log && ! grep -q "was asserted in frame" $(1)/pdr.log; then \
+  echo proved > $(1)/verdict; \
+elif [ $$status -eq 0 ] && grep -q "was asserted in frame" $(1)/pdr.log && ! grep -q "^Property proved" $(1)/pdr.log; then \
+  echo counterexample > $(1)/verdict; \
+else echo none > $(1)/verdict; fi
+endef
+
+# The verdict that a proof must reach: folder, name, message. A proof passes on proved alone.
+define mutant_expect_proof
+verdict=$$(cat $(1)/verdict); \
+case $$verdict in \
+  proved) echo "$(2): $(3) ($$(cat $(1)/seconds), $$(grep -m 1 '^Property proved' $(1)/pdr.log))";; \
+  counterexample) echo "$(2): FAIL, the mutant shows at an output: $$(grep -m 1 'was asserted' $(1)/pdr.log)"; exit 1;; \
+  *) echo "$(2): FAIL, no verdict within $(MUTANT_PROOF_CPU) s of CPU"; tail -3 $(1)/pdr.log; exit 1;; \
+esac
+endef
+
+# The verdict that a case must reach: folder, name. A case passes on a counterexample alone.
+define mutant_expect_counterexample
+verdict=$$(cat $(1)/verdict); \
+case $$verdict in \
+  counterexample) echo "$(2): failed as expected, $$(grep -m 1 'was asserted' $(1)/pdr.log)";; \
+  proved) echo "$(2): the proof passed a unit that differs at an output"; exit 1;; \
+  *) echo "$(2): no verdict, which is no failure found"; tail -3 $(1)/pdr.log; exit 1;; \
+esac
+endef
+
+# A copy of the patched RTL with a patch of tests/cases applied: folder, patch
+define mutant_copy
+rm -rf $(1) && mkdir -p $(1) && cp -r $(SPEED_SRC)/rtl $(1)/ && patch -s -p1 -d $(1) < $(2) \
+  || { echo "mutant proof: ERROR, $(2) does not apply"; exit 1; }
+endef
+
+.PHONY: mutant-proofs write-gate-proof write-gate-proof-case mutant-proof-28 mutant-proof-20 mutant-proof-20-case
+mutant-proofs: write-gate-proof write-gate-proof-case mutant-proof-28 mutant-proof-20 mutant-proof-20-case
+
+write-gate-proof: $(SPEED_SRC)/patched
+	@python3 -c '$(WRITER_PORTS)' $(SPEED_SRC)/rtl/tap_ring_writer.sv $(WRITER_SIDE)
+	@$(call mutant_prove,$(MUTANT_PROOF_DIR)/m8,$(call writer_side_read,gated,$(SPEED_SRC)/rtl/tap_ring_writer.sv,0,0); \
+	  $(call writer_side_read,open,$(SPEED_SRC)/rtl/tap_ring_writer.sv,1,0),tests/mutants/writer_miter.ys)
+	@$(call mutant_expect_proof,$(MUTANT_PROOF_DIR)/m8,write gate proof,mutant 8 changes no output of writer 0)
+
+# The case is a writer whose gate does not open for a FIFO entry alone, so that the test enable shows
+write-gate-proof-case: $(SPEED_SRC)/patched
+	@dir=$(MUTANT_PROOF_DIR)/m8_case.src; rm -rf $$dir && mkdir -p $$dir && \
+	sed -f $(WRITE_GATE_CASE) $(SPEED_SRC)/rtl/tap_ring_writer.sv > $$dir/tap_ring_writer.sv || exit 1; \
+	changed=$$(diff $(SPEED_SRC)/rtl/tap_ring_writer.sv $$dir/tap_ring_writer.sv | grep -c '^<'); \
+	test "$$changed" = 1 || { echo "write gate proof case: ERROR, the sed changed $$changed lines"; exit 1; }
+	@$(call mutant_prove,$(MUTANT_PROOF_DIR)/m8_case,$(call writer_side_read,gated,$(MUTANT_PROOF_DIR)/m8_case.src/tap_ring_writer.sv,0,0); \
+	  $(call writer_side_read,open,$(MUTANT_PROOF_DIR)/m8_case.src/tap_ring_writer.sv,1,0),tests/mutants/writer_miter.ys)
+	@$(call mutant_expect_counterexample,$(MUTANT_PROOF_DIR)/m8_case,write gate proof case)
+
+mutant-proof-28: $(SPEED_SRC)/patched
+	@python3 -c '$(WRITER_PORTS)' $(SPEED_SRC)/rtl/tap_ring_writer.sv $(WRITER_SIDE)
+	@$(call mutant_copy,$(MUTANT_PROOF_DIR)/m28.src,tests/cases/mutant_28_unreset.patch)
+	@$(call mutant_prove,$(MUTANT_PROOF_DIR)/m28,$(call writer_side_read,gated,$(SPEED_SRC)/rtl/tap_ring_writer.sv,0,4); \
+	  $(call writer_side_read,open,$(MUTANT_PROOF_DIR)/m28.src/rtl/tap_ring_writer.sv,0,4),tests/mutants/writer_miter.ys)
+	@$(call mutant_expect_proof,$(MUTANT_PROOF_DIR)/m28,mutant proof 28,request_dead without its reset changes no output of writer 4)
+
+mutant-proof-20: $(SPEED_SRC)/patched
+	@test -n "$(REGS_RULES)" || { echo "mutant proof 20: ERROR, no RULES in $(SPEED_SRC)/rtl/harrisite_tap.sv"; exit 1; }
+	@$(call mutant_copy,$(MUTANT_PROOF_DIR)/m20.src,tests/cases/mutant_20_unreset.patch)
+	@$(call mutant_prove,$(MUTANT_PROOF_DIR)/m20,$(call regs_read,gold,$(SPEED_SRC)/rtl/tap_regs.sv); \
+	  $(call regs_read,mut,$(MUTANT_PROOF_DIR)/m20.src/rtl/tap_regs.sv),tests/mutants/regs_miter.ys)
+	@$(call mutant_expect_proof,$(MUTANT_PROOF_DIR)/m20,mutant proof 20,read_taken without its reset changes no output of the register unit)
+
+# The case is read_taken kept through a reset (the reset line deleted, the register holding while in reset), which
+# the register unit's outputs do show after the reset
+mutant-proof-20-case: $(SPEED_SRC)/patched
+	@test -n "$(REGS_RULES)" || { echo "mutant proof 20 case: ERROR, no RULES in $(SPEED_SRC)/rtl/harrisite_tap.sv"; exit 1; }
+	@$(call mutant_copy,$(MUTANT_PROOF_DIR)/m20_case.src,tests/cases/mutant_20_read_taken.patch)
+	@$(call mutant_prove,$(MUTANT_PROOF_DIR)/m20_case,$(call regs_read,gold,$(SPEED_SRC)/rtl/tap_regs.sv); \
+	  $(call regs_read,mut,$(MUTANT_PROOF_DIR)/m20_case.src/rtl/tap_regs.sv),tests/mutants/regs_miter.ys)
+	@$(call mutant_expect_counterexample,$(MUTANT_PROOF_DIR)/m20_case,mutant proof 20 case)
