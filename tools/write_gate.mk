@@ -1,17 +1,17 @@
 # Release 2.1: the equivalence checker on sign-off's mutant 8 (scan_en inverted at the SCE pin of ring writer 0's
 # write gate). Golden: the reference of writer 0 with scan_en at 0; candidate: the synthesized writer with it at 1
-# (tests/mutants/write_gate_sides.sv). Both runs of this job ended without an answer (exit 2, mutant_probe_2), so
+# (tests/mutants/writer_side.sv). Both runs of this job ended without an answer (exit 2, mutant_probe_2), so
 # the proof of make write-gate-proof runs in Yosys and ABC; this target stays to repeat the attempt and is in no
 # list of checks. Only exit code 0 passes.
 
-WRITE_GATE_EQUIV_DIR = $(realpath $(BUILD))/write_gate_proof/equiv
+WRITE_GATE_EQUIV_DIR = $(realpath $(BUILD))/mutant_proofs/equiv_8
 WRITE_GATE_EQUIV_RTL = $(SPEED_SRC)/rtl/tap_clock_gate.sv $(SPEED_SRC)/rtl/tap_sram_512x64.sv \
-  $(SPEED_SRC)/rtl/tap_ring_writer.sv tests/mutants/write_gate_sides.sv
+  $(SPEED_SRC)/rtl/tap_ring_writer.sv tests/mutants/writer_side.sv
 WRITE_GATE_EQUIV_WALL := 900
 
 .PHONY: write-gate-equiv
 write-gate-equiv: $(SPEED_SRC)/patched
-	@mkdir -p $(BUILD)/write_gate_proof/equiv
+	@mkdir -p $(BUILD)/mutant_proofs/equiv_8
 	rm -rf $(WRITE_GATE_EQUIV_DIR)/in && mkdir -p $(WRITE_GATE_EQUIV_DIR)/in
 	$(SYNTH) ref --top writer0_side -G SCAN_EN=0 $(addprefix --lib ,$(SYNTH_LIBS)) --ignore-assertions \
 	  -o $(WRITE_GATE_EQUIV_DIR)/in/gated.ref.v $(WRITE_GATE_EQUIV_RTL) > $(WRITE_GATE_EQUIV_DIR)/ref.log 2>&1 \
