@@ -3,8 +3,8 @@ mutant_probe_2: the open mutant bar of release 2.1 tried a third time
 
 The sign-off tool's notes of this session ask for every row with a 'tool:' reason to be tried again. 2.1's only
 such rows are the mutant bar at both grades (25 of 30 against 26). This run tried three things, at ``9c5c250`` and
-the commits after it: a better test for mutant 29 in the bench, the release run with that test, and a proof of the
-project's own that mutant 8 changes no output.
+the commits after it: a better test for mutant 29 in the bench, the release run with that test, and proofs of the
+project's own that mutants 8, 20 and 28 change no output.
 
 A seed that catches mutant 29 at 8.0 ns
 ---------------------------------------
@@ -59,13 +59,36 @@ meets writer 0 only at its ports, mutant 8 changes no output of the design.
 The target also fails when a port of the writer is left unconnected on either side. Both targets run among the own
 checks of ``make signoff`` and in CI.
 
+Own proofs of mutants 28 and 20
+-------------------------------
+
+The same means served two of the four survivors that ``mutant_probe_1`` found hidden by the reset rules
+(``4387b20``; ``make mutant-proofs`` runs all of them). Each mutant is made as sign-off describes it, the register
+losing its reset and loading its next value at every clock edge, in reset too (``tests/cases/mutant_28_unreset.patch``,
+``mutant_20_unreset.patch``):
+
+- Mutant 28, writer 4's ``request_dead`` never reset: the writer miter of the RTL's writer against the mutated one,
+  ``core_clk`` and the reset free, proved in 73 s. A first copy by hand, with the reset line deleted so that the
+  register holds through a reset, was proved too (77 s); so was that of sign-off's form (90 s by hand).
+- Mutant 20, ``read_taken`` of the register unit never reset: a miter of two copies of ``tap_regs`` with the
+  design's four rules (``tests/mutants/regs_miter.ys``), proved in 0.2 s. The unit has one clock, and the model
+  takes one step for each of its edges, with the asynchronous reset sampled there, so each reset holds over at
+  least one edge, as the interface page gives under Resets. A reset that begins and ends between two edges is
+  outside this model. Its case, ``tests/cases/mutant_20_read_taken.patch`` (the reset line deleted, so the register
+  keeps a 1 through a reset), ends in a counterexample in frame 6, as it must: that form does show at the unit's
+  outputs after the reset.
+
 What stays open
 ---------------
 
 The mutant bar stays one short at both grades in every run, and its rows in ``signoff/pending`` keep their 'tool:'
-reason, with the own proof named as the check that stands in for mutant 8. Survivors 20, 25, 27 and 28 are as
-``mutant_probe_1`` found: hidden by the specification's reset rules, by reasoning and by runs, not by a proof. No
-proof was written for them.
+reason, with the own proofs named as the checks that stand in for mutants 8, 20 and 28: each changes no output, so
+no test can catch them, and sign-off's own proofs of them end without a verdict. Mutants 25 and 27 (writers 1 and
+5's ``request_dead`` with one input stuck at 0) change the writer's outputs when a filter decision comes after a
+hold; ``mutant_probe_1`` found that the filter's timing and the hold's length keep that from happening, by
+reasoning and by runs. They lie across units and have no proof. Counted without the three proved mutants, 25 of
+the 27 left are caught in the ordinary runs and 24 by the design's own bench alone, as a release counts (93% and
+89%); these are this record's figures, not sign-off's, which would draw other mutants in their place.
 
 The record's other check: the corrected line of sign-off's closing notes, that each timing view be written in a
 run of its own, was compared with ``flow/handoff_liberty.tcl``, which reads one corner a session. In ``signoff_9``'s
