@@ -715,3 +715,13 @@ Runs
      - 0
      - 74,639
      - 1,417,712
+   * - :doc:`signoff_10`
+     - ``fe03bc9``, working tree
+     - ``make signoff-2.0``: release 2.0's whole sign-off, SIGNOFF PASS with 30 passed, and its own checks, all passed
+     - +0.422 ns (sign-off, kit library)
+     - 0
+     - +0.054 ns (sign-off, kit library)
+     - 9 at global route
+     - 0
+     - 74,522
+     - 1,416,894
