@@ -78,6 +78,19 @@ losing its reset and loading its next value at every clock edge, in reset too (`
   keeps a 1 through a reset), ends in a counterexample in frame 6, as it must: that form does show at the unit's
   outputs after the reset.
 
+Sign-off's verdict on mutant 8 from run to run
+----------------------------------------------
+
+The mutant check of the 115 MHz configuration alone (``signoff run signoff/harrisite_tap_125mhz_at_115.toml --only
+mutants``, 18:10 to 18:14, ``at_115_mutants.txt``) passed: 26 of 30 (86.7%), with mutant 8 proved equivalent and
+drawn again, and sign-off noted that nothing failed under the pending row. Its set-aside proof of mutant 8 began
+from the model that ``release_9``'s began from and ended "Property proved" at 20.41 s of the 25 s limit. In the ten
+runs whose logs are still on this machine (``spread8_runs.txt``), all on the same RTL of 2.1, that proof began from
+one of two models: eight times from the one that stops at the limit, twice from the one that proves it. What picks
+the model was not found; the thread count, the configuration, the bench runs and the machine's load do not sort
+the ten runs. So at either grade the mutant bar can pass or fail on the same design, as that proof falls, and the
+row stays in ``signoff/pending`` with its 'tool:' reason; this run is no sign-off.
+
 What stays open
 ---------------
 
