@@ -16,8 +16,8 @@ WRITER_SIDE := tests/mutants/writer_side.sv
 WRITE_GATE_CASE := tests/cases/write_gate_busy_without_fifo.sed
 # CPU seconds for pdr; the writer proofs took up to about two minutes (run mutant_probe_2)
 MUTANT_PROOF_CPU := 900
-# The register unit's parameter in the design
-REGS_RULES := $(shell sed -n 's/^ *localparam int RULES = \([0-9]*\);.*/\1/p' $(SPEED_SRC)/rtl/harrisite_tap.sv 2>/dev/null)
+# The register unit's parameter in the design, read when a recipe runs, after the patched copy is made
+REGS_RULES = $(shell sed -n 's/^ *localparam int RULES = \([0-9]*\);.*/\1/p' $(SPEED_SRC)/rtl/harrisite_tap.sv 2>/dev/null)
 YOSYS ?= yosys
 YOSYS_ABC ?= yosys-abc
 
