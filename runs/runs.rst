@@ -725,3 +725,13 @@ Runs
      - 0
      - 74,522
      - 1,416,894
+   * - :doc:`release_11`
+     - ``c142736``, working tree
+     - ``make release-2.0``: release 2.0's release bars, SIGNOFF PASS with 30 passed; the hand-off equal to ``release_6``'s but for the SPEF files' date lines
+     - +0.422 ns (sign-off, kit library)
+     - 0
+     - +0.054 ns (sign-off, kit library)
+     - 9 at global route
+     - 0
+     - 74,522
+     - 1,416,894
