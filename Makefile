@@ -54,7 +54,7 @@ ci-signoff:
 # The flow through global placement, the equivalence of its netlist with the RTL, release 1.2's synthesis and its
 # equivalence, release 2.0's synthesis (1.3's resynthesis) and its equivalence, 2.1's synthesis at 125 MHz and its
 # equivalence, the patched benches of 2.0 and of 2.1 at both periods, the extra bench in both simulators, the proofs
-# of mutants 8, 20 and 28 of 2.1's draw with their cases, and the own checks
+# of the surviving mutants of 2.1's draw with their cases, and the own checks
 ci-checks: place check-floorplan check-floorplan-case test-cells reset-x reset-x-bad lowpower-synth lowpower-equiv \
   metal-synth-equiv metal-bench speed-synth-equiv speed-bench extra-bench extra-bench-case extra-bench-sim \
   extra-bench-sim-case mutant-proofs
@@ -74,7 +74,7 @@ drain-latency-bad:
 	@echo "drain latency check failed the late port, as it must"
 
 # The project's own checks of release 2.1 beside sign-off: the patched bench at both periods and its failing case,
-# the extra bench in both simulators and the proofs that mutants 8, 20 and 28 of the draw change no output, with
+# the extra bench in both simulators and the proofs that the surviving mutants of the draw change no output, with
 # their cases, the stamp error over the whole phase at both grades, the capture window and the load at 1PPS, the
 # proofs of the synthesis and of the final netlist, the four-state reset run, the scan shift through every chain, the
 # floorplan's densities, hold buffers, TopMetal2, utilization, the spare and clock-rule reports, insertion against

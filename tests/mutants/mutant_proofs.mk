@@ -6,8 +6,17 @@
 #   tests/cases/mutant_28_unreset.patch; both writer proofs leave core_clk and the reset free (writer_miter.ys);
 # - mutant 20, read_taken of the register unit never reset (make mutant-proof-20): tap_regs against the one of
 #   tests/cases/mutant_20_unreset.patch, on a model whose resets hold over at least one clock edge (regs_miter.ys).
-# Each has a case that must end in a counterexample. Mutants 25 and 27 change writer outputs, and what hides them
-# lies in the filter's timing and the length of the hold, outside one unit; they have no proof.
+# - mutants 25 and 27, writers 1 and 5's request_dead with one input stuck at 0 (make mutant-proof-25,
+#   mutant-proof-27): the writer against the one of tests/cases/mutant_25_writer.patch or mutant_27_writer.patch,
+#   in the environment that the design gives it: the filter's decision at the latest on the twelfth clock edge after
+#   the request, which make filter-latency-proof proves of the filter (filter_latency.sv), and a hold of at least
+#   sixteen edges, which the interface page's reset rules give (a reset of at least 200 ns through the two-flop
+#   synchronizer of the hold: 21 edges or more at 8.695 ns).
+# Each kind of proof has a case that must end in a counterexample; mutant 25's case leaves the hold free.
+DEC_WITHIN := 12
+HOLD_AT_LEAST := 16
+# The largest decision bound that the filter must miss
+FILTER_CASE_WITHIN := 10
 
 MUTANT_PROOF_DIR := $(BUILD)/mutant_proofs
 WRITER_PROOF_FILES := tests/mutants/writer_models.sv $(SPEED_SRC)/rtl/tap_clock_gate.sv \
@@ -29,9 +38,11 @@ WRITER_PORTS := import re, sys; \
   missing = [port for port in sorted(writer) if "." + port + "(" not in side]; \
   sys.exit("mutant proof: ERROR, ports of the writer not connected in the side: %s" % missing if missing else 0)
 
-# One writer side: module name, writer file, SCAN_EN, STREAM
-writer_side_read = read_slang --ignore-assertions --ignore-timing -G SCAN_EN=$(3) -G STREAM=$(4) --top writer0_side \
-  $(WRITER_PROOF_FILES) $(2) $(WRITER_SIDE); rename writer0_side writer0_$(1)
+# One writer side: module name, writer file, SCAN_EN, STREAM, and the environment's DEC_WITHIN and HOLD_AT_LEAST
+# (0 and 0 leave its inputs free)
+writer_side_read = read_slang --ignore-assertions --ignore-timing -G SCAN_EN=$(3) -G STREAM=$(4) \
+  -G DEC_WITHIN=$(or $(5),0) -G HOLD_AT_LEAST=$(or $(6),0) --top writer0_side $(WRITER_PROOF_FILES) $(2) $(WRITER_SIDE); \
+  rename writer0_side writer0_$(1)
 
 # One register unit: module name, file
 regs_read = read_slang --ignore-assertions --ignore-timing -G RULES=$(REGS_RULES) --top tap_regs $(2); \
@@ -80,8 +91,10 @@ rm -rf $(1) && mkdir -p $(1) && cp -r $(SPEED_SRC)/rtl $(1)/ && patch -s -p1 -d 
   || { echo "mutant proof: ERROR, $(2) does not apply"; exit 1; }
 endef
 
-.PHONY: mutant-proofs write-gate-proof write-gate-proof-case mutant-proof-28 mutant-proof-20 mutant-proof-20-case
-mutant-proofs: write-gate-proof write-gate-proof-case mutant-proof-28 mutant-proof-20 mutant-proof-20-case
+.PHONY: mutant-proofs write-gate-proof write-gate-proof-case mutant-proof-28 mutant-proof-20 mutant-proof-20-case \
+  mutant-proof-25 mutant-proof-25-case mutant-proof-27 filter-latency-proof filter-latency-proof-case
+mutant-proofs: write-gate-proof write-gate-proof-case mutant-proof-28 mutant-proof-20 mutant-proof-20-case \
+  filter-latency-proof filter-latency-proof-case mutant-proof-25 mutant-proof-25-case mutant-proof-27
 
 write-gate-proof: $(SPEED_SRC)/patched
 	@python3 -c '$(WRITER_PORTS)' $(SPEED_SRC)/rtl/tap_ring_writer.sv $(WRITER_SIDE)
@@ -121,3 +134,39 @@ mutant-proof-20-case: $(SPEED_SRC)/patched
 	@$(call mutant_prove,$(MUTANT_PROOF_DIR)/m20_case,$(call regs_read,gold,$(SPEED_SRC)/rtl/tap_regs.sv); \
 	  $(call regs_read,mut,$(MUTANT_PROOF_DIR)/m20_case.src/rtl/tap_regs.sv),tests/mutants/regs_miter.ys)
 	@$(call mutant_expect_counterexample,$(MUTANT_PROOF_DIR)/m20_case,mutant proof 20 case)
+
+# The filter's decision latency with all eight streams asking: model, DEC_WITHIN
+filter_latency_read = read_slang --ignore-assertions --ignore-timing -G RULES=$(REGS_RULES) -G DEC_WITHIN=$(1) \
+  --top filter_latency $(SPEED_SRC)/rtl/tap_filter.sv tests/mutants/filter_latency.sv
+
+filter-latency-proof: $(SPEED_SRC)/patched
+	@test -n "$(REGS_RULES)" || { echo "filter latency proof: ERROR, no RULES in $(SPEED_SRC)/rtl/harrisite_tap.sv"; exit 1; }
+	@$(call mutant_prove,$(MUTANT_PROOF_DIR)/filter,$(call filter_latency_read,$(DEC_WITHIN)),tests/mutants/filter_miter.ys)
+	@$(call mutant_expect_proof,$(MUTANT_PROOF_DIR)/filter,filter latency proof,every decision within $(DEC_WITHIN) clock edges of its request)
+
+# One bound below the tight one must fail
+filter-latency-proof-case: $(SPEED_SRC)/patched
+	@test -n "$(REGS_RULES)" || { echo "filter latency proof case: ERROR, no RULES in $(SPEED_SRC)/rtl/harrisite_tap.sv"; exit 1; }
+	@$(call mutant_prove,$(MUTANT_PROOF_DIR)/filter_case,$(call filter_latency_read,$(FILTER_CASE_WITHIN)),tests/mutants/filter_miter.ys)
+	@$(call mutant_expect_counterexample,$(MUTANT_PROOF_DIR)/filter_case,filter latency proof case ($(FILTER_CASE_WITHIN) edges))
+
+# A writer mutant in the design's environment: number, patch, STREAM, DEC_WITHIN, HOLD_AT_LEAST, folder name
+define writer_env_prove
+python3 -c '$(WRITER_PORTS)' $(SPEED_SRC)/rtl/tap_ring_writer.sv $(WRITER_SIDE) && \
+$(call mutant_copy,$(MUTANT_PROOF_DIR)/$(6).src,$(2)) && \
+$(call mutant_prove,$(MUTANT_PROOF_DIR)/$(6),$(call writer_side_read,gated,$(SPEED_SRC)/rtl/tap_ring_writer.sv,0,$(3),$(4),$(5)); \
+  $(call writer_side_read,open,$(MUTANT_PROOF_DIR)/$(6).src/rtl/tap_ring_writer.sv,0,$(3),$(4),$(5)),tests/mutants/writer_miter.ys)
+endef
+
+mutant-proof-25: $(SPEED_SRC)/patched
+	@$(call writer_env_prove,25,tests/cases/mutant_25_writer.patch,1,$(DEC_WITHIN),$(HOLD_AT_LEAST),m25)
+	@$(call mutant_expect_proof,$(MUTANT_PROOF_DIR)/m25,mutant proof 25,writer 1's request_dead held at 0 changes no output in the design's environment)
+
+# With the hold left free, a decision can come after the hold has ended, and mutant 25 shows
+mutant-proof-25-case: $(SPEED_SRC)/patched
+	@$(call writer_env_prove,25,tests/cases/mutant_25_writer.patch,1,$(DEC_WITHIN),0,m25_case)
+	@$(call mutant_expect_counterexample,$(MUTANT_PROOF_DIR)/m25_case,mutant proof 25 case (hold free))
+
+mutant-proof-27: $(SPEED_SRC)/patched
+	@$(call writer_env_prove,27,tests/cases/mutant_27_writer.patch,5,$(DEC_WITHIN),$(HOLD_AT_LEAST),m27)
+	@$(call mutant_expect_proof,$(MUTANT_PROOF_DIR)/m27,mutant proof 27,writer 5's request_dead held at 0 changes no output in the design's environment)

@@ -2,10 +2,21 @@
 // scan_en input tied to SCAN_EN. The proof of mutant 8 reads it twice, as writer0_gated with SCAN_EN at 0, as the
 // design runs the writer outside scan, and as writer0_open with SCAN_EN at 1, which is sign-off's mutant 8 (scan_en
 // inverted at the SCE pin of the write gate, the writer's only use of that input) under the same hold of scan_en at
-// 0. The proof of mutant 28 reads it with the RTL's writer and with the mutated one. Every other port is shared.
+// 0. The proofs of mutants 28, 25 and 27 read it with the RTL's writer and with the mutated one. Every other port is
+// shared.
+//
+// DEC_WITHIN and HOLD_AT_LEAST give the writer the environment that the design gives it, for mutants 25 and 27; at
+// 0 the inputs reach the writer as they are. With DEC_WITHIN above 0, the filter's decision reaches the writer only
+// while its request is out, and at the latest on the DEC_WITHIN-th clock edge after the request rose, as
+// tests/mutants/filter_latency.sv proves of the filter. With HOLD_AT_LEAST above 0, a hold, once up at a clock edge,
+// stays up for at least that many edges, as the interface page's reset rules give. Within those bounds the inputs
+// filt_dec_valid and hold choose the timing freely. Each side derives this from its own request output, which the
+// miter compares, so the two sides see the same environment until an output differs.
 module writer0_side #(
   parameter bit SCAN_EN = 1'b0,
-  parameter int STREAM = 0
+  parameter int STREAM = 0,
+  parameter int DEC_WITHIN = 0,
+  parameter int HOLD_AT_LEAST = 0
 ) (
   input logic core_clk,
   input logic core_reset_n,
@@ -41,13 +52,41 @@ module writer0_side #(
   output logic emit_last,
   output logic [63:0] emit_data
 );
+  logic writer_dec_valid;
+  logic writer_hold;
+
+  if (DEC_WITHIN > 0) begin : gen_decision
+    // Clock edges since the request rose without a decision
+    logic [7:0] wait_q;
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+      if (!core_reset_n) wait_q <= '0;
+      else wait_q <= (filt_req_valid && !writer_dec_valid) ? wait_q + 8'd1 : 8'd0;
+    end
+    assign writer_dec_valid = filt_req_valid & (filt_dec_valid | (wait_q >= 8'(DEC_WITHIN - 1)));
+  end else begin : gen_decision_free
+    assign writer_dec_valid = filt_dec_valid;
+  end
+
+  if (HOLD_AT_LEAST > 0) begin : gen_hold
+    // Clock edges at which the hold has been up, counted to HOLD_AT_LEAST
+    logic [7:0] up_q;
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+      if (!core_reset_n) up_q <= '0;
+      else if (!writer_hold) up_q <= '0;
+      else if (up_q < 8'(HOLD_AT_LEAST)) up_q <= up_q + 8'd1;
+    end
+    assign writer_hold = hold | ((up_q != 8'd0) & (up_q < 8'(HOLD_AT_LEAST)));
+  end else begin : gen_hold_free
+    assign writer_hold = hold;
+  end
+
   tap_ring_writer #(.STREAM(STREAM)) u_writer (
     .core_clk(core_clk),
     .core_reset_n(core_reset_n),
     .test_mode(test_mode),
     .scan_en(SCAN_EN),
     .enable(enable),
-    .hold(hold),
+    .hold(writer_hold),
     .sof_valid(sof_valid),
     .sof_number(sof_number),
     .fifo_valid(fifo_valid),
@@ -59,7 +98,7 @@ module writer0_side #(
     .filt_req_valid(filt_req_valid),
     .filt_req_window(filt_req_window),
     .filt_req_count(filt_req_count),
-    .filt_dec_valid(filt_dec_valid),
+    .filt_dec_valid(writer_dec_valid),
     .filt_dec_rule(filt_dec_rule),
     .count_frame(count_frame),
     .count_drop(count_drop),
