@@ -4,7 +4,7 @@ mutant_probe_2: the open mutant bar of release 2.1 tried a third time
 The sign-off tool's notes of this session ask for every row with a 'tool:' reason to be tried again. 2.1's only
 such rows are the mutant bar at both grades (25 of 30 against 26). This run tried three things, at ``9c5c250`` and
 the commits after it: a better test for mutant 29 in the bench, the release run with that test, and proofs of the
-project's own that mutants 8, 20 and 28 change no output.
+project's own that the five survivors change no output.
 
 A seed that catches mutant 29 at 8.0 ns
 ---------------------------------------
@@ -78,6 +78,29 @@ losing its reset and loading its next value at every clock edge, in reset too (`
   keeps a 1 through a reset), ends in a counterexample in frame 6, as it must: that form does show at the unit's
   outputs after the reset.
 
+Own proofs of mutants 25 and 27
+-------------------------------
+
+Mutants 25 and 27 (writers 1 and 5's ``request_dead`` with ``request_dead | hold``, or ``request & ~filt_dec_valid``,
+stuck at 0) keep ``request_dead`` at 0. They do change the writer's outputs when a filter decision comes after a
+hold has ended: the writer then commits a later frame with the earlier frame's decision. What keeps that from
+happening lies outside the writer, so the proofs give the writer the environment that the design gives it
+(``tests/mutants/writer_side.sv``, ``DEC_WITHIN`` and ``HOLD_AT_LEAST``):
+
+- the filter's decision comes only while the writer's request is out, and at the latest on the twelfth clock edge
+  after the request rose. ``make filter-latency-proof`` proves this of the filter with all eight streams asking,
+  each holding its request until its decision as a writer does (``tests/mutants/filter_latency.sv``; 0.2 s). The
+  tight bound is eleven edges: at ten, its case finds a counterexample in frame 18;
+- a hold, once up, stays up for at least sixteen clock edges. This rests on the interface page's Resets section
+  and was not proved: each reset is held for at least 200 ns, and the hold is the receive reset carried into the
+  ``core_clk`` domain through a two-flop synchronizer, which moves its rise and its fall by about the same edge, so
+  a hold lasts about 21 edges or more at 8.695 ns and 23 or more at 8.0 ns.
+
+In that environment the writer miter of the RTL's writer against each mutated one
+(``tests/cases/mutant_25_writer.patch``, ``mutant_27_writer.patch``) was proved by ``make mutant-proof-25`` (134 s)
+and ``mutant-proof-27`` (116 s). With the hold left free, mutant 25's case finds a counterexample in frame 7, as it must, which
+shows that the hold's length is what hides these two.
+
 Sign-off's verdict on mutant 8 from run to run
 ----------------------------------------------
 
@@ -94,16 +117,10 @@ row stays in ``signoff/pending`` with its 'tool:' reason; this run is no sign-of
 What stays open
 ---------------
 
-The mutant bar stays one short at both grades in every run, and its rows in ``signoff/pending`` keep their 'tool:'
-reason, with the own proofs named as the checks that stand in for mutants 8, 20 and 28: each changes no output, so
-no test can catch them, and sign-off's own proofs of them end without a verdict. Mutants 25 and 27 (writers 1 and
-5's ``request_dead`` with one input stuck at 0) change the writer's outputs when a filter decision comes after a
-hold; ``mutant_probe_1`` found that the filter's timing and the hold's length keep that from happening, by
-reasoning and by runs. They lie across units and have no proof. Counted without the three proved mutants, 25 of
-the 27 left are caught in the ordinary runs and 24 by the design's own bench alone, as a release counts (93% and
-89%); these are this record's figures, not sign-off's, which would draw other mutants in their place.
-
-The record's other check: the corrected line of sign-off's closing notes, that each timing view be written in a
-run of its own, was compared with ``flow/handoff_liberty.tcl``, which reads one corner a session. In ``signoff_9``'s
-views of 2.1, ``drain_first``'s clock-to-output at the first table point reads 2.446 ns at slow, 1.527 ns at typical
-and 1.020 ns at fast.
+The mutant bar stays one short at both grades in every whole sign-off, and its rows in ``signoff/pending`` keep
+their 'tool:' reason. Each of the five survivors changes no output of the design, by the project's own proofs
+(``make mutant-proofs``): mutants 8 and 28 with the clock and the reset free, mutant 20 on a model whose resets hold
+over a clock edge, and mutants 25 and 27 in the environment above, whose hold length rests on the interface page's
+reset rules and the synchronizer rather than on a proof. No bench can catch them, so with this draw no bench can
+reach 26 of 30; sign-off's own proofs, which would replace such mutants with others, end without a verdict on
+all five but for mutant 8 in two runs of ten.
