@@ -696,8 +696,8 @@ Runs
      - 74,639
      - 1,417,712
    * - :doc:`mutant_probe_2`
-     - ``9c5c250`` to ``4387b20``, working tree
-     - 2.1's mutant bar tried a third time: a bench seed that catches mutant 29 at 8.0 ns (over the twelve-run bar, taken out), the equivalence checker on mutant 8 (no answer), and own proofs that mutants 8, 20 and 28 change no output; still 25 of 30
+     - ``9c5c250`` to ``b6d1309``, working tree
+     - 2.1's mutant bar tried a third time: a bench seed that catches mutant 29 at 8.0 ns (over the twelve-run bar, taken out), the equivalence checker on mutant 8 (no answer), own proofs that the five survivors change no output, and sign-off's verdict on mutant 8 falling either way from run to run; still 25 of 30
      -
      -
      -
