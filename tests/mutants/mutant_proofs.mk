@@ -113,10 +113,7 @@ write-gate-proof-case: $(SPEED_SRC)/patched
 	@$(call mutant_expect_counterexample,$(MUTANT_PROOF_DIR)/m8_case,write gate proof case)
 
 mutant-proof-28: $(SPEED_SRC)/patched
-	@python3 -c '$(WRITER_PORTS)' $(SPEED_SRC)/rtl/tap_ring_writer.sv $(WRITER_SIDE)
-	@$(call mutant_copy,$(MUTANT_PROOF_DIR)/m28.src,tests/cases/mutant_28_unreset.patch)
-	@$(call mutant_prove,$(MUTANT_PROOF_DIR)/m28,$(call writer_side_read,gated,$(SPEED_SRC)/rtl/tap_ring_writer.sv,0,4); \
-	  $(call writer_side_read,open,$(MUTANT_PROOF_DIR)/m28.src/rtl/tap_ring_writer.sv,0,4),tests/mutants/writer_miter.ys)
+	@$(call writer_env_prove,28,tests/cases/mutant_28_unreset.patch,4,0,0,m28)
 	@$(call mutant_expect_proof,$(MUTANT_PROOF_DIR)/m28,mutant proof 28,request_dead without its reset changes no output of writer 4)
 
 mutant-proof-20: $(SPEED_SRC)/patched
@@ -150,7 +147,8 @@ filter-latency-proof-case: $(SPEED_SRC)/patched
 	@$(call mutant_prove,$(MUTANT_PROOF_DIR)/filter_case,$(call filter_latency_read,$(FILTER_CASE_WITHIN)),tests/mutants/filter_miter.ys)
 	@$(call mutant_expect_counterexample,$(MUTANT_PROOF_DIR)/filter_case,filter latency proof case ($(FILTER_CASE_WITHIN) edges))
 
-# A writer mutant in the design's environment: number, patch, STREAM, DEC_WITHIN, HOLD_AT_LEAST, folder name
+# A writer mutant against the RTL's writer: number, patch, STREAM, DEC_WITHIN, HOLD_AT_LEAST (0 and 0 leave the
+# inputs free), folder name
 define writer_env_prove
 python3 -c '$(WRITER_PORTS)' $(SPEED_SRC)/rtl/tap_ring_writer.sv $(WRITER_SIDE) && \
 $(call mutant_copy,$(MUTANT_PROOF_DIR)/$(6).src,$(2)) && \
