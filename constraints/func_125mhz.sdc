@@ -2,4 +2,5 @@
 set core_period 8.0
 set core_uncertainty 0.24
 set axi_uncertainty 0.48
+set settings_waiting 1
 source [file join [file dirname [info script]] func.sdc]

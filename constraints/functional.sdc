@@ -126,13 +126,25 @@ set_false_path -hold -from [get_cells *u_ingress${s}frame_gray_q*] -to [get_cell
 set_max_delay $rx_period -ignore_clock_latency -from [get_cells *${s}u_settings${s}request_q*] -to [get_cells *${s}u_settings${s}u_request_sync${s}stage1_q*]
 set_false_path -hold -from [get_cells *${s}u_settings${s}request_q*] -to [get_cells *${s}u_settings${s}u_request_sync${s}stage1_q*]
 
-# Settings held copy, loaded on rx_clk once the request has passed its synchronizer
-set_max_delay $rx_period -ignore_clock_latency -from [get_cells *${s}u_settings${s}held_*] -to [get_cells *${s}u_settings${s}copy_*]
-set_false_path -hold -from [get_cells *${s}u_settings${s}held_*] -to [get_cells *${s}u_settings${s}copy_*]
+# Settings held copy, loaded on rx_clk once the request has passed its synchronizer. Release 2.1 takes it into a
+# waiting stage (settings_waiting 1), the releases before it straight into the stream's copy.
+if {[info exists settings_waiting] && $settings_waiting} {
+    set held_copy [get_cells *${s}u_settings${s}staged_*]
+} else {
+    set held_copy [get_cells *${s}u_settings${s}copy_*]
+}
+set_max_delay $rx_period -ignore_clock_latency -from [get_cells *${s}u_settings${s}held_*] -to $held_copy
+set_false_path -hold -from [get_cells *${s}u_settings${s}held_*] -to $held_copy
 
 # Settings acknowledge toggle, into core_clk
 set_max_delay $rx_period -ignore_clock_latency -from [get_cells *${s}u_settings${s}acknowledge_q*] -to [get_cells *${s}u_settings${s}u_acknowledge_sync${s}stage1_q*]
 set_false_path -hold -from [get_cells *${s}u_settings${s}acknowledge_q*] -to [get_cells *${s}u_settings${s}u_acknowledge_sync${s}stage1_q*]
+
+# Settings waiting flag, into core_clk
+if {[info exists settings_waiting] && $settings_waiting} {
+    set_max_delay $rx_period -ignore_clock_latency -from [get_cells *${s}u_settings${s}waiting_q*] -to [get_cells *${s}u_settings${s}u_waiting_sync${s}stage1_q*]
+    set_false_path -hold -from [get_cells *${s}u_settings${s}waiting_q*] -to [get_cells *${s}u_settings${s}u_waiting_sync${s}stage1_q*]
+}
 
 # Bridged core reset, the asynchronous clear of each ingress's rx-side reset synchronizer
 # The synthesis of release 1.2 leaves this bound and that of the reset ports out (reset_bridge_bound 0): its clock

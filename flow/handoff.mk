@@ -23,7 +23,7 @@ HANDOFF_LAYOUT_GDS := $(HANDOFF_2_1_LAYOUT_GDS)
 # as one more SDC, with no Liberty of their own.
 HANDOFF_SDC_MODES := func func_115mhz shift
 HANDOFF_SDC_SOURCE_func := constraints/func_125mhz.sdc
-HANDOFF_SDC_SOURCE_func_115mhz := constraints/func.sdc
+HANDOFF_SDC_SOURCE_func_115mhz := constraints/func_125mhz_at_115.sdc
 HANDOFF_SDC_SOURCE_shift := constraints/shift.sdc
 HANDOFF_STAND_IN := $(foreach name,HANDOFF_2_1_ODB HANDOFF_2_1_DEF HANDOFF_2_1_LAYOUT_GDS,\
   $(if $(filter file,$(origin $(name))),,$(name)=$($(name))))

@@ -123,6 +123,7 @@ speed-final-timing:
 speed-final-timing-115:
 	$(MAKE) --no-print-directory final-corner-timing FINAL_TIMING_DEF=$(SPEED_DIR)/final.def \
 	  FINAL_TIMING_DIR=$(SPEED_DIR)/reports_115 FINAL_TIMING_SPEF_DIR=$(SPEED_DIR)/reports/final_corner_spef \
+	  FINAL_TIMING_SDC_func=constraints/func_125mhz_at_115.sdc \
 	  $(if $(wildcard $(SPEED_AT_115_SIGNOFF_RUN)/report.json),FINAL_TIMING_SIGNOFF=$(SPEED_AT_115_SIGNOFF_RUN)/report.json)
 
 # Current density on the supply grid of 2.1, and its cases on 2.1's layout and sign-off run. Release 2.0's check

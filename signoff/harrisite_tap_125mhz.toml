@@ -103,13 +103,13 @@ reason = "Gray-coded frame number of the start-of-frame event, one bit changing 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["gen_stream[*].u_ingress.u_settings.request_q", "gen_stream[*].u_ingress.u_settings.acknowledge_q"]
-reason = "request and acknowledge toggles of the settings copy"
+from = ["gen_stream[*].u_ingress.u_settings.request_q", "gen_stream[*].u_ingress.u_settings.acknowledge_q", "gen_stream[*].u_ingress.u_settings.waiting_q"]
+reason = "request and acknowledge toggles of the settings copy, and the flag of a copy that waits on the rx side"
 
 [[crossing]]
 scheme = "qualified"
 from = ["gen_stream[*].u_ingress.u_settings.held_enable_q", "gen_stream[*].u_ingress.u_settings.held_gap_q", "gen_stream[*].u_ingress.u_settings.held_offset_q"]
-reason = "settings held steady on the core side and loaded on the rx side only after the synchronized request toggle"
+reason = "settings held steady on the core side and taken on the rx side only after the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"

@@ -89,7 +89,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_125mhz_at_115.sdc"
     ]
   },
   "goal": {
