@@ -10,7 +10,7 @@ EXTRA_BENCH_INCLUDES := -I$(EXTRA_TB_DIR) -I$(SPEED_SRC)/tb
 EXTRA_BENCH_BINARY := $(EXTRA_BENCH_DIR)/rtl_2.1/verilator/$(TB_TOP)
 EXTRA_BENCH_RUNS := $(EXTRA_BENCH_DIR)/runs.txt
 EXTRA_BENCH_PERIOD := +period_ns=8
-EXTRA_NEW_TESTS := read_after_core_reset rx_reset_at_decision
+EXTRA_NEW_TESTS := read_after_core_reset rx_reset_at_decision settings_replaced core_reset_at_ports
 EXTRA_OLD_RUNS := +period_ns=8.695 +test=short,+period_ns=8.695 +test=order
 
 # Starts from random flop values, on the good RTL only
@@ -136,6 +136,49 @@ extra-bench-case: $(EXTRA_BENCH_BINARY) $(SPEED_SRC)/patched $(SPEED_DESIGN) $(E
 	grep -q "$(EXTRA_CASE_FAIL)" $$log || { echo "case $(EXTRA_CASE): ERROR, the run failed otherwise"; \
 	  grep -m 3 "^BENCH FAIL\|%Error" $$log; tail -n 3 $$log; exit 1; }; \
 	echo "case $(EXTRA_CASE): caught, $$(grep -m 1 "$(EXTRA_CASE_FAIL)" $$log | cut -c 1-150)"
+
+# Release 2.1's RTL without its mend, in a copy with the mend reversed. Each test of the mend must fail there by its
+# own check at both periods, and every failure line of the run must come from that test. A run that passes, fails
+# by another check, crashes or times out is an error of this target.
+EXTRA_MEND := eco/speed/mend.patch
+EXTRA_MEND_TESTS := settings_replaced core_reset_at_ports
+EXTRA_UNMENDED_DIR := $(EXTRA_BENCH_DIR)/unmended
+EXTRA_OWN_settings_replaced := settings replaced
+EXTRA_CAUGHT_settings_replaced := settings replaced, CONTROL, .*: the 138-byte frame of stream 2 after the long frame was not logged
+EXTRA_OWN_core_reset_at_ports := core reset at ports
+EXTRA_CAUGHT_core_reset_at_ports := core reset at ports: s_axi_[a-z]*ready changed from 1 to 0 at .* after the axi_clk edge before it
+
+# One run on the unmended copy: test, period
+define extra_unmended_run
+name=test=$(1),period_ns=$(2); log=$(EXTRA_UNMENDED_DIR)/$$name.log; \
+timeout $(METAL_RUN_LIMIT) $(EXTRA_UNMENDED_DIR)/verilator/$(TB_TOP) +test=$(1) +period_ns=$(2) > $$log 2>&1 < /dev/null; \
+status=$$?; \
+if [ $$status -eq 0 ] && $(call tb_judge,$$log); then \
+  echo "  $$name: MISSED, the test passed without the mend"; errors="$$errors $$name"; \
+elif grep -q "^BENCH FAIL watchdog" $$log || ! grep -q "^BENCH FAIL [0-9]* failures in test $(1)$$" $$log; then \
+  echo "  $$name: ERROR, the run crashed or timed out (exit $$status)"; tail -n 3 $$log; errors="$$errors $$name"; \
+elif grep "^BENCH FAIL [0-9.]* ns: " $$log | grep -v -q "^BENCH FAIL [0-9.]* ns: $(EXTRA_OWN_$(1))"; then \
+  echo "  $$name: ERROR, the run failed by other checks than those of the test"; \
+  grep "^BENCH FAIL [0-9.]* ns: " $$log | grep -v -m 3 "^BENCH FAIL [0-9.]* ns: $(EXTRA_OWN_$(1))"; errors="$$errors $$name"; \
+elif ! grep -q "^BENCH FAIL [0-9.]* ns: $(EXTRA_CAUGHT_$(1))" $$log; then \
+  echo "  $$name: ERROR, the run failed, but not by the check of the fault"; grep -m 3 "^BENCH FAIL" $$log; \
+  errors="$$errors $$name"; \
+else \
+  echo "  $$name: caught, $$(grep -c "^BENCH FAIL [0-9.]* ns: " $$log) failure lines, first of the fault: \
+$$(grep -m 1 "^BENCH FAIL [0-9.]* ns: $(EXTRA_CAUGHT_$(1))" $$log | cut -c 1-170)"; \
+fi
+endef
+
+.PHONY: extra-bench-unmended
+
+extra-bench-unmended: $(SPEED_SRC)/patched $(SPEED_DESIGN) $(EXTRA_BENCH_TB) $(EXTRA_MEND)
+	@rm -rf $(EXTRA_UNMENDED_DIR) && mkdir -p $(EXTRA_UNMENDED_DIR) && cp -r $(SPEED_SRC)/rtl $(EXTRA_UNMENDED_DIR)/ \
+	  && patch -R -s -p1 -d $(EXTRA_UNMENDED_DIR) --no-backup-if-mismatch < $(EXTRA_MEND) \
+	  || { echo "unmended: ERROR, $(EXTRA_MEND) does not reverse on $(SPEED_SRC)/rtl"; exit 1; }
+	@$(call extra_bench_build,$(EXTRA_UNMENDED_DIR),$(patsubst $(SPEED_SRC)/%,$(EXTRA_UNMENDED_DIR)/%,$(SPEED_BENCH_RTL)))
+	@echo "extra bench, 2.1's RTL without the mend:"; errors=""; \
+	$(foreach test,$(EXTRA_MEND_TESTS),$(foreach period,8 8.695,$(call extra_unmended_run,$(test),$(period)); )) \
+	test -z "$$errors" || { echo "unmended: ERROR in$$errors"; exit 1; }
 
 # The new tests in the simulator as well, four-state from its start, at both periods, and the case there: the
 # simulator reports a failed assertion through its exit status alone, so a run passes only with status 0.

@@ -4,6 +4,8 @@ task run_extra_test();
   case (test_name)
     "read_after_core_reset": test_read_after_core_reset();
     "rx_reset_at_decision": test_rx_reset_at_decision();
+    "settings_replaced": test_settings_replaced();
+    "core_reset_at_ports": test_core_reset_at_ports();
     default: run_test();
   endcase
 endtask
@@ -78,7 +80,7 @@ task test_read_after_core_reset();
       default: begin
         where = $sformatf("after a core reset during a read, the read toggle at %0d", toggle);
         read_cut_by_core_reset(round, offset_value);
-        reads_since_reset = (axi_read_time > core_reset_fall) ? 1 : 0;
+        reads_since_reset = (axi_read_time > history.core_release[$]) ? 1 : 0;
       end
     endcase
     read_sequence(where, offset_value + 32'h10, $realtime + accept_limit);
@@ -90,7 +92,8 @@ task test_read_after_core_reset();
   settle("read after core reset");
 endtask
 
-// A read accepted before the core reset is answered SLVERR with zero, unless its response was already valid
+// A read accepted before the core reset is answered SLVERR with zero, unless its response was already valid, and
+// so is one that the ready still takes after the fall
 task read_cut_by_core_reset(int k, int offset_value);
   bit [1:0] write_response, read_response;
   bit [31:0] read_data;
@@ -115,6 +118,10 @@ task read_cut_by_core_reset(int k, int offset_value);
     if (!answered && (read_response !== 2'b10 || read_data !== 0))
       fail($sformatf("read cut by core reset, phase %0d: answered %02b with %08h, expected SLVERR with 0", k,
                      read_response, read_data));
+  end else if (axi_read_time < history.core_release[$]) begin
+    if (read_response !== 2'b10 || read_data !== 0)
+      fail($sformatf("read cut by core reset, phase %0d: accepted after the fall, answered %02b with %08h, expected SLVERR with 0",
+                     k, read_response, read_data));
   end else if (read_response !== 2'b00 || read_data !== 32'd12) begin
     fail($sformatf("read cut by core reset, phase %0d: accepted after the reset, answered %02b with %08h", k,
                    read_response, read_data));
@@ -156,4 +163,492 @@ task test_rx_reset_at_decision();
     for (int s = 0; s < STREAMS; s++) if (cut[s].outcome == OUT_DELIVERED) delivered++;
     note($sformatf("rx reset %0.1f ns after the last byte: %0d of 8 frames delivered", delay, delivered));
   end
+endtask
+
+// Settings copies replaced inside a frame
+localparam int NEWER_LATER = 0;
+localparam int NEWER_NEAR_END = 1;
+localparam int NEWER_AT_ONCE = 2;
+
+function string newer_name(int timing);
+  string name = "straight after the first";
+  if (timing == NEWER_LATER) name = "2.1 us after the first";
+  if (timing == NEWER_NEAR_END) name = "about 1 us before the long frame ends";
+  return name;
+endfunction
+
+int status_reads_busy = 0;
+
+// STATUS busy inside the long frame
+task status_busy_until(string where, real stop, real written, real frame_end, ref int checked);
+  bit [31:0] status;
+  while ($realtime + 300.0 < stop) begin
+    reg_read(12'h00C, status);
+    if (axi_read_time < written || axi_read_response_time > frame_end) continue;
+    checked++;
+    if (!status[0])
+      fail($sformatf("%s: STATUS bit 0 read 0 at %0.3f ns, after the write answered at %0.3f ns and before the long frame ended at %0.3f ns",
+                     where, axi_read_time, written, frame_end));
+  end
+endtask
+
+// A long frame of stream s with two writes of one settings register inside it, the first 1.1 us into the frame,
+// and the next frame idle cycles after its last byte. Both frames are resolved when the task returns.
+task replaced_in_frame(string where, int s, int long_length, int idle, tap_wire_item next, bit [11:0] address,
+                       bit [31:0] first_value, bit [31:0] newer_value, int timing, output tap_frame long_frame,
+                       output tap_frame next_frame);
+  tap_wire_item item = make_frame(s, long_length);
+  int gap = mirror[12'h020 + 4 * s][7:0];
+  int first_index = history.frames[s].size();
+  int checked = 0;
+  real t_start, t_end, newer_at, written;
+  bit [31:0] status, frames_before, drops_before, frames_after, drops_after;
+  long_frame = null;
+  next_frame = null;
+  reg_read(12'h300 + 4 * s, frames_before);
+  reg_read(12'h320 + 4 * s, drops_before);
+  item.gap_after = idle;
+  send(s, item);
+  send(s, next);
+  while (!rx_model[s].in_frame) @(posedge rx_clk);
+  t_start = rx_model[s].current.t_start;
+  t_end = t_start + real'(long_length + gap) * RX_PERIOD_NS;
+
+  // first and newer write
+  wait_until(t_start + 1100.0);
+  reg_write(address, first_value);
+  written = axi_write_response_time;
+  case (timing)
+    NEWER_LATER: newer_at = axi_write_time + 2100.0;
+    NEWER_NEAR_END: newer_at = t_end - 1110.0;
+    NEWER_AT_ONCE: newer_at = $realtime;
+  endcase
+  status_busy_until(where, newer_at, written, t_end, checked);
+  wait_until(newer_at);
+  reg_write(address, newer_value);
+  if (timing == NEWER_NEAR_END && (axi_write_time > t_end - 1000.0 || axi_write_time < t_end - 1250.0))
+    fail($sformatf("bench: %s: the newer write was accepted %0.1f ns before the long frame ended", where,
+                   t_end - axi_write_time));
+  if (axi_write_response_time > t_end - 500.0)
+    fail($sformatf("bench: %s: the newer write was answered only %0.1f ns before the long frame ended", where,
+                   t_end - axi_write_response_time));
+  status_busy_until(where, t_end, written, t_end, checked);
+  if (checked < 3) fail($sformatf("bench: %s: only %0d STATUS reads fell inside the long frame", where, checked));
+  status_reads_busy += checked;
+
+  // The stream loads the newer copy where the long frame ends, so STATUS clears while the next frame runs.
+  wait_until(t_end);
+  do begin
+    reg_read(12'h00C, status);
+    if (status[0] && axi_read_time > t_end + COPY_NS) begin
+      fail($sformatf("%s: STATUS bit 0 still set %0.1f ns after the long frame ended", where, axi_read_time - t_end));
+      break;
+    end
+  end while (status[0]);
+
+  settle(where);
+  if (history.frames[s].size() < first_index + 2 || history.frames[s][first_index].bytes.size() != long_length ||
+      history.frames[s][first_index + 1].bytes.size() != next.bytes.size()) begin
+    fail($sformatf("bench: %s: the frames of stream %0d did not form as sent", where, s));
+    return;
+  end
+  long_frame = history.frames[s][first_index];
+  next_frame = history.frames[s][first_index + 1];
+  if (long_frame.t_end < t_end - 0.5 || long_frame.t_end > t_end + 0.5)
+    fail($sformatf("bench: %s: %s did not end %0d cycles after its last byte", where, long_frame.describe(), gap + 1));
+  if (long_frame.outcome != OUT_DELIVERED)
+    fail($sformatf("%s: the %0d-byte frame of stream %0d was not logged (%s)", where, long_length, s,
+                   long_frame.outcome.name()));
+  reg_read(12'h300 + 4 * s, frames_after);
+  reg_read(12'h320 + 4 * s, drops_after);
+  if (frames_after - frames_before != 2 || drops_after != drops_before)
+    fail($sformatf("%s: FRAMES%0d rose by %0d and DROPS%0d by %0d over the two frames, expected 2 and 0", where, s,
+                   frames_after - frames_before, s, drops_after - drops_before));
+endtask
+
+// CONTROL 0xFB, then 0xFF, inside a frame of stream 2
+task replaced_enable(int timing);
+  string where = $sformatf("settings replaced, CONTROL, newer write %s", newer_name(timing));
+  tap_wire_item next = make_frame(2, 138);
+  tap_frame long_frame, next_frame;
+  reg_write(12'h028, 16);
+  set_enables(8'hFF);
+  wait_settings();
+  replaced_in_frame(where, 2, 1161, 20, next, 12'h004, 32'hFB, 32'hFF, timing, long_frame, next_frame);
+  if (next_frame != null && next_frame.outcome != OUT_DELIVERED)
+    fail($sformatf("%s: the 138-byte frame of stream 2 after the long frame was not logged (%s)", where,
+                   next_frame.outcome.name()));
+endtask
+
+// FILTER_OFFSET 20, then 30, inside a frame. The next frame matches rule 0 in its bytes 20 to 27 alone, so only
+// the newest offset gives it rule 15, and offset 0 from before the writes gives 15 as well.
+task replaced_offset(int k);
+  int s = k % 4;
+  int idle = 10 + k % 6;
+  int timing = k % 3;
+  bit [63:0] value = {random.word32(), random.word32()};
+  string where = $sformatf("settings replaced, FILTER_OFFSET on stream %0d with %0d idle cycles, newer write %s", s,
+                           idle, newer_name(timing));
+  tap_wire_item next = make_frame(s, random.range(64, 200));
+  tap_frame long_frame, next_frame;
+  tap_rules rules;
+  set_rule(0, value, '1, 1);
+  reg_write(12'h020 + 4 * s, 8);
+  reg_write(12'h008, 0);
+  wait_settings();
+  plant_window(next, 20, value, '1);
+  rules = history.rules_now();
+  if (rules.decide(next.bytes, 20) != 0 || rules.decide(next.bytes, 30) != 15 || rules.decide(next.bytes, 0) != 15)
+    fail($sformatf("bench: %s: the next frame does not match rule 0 at offset 20 alone", where));
+  replaced_in_frame(where, s, random.range(1000, 1400), idle, next, 12'h008, 20, 30, timing, long_frame, next_frame);
+  if (next_frame == null) return;
+  if (next_frame.outcome != OUT_DELIVERED)
+    fail($sformatf("%s: %s after the long frame was not logged (%s)", where, next_frame.describe(),
+                   next_frame.outcome.name()));
+  else if (next_frame.rule_dut != 15)
+    fail($sformatf("%s: %s after the long frame carries rule %0d, expected 15 from FILTER_OFFSET 30", where,
+                   next_frame.describe(), next_frame.rule_dut));
+endtask
+
+task test_settings_replaced();
+  watchdog_ns = 800000.0;
+  if (period_ns < 8.3) begin
+    reg_write(12'h220, 8);
+    reg_write(12'h224, 0);
+  end
+  for (int timing = 0; timing < 3; timing++) replaced_enable(timing);
+  reg_write(12'h028, 8);
+  for (int k = 0; k < 6; k++) replaced_offset(k);
+  set_rule(0, 64'h0, 64'h0, 0);
+  reg_write(12'h008, 12);
+  wait_settings();
+  for (int s = 0; s < STREAMS; s++) send(s, make_frame(s, 64));
+  settle("settings replaced");
+  note($sformatf("settings replaced: 9 long frames with two writes each, %0d STATUS reads inside them",
+                 status_reads_busy));
+endtask
+
+// Outputs at the pins under resets
+localparam real WIRE_NS = 2.0;
+localparam int RESPONSE_EDGES = 64;
+
+bit watch_ports = 0;
+int port_changes = 0;
+
+// last edge of its clock
+function real edge_before(bit axi);
+  return core_edge_time((axi && n_core % 2 == 0) ? n_core - 1 : n_core);
+endfunction
+
+function void port_change(string name, logic [63:0] old_value, logic [63:0] new_value, bit axi);
+  string clock = "core_clk";
+  real since;
+  if (axi) clock = "axi_clk";
+  if (old_value === new_value) return;
+  port_changes++;
+  since = $realtime - edge_before(axi);
+  if (since > 0.0005 || since < -0.0005)
+    fail($sformatf("core reset at ports: %s changed from %0h to %0h at %0.3f ns, %0.3f ns after the %s edge before it",
+                   name, old_value, new_value, $realtime, since, clock));
+endfunction
+
+// axi_rst_n clears the slave at once, so its outputs are left out while it is low.
+task watch_axi_port();
+  logic [40:0] last = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_bresp, s_axi_rvalid,
+                       s_axi_rresp, s_axi_rdata};
+  forever begin
+    logic [40:0] now;
+    @(s_axi_awready or s_axi_wready or s_axi_arready or s_axi_bvalid or s_axi_bresp or s_axi_rvalid or s_axi_rresp or
+      s_axi_rdata);
+    now = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp,
+           s_axi_rdata};
+    if (watch_ports && axi_rst_n === 1'b1) begin
+      port_change("s_axi_awready", 64'(last[40]), 64'(now[40]), 1);
+      port_change("s_axi_wready", 64'(last[39]), 64'(now[39]), 1);
+      port_change("s_axi_arready", 64'(last[38]), 64'(now[38]), 1);
+      port_change("s_axi_bvalid", 64'(last[37]), 64'(now[37]), 1);
+      port_change("s_axi_bresp", 64'(last[36:35]), 64'(now[36:35]), 1);
+      port_change("s_axi_rvalid", 64'(last[34]), 64'(now[34]), 1);
+      port_change("s_axi_rresp", 64'(last[33:32]), 64'(now[33:32]), 1);
+      port_change("s_axi_rdata", 64'(last[31:0]), 64'(now[31:0]), 1);
+    end
+    last = now;
+  end
+endtask
+
+task watch_drain_port();
+  logic [66:0] last = {drain_valid, drain_first, drain_last, drain_data};
+  forever begin
+    logic [66:0] now;
+    @(drain_valid or drain_first or drain_last or drain_data);
+    now = {drain_valid, drain_first, drain_last, drain_data};
+    if (watch_ports) begin
+      port_change("drain_valid", 64'(last[66]), 64'(now[66]), 0);
+      port_change("drain_first", 64'(last[65]), 64'(now[65]), 0);
+      port_change("drain_last", 64'(last[64]), 64'(now[64]), 0);
+      port_change("drain_data", last[63:0], now[63:0], 0);
+    end
+    last = now;
+  end
+endtask
+
+// Master behind a wire
+// The master sees the slave's outputs through WIRE_NS of wire, so at each axi_clk edge it acts on their values
+// WIRE_NS before the edge. Each handshake that it sees must get exactly one response.
+bit wire_taken[2];
+real wire_taken_time[2];
+longint wire_taken_edge[2];
+bit wire_answered[2];
+bit [1:0] wire_response[2];
+real wire_response_time[2];
+bit [31:0] wire_read_data;
+
+task wire_access(bit do_write, bit [11:0] write_address, bit [31:0] write_data, bit do_read, bit [11:0] read_address,
+                 longint offer_edge, string where);
+  string names[2] = '{"write", "read"};
+  bit pending[2];
+  real drive = 0.3 * period_ns;
+  int tail = 0;
+  pending[0] = do_write;
+  pending[1] = do_read;
+  while (axi_busy || axi_requests.size() > 0) @(posedge axi_clk);
+  axi_busy = 1;
+  for (int c = 0; c < 2; c++) begin
+    wire_taken[c] = 0;
+    wire_answered[c] = 0;
+    wire_response[c] = 2'bxx;
+  end
+  wire_read_data = 0;
+  wait_until(core_edge_time(offer_edge) + drive);
+  if (do_write) begin
+    s_axi_awaddr = write_address;
+    s_axi_wdata = write_data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+  end
+  if (do_read) begin
+    s_axi_araddr = read_address;
+    s_axi_arvalid = 1;
+  end
+
+  for (longint n = offer_edge + 2; tail < 8; n += 2) begin
+    bit ready_seen[2];
+    bit valid_seen[2];
+    bit [1:0] response_seen[2];
+    bit [31:0] data_seen;
+    wait_until(core_edge_time(n) - WIRE_NS);
+    ready_seen[0] = s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+    ready_seen[1] = s_axi_arready === 1'b1;
+    valid_seen[0] = s_axi_bvalid === 1'b1;
+    valid_seen[1] = s_axi_rvalid === 1'b1;
+    response_seen[0] = s_axi_bresp;
+    response_seen[1] = s_axi_rresp;
+    data_seen = s_axi_rdata;
+    wait_until(core_edge_time(n) + drive);
+
+    for (int c = 0; c < 2; c++) begin
+      if (!pending[c]) continue;
+      if (!wire_taken[c]) begin
+        if (ready_seen[c]) begin
+          wire_taken[c] = 1;
+          wire_taken_time[c] = core_edge_time(n);
+          wire_taken_edge[c] = n;
+          if (c == 0) begin
+            s_axi_awvalid = 0;
+            s_axi_wvalid = 0;
+          end else begin
+            s_axi_arvalid = 0;
+          end
+        end else if (n - offer_edge > 2 * axi_hang_limit) begin
+          fail($sformatf("%s: %s gets no handshake", where, names[c]));
+          if (c == 0) begin
+            s_axi_awvalid = 0;
+            s_axi_wvalid = 0;
+          end else begin
+            s_axi_arvalid = 0;
+          end
+          pending[c] = 0;
+        end
+      end else if (valid_seen[c]) begin
+        if (wire_answered[c]) begin
+          fail($sformatf("%s: a second %s response at %0.3f ns", where, names[c], core_edge_time(n)));
+        end else begin
+          wire_answered[c] = 1;
+          wire_response[c] = response_seen[c];
+          wire_response_time[c] = core_edge_time(n);
+          if (c == 1) wire_read_data = data_seen;
+        end
+      end else if (!wire_answered[c] && n - wire_taken_edge[c] > 2 * RESPONSE_EDGES) begin
+        fail($sformatf("%s: the %s handshake that the master saw at %0.3f ns was never answered", where, names[c],
+                       wire_taken_time[c]));
+        pending[c] = 0;
+      end
+    end
+    if ((!pending[0] || wire_answered[0]) && (!pending[1] || wire_answered[1])) tail++;
+  end
+  axi_busy = 0;
+endtask
+
+// records held back by drain_ready
+task drain_backlog();
+  ready_mode = READY_LOW;
+  for (int s = 0; s < 4; s++) send(s, make_frame(s, random.range(200, 400)));
+  while (streams_busy()) rx_cycles(4);
+  wait_until($realtime + COMMIT_NS);
+endtask
+
+// One access with core_rst_n (which 0), rx_rst_n (1) or both (3, rx_rst_n skew ns later) falling before_edge ns
+// before the edge at which an idle slave takes it, or after it when negative, while the drain port is busy
+int resets_ready_high = 0;
+int moving_at_fall = 0;
+int taken_late = 0;
+
+task reset_at_access(int which, real before_edge, int channels, real skew, int ready);
+  bit has_core = which != 1;
+  bit do_write = channels != 1;
+  bit do_read = channels != 0;
+  bit [31:0] offset_value = 32'h100 + random.below(256);
+  bit [31:0] control_before = mirror[12'h004];
+  string names[2] = '{"write", "read"};
+  string resets[4] = '{"core_rst_n", "rx_rst_n", "", "core_rst_n and rx_rst_n"};
+  string accesses[3] = '{"write", "read", "write and read"};
+  string side = "before";
+  string drain = "";
+  string where;
+  longint offer;
+  real fall, release_time;
+  bit [31:0] data;
+  if (before_edge < 0.0) side = "after";
+  if (ready == READY_RANDOM) drain = ", drain_ready at random";
+  where = $sformatf("core reset at ports, %s %0.1f ns %s the accept edge, %s%s", resets[which],
+                    (before_edge < 0.0) ? -before_edge : before_edge, side, accesses[channels], drain);
+  drain_backlog();
+  ready_mode = ready;
+  ready_percent = 50;
+
+  // accept edge and fall
+  offer = axi_edge_after($realtime + 6.0 * period_ns + before_edge);
+  fall = core_edge_time(offer + 4) - before_edge;
+  while (clear_of_edges(fall) != fall) begin
+    offer += 2;
+    fall = core_edge_time(offer + 4) - before_edge;
+  end
+  fork
+    wire_access(do_write, 12'h008, offset_value, do_read, 12'h004, offer, where);
+    begin
+      wait_until(fall);
+      if (ready == READY_ALWAYS) begin
+        resets_ready_high++;
+        if (drain_valid === 1'b1 && drain_ready === 1'b1) moving_at_fall++;
+      end
+      case (which)
+        0: reset_pin(0, RESET_NS);
+        1: reset_pin(1, RESET_NS);
+        default: reset_group(1, 1, 0, RESET_NS, skew);
+      endcase
+    end
+  join
+  ready_mode = READY_ALWAYS;
+  release_time = has_core ? history.core_release[$] : 0.0;
+
+  for (int c = 0; c < 2; c++) begin
+    real taken;
+    bit okay, landed;
+    bit [31:0] expected_data;
+    if (!(c ? do_read : do_write) || !wire_taken[c] || !wire_answered[c]) continue;
+    taken = wire_taken_time[c];
+    note($sformatf("%s: %s taken %0.3f ns after the reset fell, answered %02b", where, names[c], taken - fall,
+                   wire_response[c]));
+    landed = !has_core || taken > release_time;
+    if (landed) begin
+      okay = 1;
+      expected_data = mirror[12'h004];
+    end else if (taken < fall) begin
+      okay = wire_response_time[c] < fall || (c ? rvalid_at_core_reset : bvalid_at_core_reset);
+      expected_data = okay ? control_before : 0;
+    end else begin
+      okay = 0;
+      expected_data = 0;
+      taken_late++;
+    end
+    if (wire_response[c] !== (okay ? 2'b00 : 2'b10) || (c == 1 && wire_read_data !== expected_data)) begin
+      string answer = $sformatf("%02b", wire_response[c]);
+      string expected = "SLVERR";
+      if (okay) expected = "OKAY";
+      if (c == 1) begin
+        answer = $sformatf("%s with %08h", answer, wire_read_data);
+        expected = $sformatf("%s with %08h", expected, expected_data);
+      end
+      fail($sformatf("%s: %s taken at %0.3f ns, %0.3f ns after the reset fell, answered %s, expected %s", where,
+                     names[c], taken, taken - fall, answer, expected));
+    end
+    if (c == 0 && landed) begin
+      axi_write_time = taken;
+      apply_write(12'h008, offset_value, 4'hF);
+    end
+  end
+  if (writes_open != 0 || reads_open != 0)
+    fail($sformatf("%s: the slave took a transfer that got no response", where));
+
+  // registers after the reset
+  axi_cycles(4);
+  reg_read(12'h008, data);
+  if (data !== mirror[12'h008])
+    fail($sformatf("%s: FILTER_OFFSET reads %03h, expected %03h", where, data, mirror[12'h008]));
+  reg_read(12'h004, data);
+  if (data !== mirror[12'h004])
+    fail($sformatf("%s: CONTROL reads %02h, expected %02h", where, data, mirror[12'h004]));
+  set_enables(8'hFF);
+  wait_settings();
+endtask
+
+// Before the accept edge, the fall comes up to four axi_clk cycles early, so the ready for the transfer would be
+// driven by the first to the fourth edge after the fall. The slave may still raise it up to the third and must not
+// at the fourth. After the accept edge, the fall meets the response on its way.
+task test_core_reset_at_ports();
+  real axi_period = 2.0 * period_ns;
+  real offsets[15] = '{1.0, 3.0, 0.6, 5.0, 7.3, axi_period + 1.0, axi_period + 3.0, 2.0 * axi_period + 1.0,
+                       3.0 * axi_period + 1.0, 4.0 * axi_period + 1.0, -5.0, -axi_period - 5.0,
+                       -2.0 * axi_period - 5.0, -3.0 * axi_period - 5.0, -4.0 * axi_period - 5.0};
+  int resets = 0;
+  watchdog_ns = 2500000.0;
+  fork
+    watch_axi_port();
+    watch_drain_port();
+  join_none
+  watch_ports = 1;
+  set_enables(8'hFF);
+  wait_settings();
+
+  // core_rst_n alone
+  foreach (offsets[i])
+    for (int channels = 0; channels < 3; channels++) begin
+      reset_at_access(0, offsets[i], channels, 0.0, READY_ALWAYS);
+      resets++;
+    end
+  for (int k = 0; k < 8; k++) begin
+    reset_at_access(0, offsets[k], k % 3, 0.0, READY_RANDOM);
+    resets++;
+  end
+
+  // rx_rst_n alone and with core_rst_n
+  for (int k = 0; k < 6; k++) begin
+    reset_at_access(1, offsets[k], k % 3, 0.0, READY_ALWAYS);
+    resets++;
+  end
+  for (int k = 0; k < 3; k++) begin
+    reset_at_access(3, offsets[k], 2, 1.3 + 2.9 * real'(k), READY_ALWAYS);
+    resets++;
+  end
+
+  note($sformatf("core reset at ports: %0d resets, the drain moving at %0d of the %0d with drain_ready high, %0d transfers taken after core_rst_n fell, %0d output changes checked",
+                 resets, moving_at_fall, resets_ready_high, taken_late, port_changes));
+  if (2 * moving_at_fall < resets_ready_high)
+    fail($sformatf("bench: core reset at ports: the drain moved at only %0d of %0d resets with drain_ready high",
+                   moving_at_fall, resets_ready_high));
+  if (taken_late == 0) fail("bench: core reset at ports: no transfer was taken after core_rst_n fell");
+  for (int s = 0; s < STREAMS; s++) send(s, make_frame(s, 64));
+  settle("core reset at ports");
+  watch_ports = 0;
 endtask
