@@ -412,11 +412,20 @@ other domains that it holds, and the receive side of a stream waits for both its
    * - ``rx_rst_n``
      - the receive side of every stream; a frame in progress is dropped and counted
    * - ``axi_rst_n``
-     - the AXI4-Lite slave only; a transaction under way gets no response
+     - the AXI4-Lite slave only, clearing its outputs at once. It is the reset of the AXI interface, asserted for
+       master and slave together as AXI gives it, and a transaction under way gets no response.
 
-During ``core_rst_n`` or ``axi_rst_n`` the slave holds its ready outputs low, and it accepts a transaction within 16
-``axi_clk`` cycles after both end. After ``core_rst_n`` or ``rx_rst_n`` each stream loads its settings again
-before it logs the next frame. The interface page gives the details.
+During ``axi_rst_n`` the slave holds its ready outputs low. A ``core_rst_n`` reaches the readies and the drain
+outputs through synchronizers, so they change only at clock edges, and a transfer that the slave takes after
+``core_rst_n`` falls is answered with SLVERR. The slave accepts a transaction within 16 ``axi_clk`` cycles after both
+resets end. In releases 1.0 to 2.0, ``core_rst_n`` clears the AXI readies and the drain outputs at once, between
+clock edges, so a handshake that the master or the memory writer completes near the reset can be lost or see a partly
+cleared word.
+
+After ``core_rst_n`` or ``rx_rst_n`` each stream loads its settings again before it logs the next frame. In releases
+1.0 to 2.0, a newer write to CONTROL, FILTER_OFFSET or a GAP register while a stream is inside a frame can leave that
+stream on the overwritten values for a few ``rx_clk`` cycles after the frame's end. The interface page gives the
+details (sections Resets and Receive settings).
 
 Scan
 ----

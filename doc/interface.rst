@@ -9,7 +9,8 @@ Ports
 -----
 
 All ports are on ``harrisite_tap``. Inputs are sampled and outputs change on the rising edge of the clock in the
-table. Every port is registered inside the block.
+table, and only there, except that ``axi_rst_n`` clears the AXI4-Lite outputs at once (see Resets). Every port is
+registered inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -127,10 +128,10 @@ destination address and the last four bytes are the FCS. Bytes with ``rx_valid``
 ``rx_start`` and ``rx_error`` show. A frame ends when more than GAP\ *s* ``rx_clk`` cycles have passed without a valid
 byte, or when a byte with ``rx_start`` arrives, which closes the old frame as truncated and opens a new one.
 
-A start that comes fewer than 32 ``rx_clk`` cycles after the previous start is not taken as a start. Inside a frame
-its byte is an ordinary byte of that frame. Between frames it is discarded with the bytes that follow it, up to the
-next start. This only affects frames that the PHY cut after a few bytes, since a legal frame with its gap lasts at
-least 84 cycles at 1000BASE-T1.
+A start that comes fewer than 32 ``rx_clk`` cycles after the previous start that was taken is not taken as a start.
+Inside a frame its byte is an ordinary byte of that frame. Between frames it is discarded with the bytes that follow
+it, up to the next start. This only affects frames that the PHY cut after a few bytes, since a legal frame with its
+gap lasts at least 84 cycles at 1000BASE-T1.
 
 A stream accepts frames only while its enable is set. After the enable is set, bytes are discarded until the next
 ``rx_start``. A frame in progress when the enable is cleared is completed and logged, and no further frame is
@@ -237,32 +238,39 @@ nothing on the port. A frame is never split or delivered twice.
 Drain port
 ----------
 
-The port uses valid and ready. A word moves in a cycle where ``drain_valid`` and ``drain_ready`` are both high.
-While ``drain_valid`` is high and ``drain_ready`` is low, ``drain_data``, ``drain_first`` and ``drain_last`` hold
-their values. ``drain_first`` marks header word 0 and ``drain_last`` the last frame word. Records never interleave.
+The port uses valid and ready. A word moves in a cycle where ``drain_valid`` and ``drain_ready`` are both high. While
+``drain_valid`` is high and ``drain_ready`` is low, ``drain_valid``, ``drain_data``, ``drain_first`` and
+``drain_last`` hold their values, except at a core reset (below). ``drain_first`` marks header word 0 and ``drain_last`` the last frame word. Records
+never interleave.
 
 The drain chooses, among the streams that have a complete record waiting, the record with the oldest header
 timestamp, and the lower stream number on equal timestamps. Only records already complete at the moment of choice
 take part, so a long frame that completes late goes out after shorter frames that started after it. The timestamps
 on the port can therefore step back, by at most the duration of one 2040-byte frame at 100BASE-T1 (about 165 us).
-The memory writer must not assume rising timestamps.
+The memory writer must not assume rising timestamps. Across the wrap of the seconds at 2^48 the order is free.
 
-The drain chooses the next record once every word of the current record has been read from its SRAM and at most six
-of them are still to leave the port, and never less than 3 cycles after the previous choice. The choice comes at the
-latest 7 cycles before the chosen record's first word on the port, and exactly then when the drain was idle. A
-record takes part when it was committed at least 2 cycles before the
-choice. While ``drain_ready`` is low, a chosen record waits, and a record committed after the choice goes to a later
-choice even if it is older. No choice is made while a ring is still loading a committed header into its head
-registers, so the order rule holds against every record that the drain could have seen.
+The drain chooses the next record once every word of the current record has been read from its SRAM and at most six of
+them are still to leave the port, and never less than 3 cycles after the previous choice. The choice comes at least 5
+cycles before the chosen record's first word on the port, and exactly 5 when the drain was idle. A record takes part
+when it was committed at least 2 cycles before the choice. While ``drain_ready`` is low, a chosen record waits, and a
+record committed after the choice goes to a later choice even if it is older. No choice is made while a ring is still
+loading a committed header into its head registers, so the order rule holds against every record that the drain could
+have seen.
 
-With ``drain_ready`` held high, when the next record's header is already in its head registers five cycles before
-the last word of the current record, at most one cycle without ``drain_valid`` falls between the two records. A
-record that was committed while its ring was being taken has its header read back from the ring and reaches the port
-up to 12 cycles after its commit, and a ring that has a further record waiting pauses for two cycles after that
-record's header words. When the drain is idle, the first word of a record leaves within 7 ``core_clk`` cycles of
-its commit inside the block.
+With ``drain_ready`` held high, when the next record's header is already in its head registers five cycles before the
+last word of the current record, at most one cycle without ``drain_valid`` falls between the two records, or at most
+two after a record of three or four words whose ring has a further record waiting. A record that was committed while
+its ring was being taken has its header read back from the ring and reaches the port up to 12 cycles after its commit,
+and a ring that has a further record waiting pauses for two cycles after that record's header words. When the drain is
+idle, the first word of a record leaves within 7 ``core_clk`` cycles of its commit inside the block.
 
-The drain moves at most one word a cycle, 7.36 Gb/s, against a combined line rate of 4.4 Gb/s.
+At a core reset, ``drain_valid`` is low from the third ``core_clk`` edge after ``core_rst_n`` falls (the fourth when
+the fall comes within the first stage's capture window before an edge). Until then the port carries only whole words
+of records that the drain had already taken from their rings, which the memory writer may take. A record is cut where
+``drain_valid`` falls, and the next ``drain_first`` begins a new record.
+
+The drain moves at most one word a cycle, 8.0 Gb/s at 125 MHz and 7.36 Gb/s at 115 MHz, against a combined line
+rate of 4.4 Gb/s.
 
 Register map
 ------------
@@ -433,20 +441,22 @@ SLVERR, and a read of it returns zero. A write to a read-only register is ignore
      - FCS_ERRORS\ *s*
      - RO
      - 0
-     - frames of stream *s* that ended with a bad FCS, logged or dropped
+     - frames of stream *s* with the FCS error flag (a bad FCS or fewer than 4 bytes), logged or dropped
 
 Counters count up by one for each event and wrap at 2^32.
 
 Receive settings
 ^^^^^^^^^^^^^^^^
 
-CONTROL, FILTER_OFFSET and GAP\ *s* are held in the core domain and copied to the receive side of each stream. A
-write to any of them starts a copy of all three to every stream, and STATUS bit 0 is set until every stream has loaded
-it. A stream loads a copy only between frames, so a frame in progress finishes with the settings it started with. The
-copy is also sent again, by itself, when either reset ends (see Resets), so the receive side always ends up with the
-values that the registers read. Software that needs to know that a change has taken effect polls STATUS. A copy
-reaches a stream that is between frames within 1 us of the write. A copy
-that is still waiting when another write comes is replaced by the newer values.
+CONTROL, FILTER_OFFSET and GAP\ *s* are held in the core domain and copied to the receive side of each stream. A write
+to any of them sends a copy of all three to every stream, and so does the end of either reset (see Resets), so the
+receive side always ends up with the values that the registers read. Each stream takes every copy into a waiting stage
+as soon as it arrives, and loads the waiting copy only between frames or at a start that truncates a frame, so a frame
+in progress finishes with the settings it started with. A copy reaches a stream that is between frames within 1 us of
+the write or of the end of the reset, and a stream that is inside a frame within 1 us of that frame's end. A copy that
+is still waiting when another write comes is replaced by the newer values within 1 us of the newer write. STATUS bit 0
+reads 1 from a write, and after a reset, until every stream has loaded the newest copy. Software that needs to know
+that a change has taken effect polls STATUS.
 
 Filter
 ^^^^^^
@@ -466,14 +476,16 @@ advances by the increment in use; nanoseconds wrap from 999,999,999 to 0 and car
 reset it starts at zero with the increment INCR_NS.INCR_FRAC, and it first advances on the third ``core_clk`` edge
 after ``core_rst_n`` rises. The local time at an instant is the value after the last ``core_clk`` edge.
 
-- Capture: writing TIME_CTRL bit 0 copies the local time into TIME_NS, TIME_SEC_LO and TIME_SEC_HI at once.
+- Capture: writing TIME_CTRL bit 0 copies into TIME_NS, TIME_SEC_LO and TIME_SEC_HI the local time after the fifth
+  ``core_clk`` edge from the ``axi_clk`` edge that accepts the write.
 - Load now: writing TIME_CTRL bit 2 sets the local time to SET_SEC.SET_NS with a zero fraction.
 - Load at 1PPS: writing TIME_CTRL bit 1 arms a load. At the next 1PPS event the local time is set to SET_SEC, SET_NS
   plus 26 ns with a zero fraction. The 26 ns is the synchronizer's latency of three core cycles at 115 MHz. The bit
   then reads 0. Software must keep SET_NS below 999,999,974.
-- 1PPS event: ``pps_in`` passes a two-flop synchronizer; a rising edge is seen as one event, on the third
-  ``core_clk`` edge after the pin edge (one edge more when the first stage misses it). Each event stores the
-  local time in PPS_NS and PPS_SEC_LO. An event that loads the time changes nothing else.
+- 1PPS event: ``pps_in`` passes a two-flop synchronizer, and a rising edge is seen as one event on the third
+  ``core_clk`` edge after the pin edge, or on the fourth when the pin edge comes less than 2.0 ns before a
+  ``core_clk`` edge and the first stage misses it. Each event that does not load the time stores the local time in PPS_NS
+  and PPS_SEC_LO. An event that loads the time changes nothing else.
 
 The servo acts on every event that does not load the time. With PPS_NS = *t*, the phase error is *e* = *t* - 26, less 10^9 when *e* is at
 least 5 x 10^8. SERVO_ERROR takes *e* whether or not the servo is enabled. With the servo enabled,
@@ -484,7 +496,9 @@ least 5 x 10^8. SERVO_ERROR takes *e* whether or not the servo is enabled. With 
 
 A positive error means local time is ahead, so the increment falls. With the servo disabled, SERVO_INTEGRAL is 0 and
 the increment in use is INCR_NS.INCR_FRAC, and a write to INCR_NS or INCR_FRAC takes effect at once. With it enabled,
-the increment in use changes only at an event.
+the increment in use changes only at an event, on the seventh ``core_clk`` edge after it. Software keeps SET_NS below
+10^9 for a load now, and INCR_NS.INCR_FRAC at least 0.5 ns away from 0 and from 256 ns, because a load now of a
+larger SET_NS and a correction that takes the increment in use out of its 40 bits are not defined.
 
 The increment resets to the 115 MHz period. At 125 MHz software writes INCR_NS = 8 and INCR_FRAC = 0 after every
 core reset, before it loads the time or enables the servo. The servo cannot make up the difference, because its
@@ -514,13 +528,16 @@ Collisions:
 
 - A read and a write accepted in the same ``axi_clk`` cycle: the write takes effect first, and a read of the same
   register returns the new value.
+- A read accepted after a write to the same register, before the write's response: the read returns the value that
+  the write left.
 - A counter increment in the cycle of its clear: the counter reads 1 afterwards. An increment is never lost.
 - A register write in the same cycle as a settings copy being loaded: the newer values are copied next.
 - RULE_APPLY while a frame is being judged: the decision uses either the old rule or the new one as a whole, never
   a mixture; which one is free.
 - A write to SET_* while a load at 1PPS is armed: the values at the moment of the event are loaded.
 - Capture and a load now in one write: the capture takes the time before the load.
-- A load now in the cycle of a 1PPS event: the load now wins, and the event counts as one that loads the time.
+- A load now in the cycle of a 1PPS event: the load now wins, the event counts as one that loads the time, and an
+  armed load at 1PPS ends with it (TIME_CTRL bit 1 reads 0).
 - RULE_APPLY acts when its byte lane 0 is written, and takes the enable from lane 1 (0 when lane 1 is not strobed).
   COUNTER_CLEAR and TIME_CTRL act only on the lanes that are strobed. Writing 0 to TIME_CTRL bit 1 does not disarm a
   load.
@@ -544,26 +561,35 @@ The clocks keep running during every reset.
      - what it clears
      - what stays
    * - ``core_rst_n``
-     - every register, counter, rule and ring; local time; the drain port (``drain_valid`` falls, so a record under way
-       is cut, and the next ``drain_first`` begins a new record); the receive side of every stream is held until both
-       resets are released; a frame in progress is lost without a count
+     - every register, counter, rule and ring; local time; the drain port (see Drain port); the receive side of every
+       stream is held until both resets are released; a frame in progress is lost without a count
      - nothing of the core domain
    * - ``rx_rst_n``
-     - the receive side of every stream; a frame in progress is dropped and counted in DROPS\ *s*, except that one
-       whose first byte came less than 48 ns before the reset may be lost without a count, because its start has
-       not yet crossed to the core side
+     - the receive side of every stream; a frame in progress is dropped and counted in DROPS\ *s* only (not in
+       FCS_ERRORS\ *s*), except that one whose first byte came less than 48 ns before the reset may be lost without a
+       count, because its start has not yet crossed to the core side; a frame that has ended but whose record is not
+       yet complete is logged, or dropped and counted so
      - registers, counters, rules, rings and records already complete; local time
    * - ``axi_rst_n``
-     - the AXI4-Lite slave; a transaction under way gets no response
+     - the AXI4-Lite slave; a transaction under way gets no response. A write under way may or may not take effect,
+       and never in part.
      - every register and the whole data path
 
 After ``core_rst_n`` or ``rx_rst_n`` ends, each stream loads the settings of its registers (see Receive settings) and
-then waits for ``rx_start``. During ``core_rst_n`` or ``axi_rst_n`` the slave holds ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` low. It accepts a transaction within 16 ``axi_clk`` cycles after both are
-released. A transaction that the slave had accepted before a ``core_rst_n`` and not yet completed is answered with
-SLVERR, and a read so answered returns zero. The register that it addressed is then at its reset value. A response
-that is already valid on the port when the core reset comes keeps its OKAY, since AXI does not let a valid response
-change.
+then waits for ``rx_start``.
+
+``axi_rst_n`` is the reset of the AXI4-Lite interface, asserted for master and slave together as AXI gives it. It
+clears the slave's outputs at once, and the slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low
+while it lasts. A ``core_rst_n`` reaches the readies through a synchronizer in ``axi_clk``. They are low from the
+third ``axi_clk`` edge after ``core_rst_n`` falls (the fourth when the fall comes within the first stage's capture
+window before an edge) until the slave accepts again after the release. The slave accepts a transaction within 16
+``axi_clk`` cycles after both resets are released.
+
+The slave itself is not in reset during ``core_rst_n``, so every transfer that it takes gets one response. A
+transaction that it had accepted before a ``core_rst_n`` and not yet completed, and one that it takes after
+``core_rst_n`` falls, are answered with SLVERR, and a read so answered returns zero. The first leaves the register
+that it addressed at its reset value, and the second changes no register. A response that is already valid on the
+port when the core reset comes keeps its OKAY, since AXI does not let a valid response change.
 
 Clock gates
 -----------
