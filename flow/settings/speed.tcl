@@ -33,11 +33,21 @@ set floorplan(cone_fences) {
   {window {^u_filter[./]window_q} {^u_filter[./]} 2 channel0upper 0.33 0.67}
 }
 
+# The core side of each stream's settings crossing, in column 0's lower channel at the end beside its band. The
+# waiting stage of the crossing took the ingress bands to 69.9 and 68.9% after placement (mend_1). The core side
+# only meets the register unit and, under its rx_clk bound, the receive side, so it leaves the bands. In column 1's
+# lower channel the writers that it pushed east overflowed 158 gcell edges at the east mouth of the upper channel
+# (mend_trial_1), so both go into column 0, which the middle band also borders.
+lappend floorplan(cone_fences) \
+  {settings_west {^gen_stream\W+[0-3]\W+u_ingress[./]u_settings[./](held_|want_q|request_q|u_acknowledge_sync|u_waiting_sync)} {^gen_stream\W+[0-3]\W+u_ingress[./]u_settings[./]} 2 channel0lower 0.0 0.30} \
+  {settings_middle {^gen_stream\W+[4-7]\W+u_ingress[./]u_settings[./](held_|want_q|request_q|u_acknowledge_sync|u_waiting_sync)} {^gen_stream\W+[4-7]\W+u_ingress[./]u_settings[./]} 2 channel0lower 0.70 1.0}
+
 # Bands: the west band, 66.5% after placement with the window select out of it, gives 3.84 um to the middle band,
 # which came to 68.2% (speed_trial_9). The east band keeps its width. The time unit's servo in column 1's upper
 # channel took the middle band to 62.7% (speed_trial_13), but its wires to the north band crossed the column, 55
 # gcell edges overflowed, and core_clk's tree, rerouted around them, came to 2.60 ns on the global route and left
 # the drain_ready class at -0.456 ns (speed_trial_14), so the servo stays in the middle band. With the middle band
-# at 72.1% on the routed layout of speed_trial_10, 1.92 um of the west band go to it.
-set floorplan(band_widths) {294.24 347.36 150.24}
+# at 72.1% on the routed layout of speed_trial_10, 1.92 um of the west band went to it. With the settings crossing's
+# waiting stage the west band was the fuller one again (mend_1), so those 1.92 um return to it.
+set floorplan(band_widths) {296.16 345.44 150.24}
 
