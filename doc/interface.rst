@@ -305,8 +305,9 @@ SLVERR, and a read of it returns zero. A write to a read-only register is ignore
    * - ``0x00C``
      - STATUS
      - RO
-     - 0
-     - bit 0: a settings update is being loaded into the receive side of some stream
+     - 1
+     - bit 0: a settings update is being loaded into the receive side of some stream (after a reset, the copy of
+       the registers' values)
    * - ``0x010``
      - COUNTER_CLEAR
      - WO
