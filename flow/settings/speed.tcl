@@ -33,16 +33,17 @@ set floorplan(cone_fences) {
   {window {^u_filter[./]window_q} {^u_filter[./]} 2 channel0upper 0.33 0.67}
 }
 
-# The core side of each stream's settings crossing, in narrow fences at both ends of column 0's lower channel, which
-# the two ingress bands border. The waiting stage of the crossing took the ingress bands to 69.9 and 68.9% after
-# placement and 73.5 and 72.3% on the routed layout (mend_1). The core side meets only the register unit and, under
-# its rx_clk bound, the receive side, so it can leave the bands. Fences of 0.30 of the channel pushed column 0's
-# writers into column 1, whose SRAM clock came 1.2 ns late on the global route, so that 9,421 hold buffers went in
-# and column 1's channels came to 80% (mend_trial_2); with the middle band's streams in column 1's lower channel
-# the east mouth of its upper channel overflowed 158 gcell edges (mend_trial_1).
+# The core side of each stream's settings crossing, in narrow fences at the west end of the lower channel beside its
+# band. The waiting stage of the crossing took the ingress bands to 69.9 and 68.9% after placement and 73.5 and 72.3%
+# on the routed layout (mend_1). The core side meets only the register unit and, under its rx_clk bound, the receive
+# side, so it can leave the bands. Fences of a third of the channel pushed the writers east: at the east mouth of
+# column 1's upper channel 165 gcell edges overflowed (mend_trial_1), and with both fences in column 0 its writers
+# went into column 1, whose SRAM clock then came 1.2 ns late on the global route and took 9,421 hold buffers
+# (mend_trial_2). Narrow fences at both ends of column 0's lower channel left rx_clk's tree a level deeper, 320 ps
+# later than 2.0's, which the ECO cannot take back (mend_trial_4).
 lappend floorplan(cone_fences) \
   {settings_west {^gen_stream\W+[0-3]\W+u_ingress[./]u_settings[./](held_|want_q|request_q|u_acknowledge_sync|u_waiting_sync)} {^gen_stream\W+[0-3]\W+u_ingress[./]u_settings[./]} 2 channel0lower 0.0 0.12} \
-  {settings_middle {^gen_stream\W+[4-7]\W+u_ingress[./]u_settings[./](held_|want_q|request_q|u_acknowledge_sync|u_waiting_sync)} {^gen_stream\W+[4-7]\W+u_ingress[./]u_settings[./]} 2 channel0lower 0.88 1.0}
+  {settings_middle {^gen_stream\W+[4-7]\W+u_ingress[./]u_settings[./](held_|want_q|request_q|u_acknowledge_sync|u_waiting_sync)} {^gen_stream\W+[4-7]\W+u_ingress[./]u_settings[./]} 2 channel1lower 0.0 0.12}
 
 # Bands: the west band, 66.5% after placement with the window select out of it, gives 3.84 um to the middle band,
 # which came to 68.2% (speed_trial_9). The east band keeps its width. The time unit's servo in column 1's upper
