@@ -56,8 +56,8 @@ ci-signoff:
 # equivalence, the patched benches of 2.0 and of 2.1 at both periods, the extra bench in both simulators, the proofs
 # of the surviving mutants of 2.1's draw with their cases, and the own checks
 ci-checks: place check-floorplan check-floorplan-case test-cells reset-x reset-x-bad lowpower-synth lowpower-equiv \
-  metal-synth-equiv metal-bench speed-synth-equiv speed-bench extra-bench extra-bench-case extra-bench-unmended \
-  extra-bench-sim extra-bench-sim-case mutant-proofs
+  metal-synth-equiv metal-bench speed-synth-equiv speed-bench extra-bench extra-bench-case extra-bench-race-case \
+  extra-bench-unmended extra-bench-sim extra-bench-sim-case mutant-proofs
 	$(MAKE) equiv-scan SCAN_NETLIST=$(PNR_DIR)/5_place.v
 
 ci-early: $(PNR_DIR)/5_place.odb
@@ -82,8 +82,8 @@ drain-latency-bad:
 # the views with their pins against 2.0's
 .PHONY: own-checks own-checks-2.0 own-checks-1.3 own-checks-1.2 own-checks-1.1
 .PHONY: signoff signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1
-own-checks: test-cells speed-bench speed-bench-cases extra-bench extra-bench-case extra-bench-unmended extra-bench-sim \
-  extra-bench-sim-case mutant-proofs \
+own-checks: test-cells speed-bench speed-bench-cases extra-bench extra-bench-case extra-bench-race-case \
+  extra-bench-unmended extra-bench-sim extra-bench-sim-case mutant-proofs \
   speed-stamp-sweep speed-stamp-sweep-1.3 speed-capture-window \
   speed-capture-window-case speed-pps-load speed-pps-load-case speed-synth-equiv speed-equiv speed-reset-x \
   speed-scan-shift speed-check-floorplan speed-check-floorplan-case speed-check-hold-buffers check-hold-buffers-case \

@@ -10,7 +10,7 @@ EXTRA_BENCH_INCLUDES := -I$(EXTRA_TB_DIR) -I$(SPEED_SRC)/tb
 EXTRA_BENCH_BINARY := $(EXTRA_BENCH_DIR)/rtl_2.1/verilator/$(TB_TOP)
 EXTRA_BENCH_RUNS := $(EXTRA_BENCH_DIR)/runs.txt
 EXTRA_BENCH_PERIOD := +period_ns=8
-EXTRA_NEW_TESTS := read_after_core_reset rx_reset_at_decision settings_replaced core_reset_at_ports
+EXTRA_NEW_TESTS := read_after_core_reset rx_reset_at_decision settings_replaced core_reset_at_ports settings_race
 EXTRA_OLD_RUNS := +period_ns=8.695 +test=short,+period_ns=8.695 +test=order
 
 # Starts from random flop values, on the good RTL only
@@ -78,8 +78,9 @@ extra-bench-random: $(EXTRA_BENCH_BINARY)
 
 # Faults by sed on a copy of the patched RTL: file and sed expression of each. The sed must change exactly one line.
 # read_done_kept leaves the read done toggle as it was through a core reset. The numbered ones are the sign-off
-# survivors, made here for one stream each as sign-off draws them.
-EXTRA_MUTANTS := 20 25 27
+# survivors, made here for one stream each as sign-off draws them. A fault that one line can't make for one stream
+# alone is a patch of tests/cases instead, which must apply whole.
+EXTRA_MUTANTS := 20 25 27 94
 EXTRA_MUTANT_FILE_read_done_kept := tap_regs.sv
 EXTRA_MUTANT_SED_read_done_kept := /^ *bus_read_done <= 1.b0;$$/d
 EXTRA_MUTANT_FILE_20 := tap_regs.sv
@@ -88,15 +89,36 @@ EXTRA_MUTANT_FILE_25 := tap_ring_writer.sv
 EXTRA_MUTANT_SED_25 := s/^\( *request_dead <= request & ~filt_dec_valid & \)(request_dead | hold);$$/\1((STREAM == 1) ? 1\x27b0 : (request_dead | hold));/
 EXTRA_MUTANT_FILE_27 := tap_ring_writer.sv
 EXTRA_MUTANT_SED_27 := s/^\( *request_dead <= \)request & ~filt_dec_valid & (request_dead | hold);$$/\1((STREAM == 5) ? 1\x27b0 : (request \& ~filt_dec_valid)) \& (request_dead | hold);/
+EXTRA_MUTANT_PATCH_94 := tests/cases/mutant_94_staged_offset.patch
+
+# Waiting stages that keep the enable, or the offset, of a copy that a newer copy replaces while it waits
+EXTRA_MUTANT_FILE_enable_kept := tap_settings_cdc.sv
+EXTRA_MUTANT_SED_enable_kept := s/^\( *staged_enable_q <= \)held_enable_q;$$/\1waiting_q ? staged_enable_q : held_enable_q;/
+EXTRA_MUTANT_FILE_offset_kept := tap_settings_cdc.sv
+EXTRA_MUTANT_SED_offset_kept := s/^\( *staged_offset_q <= \)held_offset_q;$$/\1waiting_q ? staged_offset_q : held_offset_q;/
 
 # A faulty copy of the RTL and its binary: fault name
 define extra_mutant_build
 dir=$(EXTRA_BENCH_DIR)/mutant_$(1); rm -rf $$dir && mkdir -p $$dir && cp -r $(SPEED_SRC)/rtl $$dir/ \
-  && sed -e '$(EXTRA_MUTANT_SED_$(1))' $(SPEED_SRC)/rtl/$(EXTRA_MUTANT_FILE_$(1)) > $$dir/rtl/$(EXTRA_MUTANT_FILE_$(1)) \
   || { echo "mutant $(1): ERROR, the copy failed"; exit 1; }; \
-changed=$$(diff $(SPEED_SRC)/rtl/$(EXTRA_MUTANT_FILE_$(1)) $$dir/rtl/$(EXTRA_MUTANT_FILE_$(1)) | grep -c '^<'); \
-test "$$changed" = 1 || { echo "mutant $(1): ERROR, the sed changed $$changed lines"; exit 1; }; \
+$(if $(EXTRA_MUTANT_PATCH_$(1)),$(call extra_mutant_patch,$(1)),$(call extra_mutant_sed,$(1))); \
 $(call extra_bench_build,$$dir,$(patsubst $(SPEED_SRC)/%,$$dir/%,$(SPEED_BENCH_RTL)))
+endef
+
+# The fault's edit in the copy, one changed line: fault name
+define extra_mutant_sed
+sed -e '$(EXTRA_MUTANT_SED_$(1))' $(SPEED_SRC)/rtl/$(EXTRA_MUTANT_FILE_$(1)) > $$dir/rtl/$(EXTRA_MUTANT_FILE_$(1)) \
+  || { echo "mutant $(1): ERROR, the sed failed"; exit 1; }; \
+changed=$$(diff $(SPEED_SRC)/rtl/$(EXTRA_MUTANT_FILE_$(1)) $$dir/rtl/$(EXTRA_MUTANT_FILE_$(1)) | grep -c '^<'); \
+test "$$changed" = 1 || { echo "mutant $(1): ERROR, the sed changed $$changed lines"; exit 1; }
+endef
+
+# The fault's patch on the copy, with no rejects: fault name
+define extra_mutant_patch
+patch -s -p1 -d $$dir --no-backup-if-mismatch < $(EXTRA_MUTANT_PATCH_$(1)) \
+  || { echo "mutant $(1): ERROR, $(EXTRA_MUTANT_PATCH_$(1)) does not apply"; exit 1; }; \
+! find $$dir/rtl -name '*.rej' -o -name '*.orig' | grep -q . \
+  || { echo "mutant $(1): ERROR, $(EXTRA_MUTANT_PATCH_$(1)) left rejects"; exit 1; }
 endef
 
 # The new tests on a faulty copy and on the good RTL, from the start that sign-off gives its runs: fault name
@@ -115,7 +137,8 @@ done; done; \
 echo "$$caught" > $$dir/caught
 endef
 
-extra-bench-mutants: $(EXTRA_BENCH_BINARY) $(SPEED_SRC)/patched $(SPEED_DESIGN) $(EXTRA_BENCH_TB)
+extra-bench-mutants: $(EXTRA_BENCH_BINARY) $(SPEED_SRC)/patched $(SPEED_DESIGN) $(EXTRA_BENCH_TB) \
+  $(foreach n,$(EXTRA_MUTANTS),$(EXTRA_MUTANT_PATCH_$(n)))
 	@$(foreach n,$(EXTRA_MUTANTS),$(call extra_mutant_build,$(n)); $(call extra_mutant_runs,$(n)); )
 
 # Release 2.1's RTL with EXTRA_CASE applied must fail the new read test by one of its checks after a reset. Sign-off's
@@ -137,16 +160,39 @@ extra-bench-case: $(EXTRA_BENCH_BINARY) $(SPEED_SRC)/patched $(SPEED_DESIGN) $(E
 	  grep -m 3 "^BENCH FAIL\|%Error" $$log; tail -n 3 $$log; exit 1; }; \
 	echo "case $(EXTRA_CASE): caught, $$(grep -m 1 "$(EXTRA_CASE_FAIL)" $$log | cut -c 1-150)"
 
+# The settings race on a faulty copy must fail by its own check of the copies that the stream could hold. With
+# enable_kept the next frame is logged at the newer FILTER_OFFSET under an enable that only an older copy had, and with
+# offset_kept the stream goes on with an offset that the newest copy replaced.
+EXTRA_RACE_CASE ?= enable_kept
+EXTRA_RACE_FAIL_enable_kept := with the enable of another copy
+EXTRA_RACE_FAIL_offset_kept := a FILTER_OFFSET that no copy it could hold carried
+
+.PHONY: extra-bench-race-case
+
+extra-bench-race-case: $(EXTRA_BENCH_BINARY) $(SPEED_SRC)/patched $(SPEED_DESIGN) $(EXTRA_BENCH_TB)
+	@test -n "$(EXTRA_RACE_FAIL_$(EXTRA_RACE_CASE))" || { echo "race case $(EXTRA_RACE_CASE): ERROR, no failure line given"; exit 1; }
+	@$(call extra_mutant_build,$(EXTRA_RACE_CASE))
+	@dir=$(EXTRA_BENCH_DIR)/mutant_$(EXTRA_RACE_CASE); log=$$dir/race_case.log; \
+	pattern="^BENCH FAIL [0-9.]* ns: settings race, .*$(EXTRA_RACE_FAIL_$(EXTRA_RACE_CASE))"; \
+	timeout $(METAL_RUN_LIMIT) $$dir/verilator/$(TB_TOP) +test=settings_race $(EXTRA_BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	if [ $$? -eq 0 ] && $(call tb_judge,$$log); then \
+	  echo "race case $(EXTRA_RACE_CASE): MISSED, +test=settings_race passed on the faulty copy"; exit 1; fi; \
+	grep -q "$$pattern" $$log || { echo "race case $(EXTRA_RACE_CASE): ERROR, the run failed otherwise"; \
+	  grep -m 3 "^BENCH FAIL\|%Error" $$log; tail -n 3 $$log; exit 1; }; \
+	echo "race case $(EXTRA_RACE_CASE): caught, $$(grep -m 1 "$$pattern" $$log | cut -c 1-200)"
+
 # Release 2.1's RTL without its mend, in a copy with the mend reversed. Each test of the mend must fail there by its
 # own check at both periods, and every failure line of the run must come from that test. A run that passes, fails
 # by another check, crashes or times out is an error of this target.
 EXTRA_MEND := eco/speed/mend.patch
-EXTRA_MEND_TESTS := settings_replaced core_reset_at_ports
+EXTRA_MEND_TESTS := settings_replaced core_reset_at_ports settings_race
 EXTRA_UNMENDED_DIR := $(EXTRA_BENCH_DIR)/unmended
 EXTRA_OWN_settings_replaced := settings replaced
 EXTRA_CAUGHT_settings_replaced := settings replaced, CONTROL, .*: the 138-byte frame of stream 2 after the long frame was not logged
 EXTRA_OWN_core_reset_at_ports := core reset at ports
 EXTRA_CAUGHT_core_reset_at_ports := core reset at ports: s_axi_[a-z]*ready changed from 1 to 0 at .* after the axi_clk edge before it
+EXTRA_OWN_settings_race := settings race
+EXTRA_CAUGHT_settings_race := settings race, .*, stream 1 disabled in the waiting copy: .* with the enable of another copy
 
 # One run on the unmended copy: test, period
 define extra_unmended_run

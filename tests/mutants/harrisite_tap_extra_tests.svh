@@ -6,6 +6,7 @@ task run_extra_test();
     "rx_reset_at_decision": test_rx_reset_at_decision();
     "settings_replaced": test_settings_replaced();
     "core_reset_at_ports": test_core_reset_at_ports();
+    "settings_race": test_settings_race();
     default: run_test();
   endcase
 endtask
@@ -326,6 +327,291 @@ task test_settings_replaced();
   settle("settings replaced");
   note($sformatf("settings replaced: 9 long frames with two writes each, %0d STATUS reads inside them",
                  status_reads_busy));
+endtask
+
+// Settings copies racing the end of a frame on stream 1
+localparam int RACE_STREAM = 1;
+localparam int RACE_LONG = 420;
+
+// Rule n matches the window at offset 16 + 12n alone, so the rule of a frame names the offset it was judged at.
+function int race_offset(int n);
+  return 16 + 12 * n;
+endfunction
+
+task race_item(int length, bit [63:0] values[RULES], output tap_wire_item item);
+  item = make_frame(RACE_STREAM, length);
+  for (int n = 0; n < RULES; n++) plant_window(item, race_offset(n), values[n], '1);
+endtask
+
+function bit race_apart(real a, real b);
+  return a - b > 0.01 || b - a > 0.01;
+endfunction
+
+function int race_index(tap_settings version);
+  foreach (history.settings[i]) if (history.settings[i] == version) return i;
+  return -1;
+endfunction
+
+// end of the frame of stream 1 in progress at t, or -1 between frames
+function real race_busy_until(real t);
+  for (int k = history.frames[RACE_STREAM].size() - 1; k >= 0; k--) begin
+    tap_frame frame = history.frames[RACE_STREAM][k];
+    if (frame.t_start <= t) return (frame.ended && frame.t_end <= t) ? -1.0 : frame.t_end;
+  end
+  return -1.0;
+endfunction
+
+// Copies that stream 1 may hold for a frame that starts at t. A copy written inside a frame can load only at its
+// end, so it is out once a newer write came more than COPY_NS before that end and replaced it while it waited.
+function void race_copies(real t, ref tap_settings copies[$]);
+  tap_settings written[$];
+  history.settings_for(RACE_STREAM, t, written);
+  copies.delete();
+  foreach (written[i]) begin
+    real busy = race_busy_until(written[i].time_ns);
+    bit replaced = 0;
+    for (int j = i + 1; j < written.size(); j++)
+      if (busy > written[j].time_ns + COPY_NS) replaced = 1;
+    if (!replaced) copies.push_back(written[i]);
+  end
+endfunction
+
+function string race_list(tap_settings copies[$]);
+  string text = "";
+  foreach (copies[i]) begin
+    text = {text, $sformatf(" %0d", copies[i].offset)};
+    if (!copies[i].enable[RACE_STREAM]) text = {text, " (disabled)"};
+  end
+  return text;
+endfunction
+
+// A frame of stream 1 against the copies that it may have started with. Copies load in the order of their writes,
+// so a frame may not need a copy older than one that an earlier frame needed. Returns the offset of the newest
+// enabling copy that fits, or -1.
+function int race_judge(string where, tap_frame frame, ref int loaded);
+  tap_settings copies[$];
+  tap_rules rules = history.rules_now();
+  int fits[$];
+  int newest = -1;
+  int offset = -1;
+  race_copies(frame.t_start, copies);
+  if (!frame.resolved || (frame.outcome != OUT_DELIVERED && frame.outcome != OUT_IGNORED)) begin
+    fail($sformatf("%s: %s was neither logged nor ignored (%s)", where, frame.describe(), frame.outcome.name()));
+    return -1;
+  end
+
+  foreach (copies[i]) begin
+    bit enabled = copies[i].enable[RACE_STREAM];
+    bit fit = (frame.outcome == OUT_IGNORED) ? !enabled
+            : enabled && rules.decide(frame.bytes, copies[i].offset) == frame.rule_dut;
+    if (fit) begin
+      int index = race_index(copies[i]);
+      fits.push_back(index);
+      if (index > newest) begin
+        newest = index;
+        if (enabled) offset = copies[i].offset;
+      end
+    end
+  end
+
+  if (fits.size() == 0 && frame.outcome == OUT_IGNORED) begin
+    fail($sformatf("%s: %s was ignored, but every copy that the stream could hold at its start enables it:%s",
+                   where, frame.describe(), race_list(copies)));
+  end else if (fits.size() == 0) begin
+    string kind = "a FILTER_OFFSET that no copy it could hold carried";
+    foreach (copies[i])
+      if (rules.decide(frame.bytes, copies[i].offset) == frame.rule_dut)
+        kind = $sformatf("FILTER_OFFSET %0d with the enable of another copy", copies[i].offset);
+    fail($sformatf("%s: %s carries rule %0d, %s (copies it could hold:%s)", where, frame.describe(),
+                   frame.rule_dut, kind, race_list(copies)));
+  end else if (newest < loaded) begin
+    fail($sformatf("%s: %s was judged with a copy older than the one that an earlier frame was judged with",
+                   where, frame.describe()));
+  end else begin
+    int oldest = newest;
+    foreach (fits[i]) if (fits[i] >= loaded && fits[i] < oldest) oldest = fits[i];
+    loaded = oldest;
+  end
+  return offset;
+endfunction
+
+// rounds as sent, checked once every frame is resolved
+int race_first[$];
+int race_lengths[$];
+int race_offsets[$];
+bit race_disabled[$];
+real race_accepted[$];
+real race_ends[$];
+
+// core_clk edges from a write's call to its accept while the slave is idle
+longint race_lag;
+
+// A long frame of stream 1 with an earlier FILTER_OFFSET write waiting in it, and CONTROL clearing stream 1 behind
+// it when disable_first is set. A newer FILTER_OFFSET write is accepted as close as the clocks allow to delta ns
+// from the long frame's end, the next frame starts as soon as the gap allows, and a later frame starts more than
+// COPY_NS after the newer write.
+task race_round(int k, bit disable_first, real delta, bit [63:0] values[RULES], ref int held);
+  int gap = mirror[12'h020 + 4 * RACE_STREAM][7:0];
+  int waiting = (held + 1 + k % 3) % RULES;
+  int newer = (waiting + 1 + (k / 3) % 2) % RULES;
+  bit [31:0] control = mirror[12'h004];
+  string where = $sformatf("settings race, round %0d", k);
+  tap_wire_item items[3];
+  int length = RACE_LONG;
+  longint accept_edge = 0;
+  real t_start, t_end, error = 1.0e18;
+  if (newer == held) newer = (newer + 1) % RULES;
+  if (newer == waiting) newer = (newer + 1) % RULES;
+
+  // The long frame's length moves its end against the axi_clk edges, so that some length and edge come within half
+  // an rx_clk cycle of the wanted distance at either period.
+  @(posedge rx_clk);
+  #(RX_PERIOD_NS / 2.0);
+  t_start = $realtime + 1.5 * RX_PERIOD_NS;
+  for (int extra = 0; extra < 4; extra++) begin
+    real wanted = t_start + real'(RACE_LONG + extra + gap) * RX_PERIOD_NS + delta;
+    longint after = axi_edge_after(wanted);
+    for (longint n = after - 2; n <= after; n += 2) begin
+      real miss = core_edge_time(n) - wanted;
+      if (miss < 0.0) miss = -miss;
+      if (miss < error) begin
+        error = miss;
+        length = RACE_LONG + extra;
+        accept_edge = n;
+      end
+    end
+  end
+  t_end = t_start + real'(length + gap) * RX_PERIOD_NS;
+
+  race_item(length, values, items[0]);
+  items[0].gap_after = gap + 1;
+  race_item(random.range(96, 140), values, items[1]);
+  items[1].gap_after = 180 - items[1].bytes.size();
+  race_item(random.range(64, 90), values, items[2]);
+  race_first.push_back(history.frames[RACE_STREAM].size());
+  foreach (items[i]) race_lengths.push_back(items[i].bytes.size());
+  race_offsets.push_back(race_offset(held));
+  race_offsets.push_back(race_offset(waiting));
+  race_offsets.push_back(race_offset(newer));
+  race_disabled.push_back(disable_first);
+  race_ends.push_back(t_end);
+  foreach (items[i]) send(RACE_STREAM, items[i]);
+  while (!rx_model[RACE_STREAM].in_frame) @(posedge rx_clk);
+  if (race_apart(rx_model[RACE_STREAM].current.t_start, t_start))
+    fail($sformatf("bench: %s: the long frame started at %0.3f ns, expected %0.3f ns", where,
+                   rx_model[RACE_STREAM].current.t_start, t_start));
+
+  // earlier writes
+  wait_until(t_start + 1000.0);
+  reg_write(12'h008, race_offset(waiting));
+  if (disable_first) reg_write(12'h004, control & ~(32'h1 << RACE_STREAM));
+  if (axi_write_time + COPY_NS > t_end - 200.0)
+    fail($sformatf("bench: %s: the earlier writes were accepted only %0.1f ns before the long frame ended", where,
+                   t_end - axi_write_time));
+
+  // newer write
+  wait_until(core_edge_time(accept_edge - race_lag) + 0.3 * period_ns);
+  reg_write(12'h008, race_offset(newer));
+  if (axi_write_core_edge != accept_edge)
+    fail($sformatf("bench: %s: the newer write was accepted at core_clk edge %0d, expected %0d", where,
+                   axi_write_core_edge, accept_edge));
+  race_accepted.push_back(axi_write_time - t_end);
+
+  while (stream_busy(RACE_STREAM)) rx_cycles(4);
+  if (disable_first) reg_write(12'h004, control);
+  wait_until(axi_write_time + COPY_NS + 100.0);
+  held = newer;
+endtask
+
+// widest step between the distances reached so far, from low to high, and its middle
+function real race_widest(int first, int last, real low, real high, output real middle);
+  real reached[$];
+  real widest = 0.0;
+  for (int r = first; r < last; r++)
+    if (race_accepted[r] >= low && race_accepted[r] <= high) reached.push_back(race_accepted[r]);
+  reached.push_back(low);
+  reached.push_back(high);
+  reached.sort();
+  for (int i = 1; i < reached.size(); i++)
+    if (reached[i] - reached[i - 1] > widest) begin
+      widest = reached[i] - reached[i - 1];
+      middle = (reached[i] + reached[i - 1]) / 2.0;
+    end
+  return widest;
+endfunction
+
+// The newer write steps by 5 ns across 155 ns about the end of the long frame, and further rounds then fill every
+// step wider than one rx_clk cycle. The rounds with stream 1 disabled in the waiting copy step by 10 ns.
+task test_settings_race();
+  real low = -130.0;
+  real high = 25.0;
+  bit [63:0] values[RULES];
+  int held = 0;
+  int rounds = 0;
+  int loaded = -1;
+  int on_held = 0, on_waiting = 0, on_newer = 0;
+  real middle, widest;
+  longint call_edge;
+  watchdog_ns = 800000.0;
+  for (int n = 0; n < RULES; n++) begin
+    values[n] = {random.word32(), random.word32()};
+    set_rule(n, values[n], '1, 1);
+  end
+  set_enables(8'hFF);
+  call_edge = axi_edge_after($realtime + 20.0);
+  wait_until(core_edge_time(call_edge) + 0.3 * period_ns);
+  reg_write(12'h008, race_offset(held));
+  race_lag = axi_write_core_edge - call_edge;
+  wait_settings();
+
+  for (int k = 0; k < 32; k++) race_round(rounds++, 0, low + 5.0 * real'(k), values, held);
+  widest = race_widest(0, rounds, low, high, middle);
+  for (int k = 0; k < 16 && widest > RX_PERIOD_NS + 0.5; k++) begin
+    race_round(rounds++, 0, middle, values, held);
+    widest = race_widest(0, rounds, low, high, middle);
+  end
+  if (widest > RX_PERIOD_NS + 0.5)
+    fail($sformatf("bench: settings race: a step of %0.1f ns about %0.1f ns from the end was left between the newer writes",
+                   widest, middle));
+  for (int k = 0; k < 16; k++) race_round(rounds++, 1, low + 10.0 * real'(k), values, held);
+  settle("settings race");
+
+  for (int r = 0; r < rounds; r++) begin
+    string where = $sformatf("settings race, round %0d, newer write %0.1f ns from the long frame's end", r,
+                             race_accepted[r]);
+    int first = race_first[r];
+    int used[3];
+    tap_frame frames[3];
+    if (race_disabled[r]) where = {where, ", stream 1 disabled in the waiting copy"};
+    if (history.frames[RACE_STREAM].size() < first + 3) begin
+      fail($sformatf("bench: %s: the frames of stream 1 did not form as sent", where));
+      break;
+    end
+    for (int i = 0; i < 3; i++) begin
+      frames[i] = history.frames[RACE_STREAM][first + i];
+      if (frames[i].bytes.size() != race_lengths[3 * r + i]) begin
+        fail($sformatf("bench: %s: the frames of stream 1 did not form as sent", where));
+        return;
+      end
+    end
+    if (race_apart(frames[0].t_end, race_ends[r]) || race_apart(frames[1].t_start, race_ends[r] + RX_PERIOD_NS))
+      fail($sformatf("bench: %s: the long frame ended at %0.3f ns and the next started at %0.3f ns, expected %0.3f and %0.3f ns",
+                     where, frames[0].t_end, frames[1].t_start, race_ends[r], race_ends[r] + RX_PERIOD_NS));
+
+    for (int i = 0; i < 3; i++) used[i] = race_judge(where, frames[i], loaded);
+    if (used[0] != race_offsets[3 * r])
+      fail($sformatf("%s: %s was judged at FILTER_OFFSET %0d, expected %0d from before the writes", where,
+                     frames[0].describe(), used[0], race_offsets[3 * r]));
+    if (race_disabled[r]) continue;
+    if (used[1] == race_offsets[3 * r]) on_held++;
+    if (used[1] == race_offsets[3 * r + 1]) on_waiting++;
+    if (used[1] == race_offsets[3 * r + 2]) on_newer++;
+    note($sformatf("%s: next frame at FILTER_OFFSET %0d (%0d before the writes, %0d waiting, %0d newer)", where,
+                   used[1], race_offsets[3 * r], race_offsets[3 * r + 1], race_offsets[3 * r + 2]));
+  end
+
+  note($sformatf("settings race: %0d rounds, the next frame on the copy from before the writes %0d times, on the waiting copy %0d, on the newer copy %0d",
+                 rounds, on_held, on_waiting, on_newer));
 endtask
 
 // Outputs at the pins under resets
