@@ -70,7 +70,7 @@ SPEED_REPORT_VARS = SPARE_REPORT_DEF=$(SPEED_DIR)/final.def SPARE_REPORT_CHAINS=
   CLOCK_RULES_DEF=$(SPEED_DIR)/final.def CLOCK_RULES_EXPECT=$(SPEED_PNR_DIR)/reports/6_route_rules.txt \
   CLOCK_RULES_OUT=$(SPEED_OWN_DIR)/clock_rules.txt COMPACT_REPORTS_DIR=$(SPEED_OWN_DIR) \
   CLOCK_RULES_REMOVED=$(SPEED_DIR)/reports/1_setup_removed_clock_nets.txt \
-  SPARE_CASE=tests/cases/spare_chain_missing_middle.sed SPARE_CASE_FLOP=spare_middle_0_sdfrbp_1
+  SPARE_CASE=tests/cases/spare_chain_missing_middle.sed SPARE_CASE_FLOP=spare_middle_2_sdfrbp_1
 
 .PHONY: speed-spare-report speed-spare-report-case speed-clock-rules speed-clock-rules-case
 speed-spare-report speed-spare-report-case speed-clock-rules speed-clock-rules-case:
