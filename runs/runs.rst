@@ -735,3 +735,63 @@ Runs
      - 0
      - 74,522
      - 1,416,894
+   * - :doc:`mend_1`
+     - ``97e9d34``, working tree
+     - 2.1's mended RTL on 2.1's floorplan, to the ECO; 2.0 rebuilt to the same GDS from the changed constraints
+     - +0.448 ns (sign-off, before the ECO)
+     - 0
+     - +0.019 ns (sign-off, before the ECO)
+     - 4 at global route
+     - 0
+     - 72,291
+     - 1,409,081
+   * - :doc:`mend_trial_1`
+     - working tree
+     - the settings crossing's core side in a third of each lower channel, bands 296.16, 345.44, 150.24 um
+     - +0.045 ns (extraction)
+     - 0
+     - +0.020 ns (extraction)
+     - 165
+     - 0
+     -
+     -
+   * - :doc:`mend_trial_2`
+     - working tree
+     - both fences in column 0's lower channel: column 1's SRAM clock 1.2 ns late, 9,421 hold buffers
+     - +0.263 ns (extraction)
+     - 0
+     - +0.023 ns (extraction)
+     - 7
+     - 0
+     -
+     -
+   * - :doc:`mend_trial_3`
+     - working tree
+     - narrow fences at the west ends of the lower channels: 2.1's floorplan since ``26290fe``
+     - +0.467 ns (extraction)
+     - 0
+     - +0.061 ns (extraction)
+     - 17
+     - 0
+     -
+     -
+   * - :doc:`mend_trial_4`
+     - working tree
+     - narrow fences at both ends of column 0's lower channel: ``rx_clk`` 320 ps later than 2.0's
+     - +0.325 ns (extraction)
+     - 0
+     - +0.036 ns (extraction)
+     - 14
+     - 0
+     -
+     -
+   * - :doc:`signoff_11`
+     - ``26290fe``, ``58196d2``, working tree
+     - 2.1 with the mends on ``mend_trial_3``'s floorplan: layout, ECO, whole sign-off at 125 and 115 MHz (SIGNOFF OPEN on the mutant bar, every other check passing), own checks and views
+     - +0.467 ns (sign-off)
+     - 0
+     - +0.056 ns (sign-off)
+     - 17 at global route
+     - 0
+     - 75,248
+     - 1,447,599
