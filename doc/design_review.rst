@@ -401,3 +401,51 @@ A second reading of the plan found four more cases.
      - Passed (``speed_1``): 67.8 and 67.2% in the ingress bands and 58.0% at most elsewhere after placement;
        71.6% at most on the final layout (the same in ``signoff_9``). The read multiplexers beside their FIFOs, which mended the window class
        and the overflow, had taken both ingress bands to 68.5% (``speed_trial_3``).
+
+Faults in the RTL
+-----------------
+
+Two faults that every release from 1.0 has were found in release 2.1's RTL rather than in the plan. Release 2.1
+mends both in the patch of its RTL, and the integration notes say that the earlier releases keep them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 24 22 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - M1
+     - GAP2 = 16, stream 2 inside a 1161-byte frame, CONTROL written 0xFB and 2.1 us later 0xFF, a 138-byte frame
+       20 idle cycles after the long one: the stream loads the first, overwritten copy at the frame's end and
+       drops the 138-byte frame without a count. The receive side acknowledged a copy only when it loaded it, so
+       a newer write waited behind it. Two quick writes to FILTER_OFFSET mis-tag the next frame the same way.
+     - high
+     - The receive side takes each copy into a waiting stage as soon as it arrives and acknowledges it then, so a
+       newer copy replaces it; the stream loads the waiting copy at a boundary. STATUS reads busy until no copy
+       waits, through a waiting flag that leaves two ``rx_clk`` cycles ahead of the acknowledge.
+     - The extra bench's ``settings_replaced`` (both cases, the newer write up to 1 us before the frame's end,
+       STATUS throughout), in both simulators and from random starts; ``make extra-bench-unmended``, where it
+       must fail on the RTL without the mend.
+     - Passed (``signoff_11``): ``settings_replaced`` and ``settings_race`` pass at 8.0 and 8.695 ns in both
+       simulators and fail on the RTL without the mend (13 and 16 failures); sign-off passes every check but the
+       mutant bar, whose survivors are the five of the draw before the mend.
+   * - M2
+     - A write whose readies rise at edge E-1, with ``core_rst_n`` falling 1.0 ns before E: the readies fell at once,
+       a master that sees them through 2.0 ns of wire completes the handshake at E, the slave takes nothing, and
+       no response ever comes. The drain port likewise cleared between edges and could show a word with
+       ``drain_valid`` and ``drain_last`` high and part of its data already zero.
+     - high
+     - The core reset reaches the readies only through the ``axi_clk`` synchronizer, and a transfer taken before
+       they fall is answered SLVERR; the drain's gather, buffer and port registers clear from a ``core_clk``
+       synchronizer of the core reset, and the writers' output flops take no reset, so a torn word needs three
+       edges to reach the port and is cleared by then.
+     - The extra bench's ``core_reset_at_ports`` (a master with 2.0 ns of wire, the reset 0.6 to 7.3 ns before the
+       accept edge, the drain moving, every AXI and drain output checked for a change between edges); the bench's
+       core reset runs with the new bound; ``make extra-bench-unmended``.
+     - Passed (``signoff_11``): ``core_reset_at_ports`` and the bench's twelve runs pass at both periods, and the
+       test fails on the RTL without the mend (176 failures, the first a ready falling 15 ns after an edge);
+       sign-off's ``crossings``, ``slack`` and ``gatesim`` pass with the new synchronizers.

@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip team that places ``harrisite_tap`` as a hard block. The ports and registers are
 specified in the interface page. ``make handoff`` builds the views listed in the README into
 ``build/handoff_2.1``. Use release 2.1, the 125 MHz speed grade described first below, whose figures come from its
-clean rebuild (run ``signoff_9``), for either part of the chip: its one layout is signed off at 125 MHz and at
+sign-off (run ``signoff_11``), for either part of the chip: its one layout is signed off at 125 MHz and at
 115 MHz. Release 2.0 follows, then releases 1.3 down to 1.0, which stay buildable from the same checkout (``make
 handoff HANDOFF_RELEASE=2.0`` and so on); their figures come from the runs named beside them.
 
@@ -19,7 +19,10 @@ Release 2.1 drops into release 2.0's slot: the outline, the pins, their places a
 (sign-off's frozen check against 2.0's final layout, and ``make check-lef-pins``), so the chip's floorplan and its
 routes to the block stay as they are. ``doc/pin_table.txt`` is the pin map of both. The ID is ``0x48540003``. What
 changed since 2.0: ``core_clk`` may run at 125 MHz and ``axi_clk`` at 62.5 MHz; the timestamp offset is 16 ns
-instead of 12; and every mask, the netlist and the views are new. The supply straps are 2.0's.
+instead of 12; a newer settings write replaces a copy that waits for the end of a frame; a core reset reaches the
+AXI readies and the drain port through synchronizers, so a transfer that the master completes in the cycles after
+``core_rst_n`` falls is answered SLVERR and the memory writer sees only whole words (the interface page, section
+Resets); and every mask, the netlist and the views are new. The supply straps are 2.0's.
 
 Both grades use the same GDS, netlists, LEF, Liberty and SPEF. The written SDC of ``func`` comes for each grade:
 ``harrisite_tap_func.sdc`` at 125 MHz and ``harrisite_tap_func_115mhz.sdc`` at 115 MHz, with ``harrisite_tap_shift.sdc``
@@ -37,7 +40,7 @@ The stamp error, the header timestamp less the local time at the ``rx_clk`` edge
 byte, is 0 to +8 ns at 125 MHz and -8.3 to +1.4 ns at 115 MHz over the whole phase between the two clocks (``make
 speed-stamp-sweep``), within the 9 ns of the interface page. At 115 MHz this rests on the first stage of each
 frame-number synchronizer taking a change within 1.39 ns of an ``rx_clk`` edge: the layout's window reaches
-1.106 ns at slow (``make speed-capture-window``).
+1.083 ns at slow (``make speed-capture-window``).
 
 The insertion delay from each clock port to its registers, the mean arrival at all the registers of each clock as
 sign-off measures it, against 2.0's:
@@ -51,35 +54,35 @@ sign-off measures it, against 2.0's:
      - fast (1.32 V, -40 C)
      - against 2.0
    * - ``core_clk``
-     - 1.782 ns
-     - 1.140 ns
-     - 0.776 ns
-     - -25, -29 and -24 ps
+     - 1.848 ns
+     - 1.173 ns
+     - 0.792 ns
+     - +41, +4 and -8 ps
    * - ``rx_clk``
-     - 1.532 ns
-     - 0.989 ns
+     - 1.502 ns
+     - 0.981 ns
      - 0.678 ns
-     - +4, -14 and -19 ps
+     - -26, -22 and -19 ps
    * - ``axi_clk``
-     - 1.790 ns
-     - 1.118 ns
-     - 0.761 ns
-     - +46, +27 and +18 ps
+     - 1.777 ns
+     - 1.122 ns
+     - 0.772 ns
+     - +33, +31 and +29 ps
 
 Each clock lies within the 50 ps of 2.0's that the plan allows, at every corner, so a chip that balances to 2.0's
-delays keeps them for 2.1. The ECO took out the buffer at the ``core_clk`` port and added one at the ``rx_clk``
-tree's root (``speed_insertion_1``). The block's own budgets count from each clock's mean arrival. The clock rules
+delays keeps them for 2.1. The ECO took out the buffer at the ``core_clk`` port; the other two trees needed no
+change. The block's own budgets count from each clock's mean arrival. The clock rules
 of 2.0 stand.
 
-Workload power (eight streams at line rate, typical corner, sign-off's ``power`` in ``signoff_9``): 84.7 mW at
-125 MHz (clock network 26.2, registers 50.0, logic 5.9, SRAMs 2.5 mW) and 81.2 mW at 115 MHz, against 81.0 mW
-for 2.0. The block's own static drop is 1.66 mV (0.138%) on the worse rail.
+Workload power (eight streams at line rate, typical corner, sign-off's ``power`` in ``signoff_11``): 86.1 mW at
+125 MHz (clock network 27.1, registers 51.1, logic 5.5, SRAMs 2.5 mW) and 82.6 mW at 115 MHz, against 81.0 mW
+for 2.0. The block's own static drop is 1.57 mV (0.131%) on the worse rail.
 
-The chip generates its scan patterns anew. The chains are 2.0's in number, clock and length: chain 0 of 110
-registers on ``axi_clk``, chains 1 to 5 of 895 or 896 on ``rx_clk``, and chains 6 to 15 of 843 or 844 on
-``core_clk``, 13,024 registers in all (``build/speed/pnr/chains.txt``). The spares are 2.0's in kind: 50 groups of
-release 1.2's six logic cells and an ``sdfrbp_1`` scan flip-flop on an ungated leaf of its area's clock, 350 logic
-cells in all, 0.51% of the 68,121 instances when they were added (``make speed-spare-report``).
+The chip generates its scan patterns anew. The chains are 2.0's in number and clock: chain 0 of 110 registers on
+``axi_clk``, chains 1 to 5 of 932 on ``rx_clk``, and chains 6 to 15 of 845 or 846 on ``core_clk``, 13,227
+registers in all (``build/speed/pnr/chains.txt``). The spares are 2.0's in kind: 51 groups of release 1.2's six
+logic cells and an ``sdfrbp_1`` scan flip-flop on an ungated leaf of its area's clock, 357 logic cells in all,
+0.52% of the 68,876 instances when they were added (``make speed-spare-report``).
 
 Release 2.0 on the compact slot
 -------------------------------

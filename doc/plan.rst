@@ -470,10 +470,10 @@ Release 2.1: the 125 MHz speed grade
 
 Release 2.1 runs ``core_clk`` at 125 MHz (8.0 ns) and ``axi_clk`` at 62.5 MHz (16.0 ns) in release 2.0's slot,
 with 2.0's outline, pins and pin order, so that the chip's floorplan and its routes to the block stay as they are.
-The function is 1.3's with one change, the timestamp offset, which moves from 12 to 16 ns in both grades, and the
-ID becomes ``0x48540003``. The same layout is signed off at 115 MHz on 2.0's limits, so that one abstract serves
-both parts. ``rx_clk`` keeps 8.0 ns and stays asynchronous to ``core_clk``, and every crossing, exception and reset
-bridge is 2.0's.
+The function is 1.3's with the timestamp offset moved from 12 to 16 ns in both grades and two mends (below), and
+the ID becomes ``0x48540003``. The same layout is signed off at 115 MHz on 2.0's limits, so that one abstract serves
+both parts. ``rx_clk`` keeps 8.0 ns and stays asynchronous to ``core_clk``. The crossings, exceptions and reset
+bridges are 2.0's, with the settings copy's waiting flag as one more synchronized crossing.
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
@@ -490,7 +490,32 @@ fast; 1.528, 1.003 and 0.697 for ``rx_clk``; 1.744, 1.091 and 0.743 for ``axi_cl
 The constraints of the 125 MHz grade set the core period and the two uncertainties and then source those of 2.0
 (``constraints/func_125mhz.sdc`` for sign-off, ``harrisite_tap_125mhz.sdc`` for the flow and
 ``lowpower_synth_125mhz.sdc`` for synthesis). Synthesis of the patched RTL with 1.2's clock gating at 8.0 ns gives
-54,286 cells and 2,218,934 um2, close to 1.3's at 8.695 ns.
+54,785 cells (13,176 registers) and 2,230,440 um2 with the mends, close to 1.3's at 8.695 ns.
+
+Mends
+~~~~~
+
+Two faults that every release from 1.0 has are mended in 2.1's RTL (``eco/speed/mend.patch``).
+
+The receive side of each stream's settings crossing takes a copy into a waiting stage as soon as its request has
+passed the synchronizer, and acknowledges it then. The stream loads the waiting copy at its next boundary. A newer
+write is sent once the acknowledge is back, so it replaces a copy that waits for the end of a long frame. Before,
+the receive side acknowledged a copy only when it loaded it, and at the frame's end it loaded the overwritten one.
+STATUS reads busy while a copy waits, through a waiting flag that the core side synchronizes. The acknowledge leaves
+two ``rx_clk`` cycles after the flag rises, which is longer than the 8.7 ns core cycle, so the core side never sees
+the acknowledge before the flag. A newer copy reaches the waiting stage in about 0.2 us: the register write
+(about 60 ns), the round trip of a copy already in flight (about 80 ns), then its own request (about 30 ns). The
+interface page gives 1 us.
+
+A core reset reaches the port outputs only through a synchronizer in the port's clock. The AXI readies take it
+through the slave's ``core_running`` synchronizer, so they fall at the third ``axi_clk`` edge after the pin (the
+fourth when the first stage misses it). A transfer that they take in between is answered SLVERR by the transaction
+flags, which still clear at once, and passes nothing to the register bank, since the same synchronizer clears the
+request toggle. The drain's gather, output buffer and port registers clear synchronously from a ``core_clk``
+synchronizer of the core reset. The writers' output flops take no reset, so a word that the reset tears at the
+first edge after it needs three more edges to reach the port registers, by which time they are cleared. The waiting
+stage adds about 2,000 um2 to each stream, and the core side of every crossing, 13,200 um2 in all, leaves the
+ingress bands (see Floorplan).
 
 Timestamp offset
 ~~~~~~~~~~~~~~~~
@@ -620,14 +645,21 @@ that channel. The fixes, each tried in its own trial (``speed_trial_1`` to ``spe
   wire goes untimed. The trees of equal settings came out up to 110 ps apart from one floorplan to the next. A
   hold stage in scan shift follows the ECO's hold stage, since the moved arrivals change the crossings between
   ``rx_clk`` and ``core_clk``, which only shift times for hold.
+- The core side of each stream's settings crossing, with two levels of its logic, stands in a fence of 0.12 of the
+  lower channel beside its band, at the channel's west end (``mend_trial_3``). The mend's waiting stage had taken
+  the ingress bands to 69.9 and 68.9% after placement (``mend_1``), and the west band takes back the 1.92 um that it
+  had given the middle band. Fences of a third of a channel pushed its writers into the other column, and both
+  fences in column 0's lower channel left ``rx_clk``'s tree a level deeper, 320 ps later than 2.0's
+  (``mend_trial_1``, ``mend_trial_2``, ``mend_trial_4``).
 - The ECO gives each frame-number synchronizer's first stage the net of ``frame_gray_q`` ahead of the hold
   buffers of its scan hop, which had brought the capture window's late edge to 1.62 to 1.83 ns at slow. It reads
   1.096 ns after the change, under the 1.39 ns of the section above.
 
-The global route of the kept trial overflows 7 gcell edges, against 2.0's 9. The east band keeps 150.24 um: 12
-and 7.2 um less of it overflowed 77 and 99 edges beside the drain pins. A fence
-for the time unit's servo in column 1's upper channel freed the middle band but overflowed 55 edges and made
-``core_clk``'s trunks late.
+The global route of 2.1's layout leaves 17 gcell edges over capacity by one or two tracks, against 2.0's 9, all at
+the east band's drain arbitration beside column 1's lower pair; the same spot took 4 to 17 edges over the five
+layouts of the mended netlist, and detailed routing ends clean. The east band keeps 150.24 um: 12 and 7.2 um less of
+it overflowed 77 and 99 edges beside the drain pins. A fence for the time unit's servo in column 1's upper channel
+freed the middle band but overflowed 55 edges and made ``core_clk``'s trunks late.
 
 .. list-table::
    :header-rows: 1
@@ -635,27 +667,27 @@ for the time unit's servo in column 1's upper channel freed the middle band but 
    * - band
      - 2.0 (um)
      - 2.1 (um)
-     - placed density, placement / final (``speed_1``)
+     - placed density, placement / final (``signoff_11``)
    * - west (ingress 0 to 3, filter)
      - 300.00
-     - 294.24
-     - 67.8% / 71.6%
+     - 296.16
+     - 67.4% / 70.9%
    * - middle (ingress 4 to 7, time unit, gather of column 0)
      - 341.60
-     - 347.36
-     - 67.2% / 71.4%
+     - 345.44
+     - 67.5% / 70.8%
    * - east (drain)
      - 150.24
      - 150.24
-     - 44.4% / 48.8%
+     - 44.9% / 48.8%
    * - north (register unit, AXI slave)
      - 100 high
      - 100 high
-     - 58.0% / 67.7%
-   * - channels 0 to 3 (writers; the window select in channel 0)
+     - 58.3% / 67.1%
+   * - channels 0 to 3 (writers; the window select in channel 0's upper, the settings fences in the lower ones)
      - 273.7 high
      - 273.7 high
-     - 45.4 to 52.9% / 53.6 to 59.5%
+     - 46.8 to 55.9% / 51.9 to 68.6%
 
 The grid, the tree, the chains and the spares are 2.0's: the trunks on ``clock_trunk``, the SRAM tap early, the
 chains stitched after the tree, and a scanned spare flip-flop in each group.
