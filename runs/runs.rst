@@ -795,3 +795,13 @@ Runs
      - 0
      - 75,248
      - 1,447,599
+   * - :doc:`signoff_extra_6`
+     - ``26290fe``, working tree
+     - the kit's extra DRC rules on ``signoff_11``'s GDS: 862 rules, no marker
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
