@@ -181,10 +181,10 @@ extra-bench-race-case: $(EXTRA_BENCH_BINARY) $(SPEED_SRC)/patched $(SPEED_DESIGN
 	  grep -m 3 "^BENCH FAIL\|%Error" $$log; tail -n 3 $$log; exit 1; }; \
 	echo "race case $(EXTRA_RACE_CASE): caught, $$(grep -m 1 "$$pattern" $$log | cut -c 1-200)"
 
-# Release 2.1's RTL without its mend, in a copy with the mend reversed. Each test of the mend must fail there by its
-# own check at both periods, and every failure line of the run must come from that test. A run that passes, fails
-# by another check, crashes or times out is an error of this target.
-EXTRA_MEND := eco/speed/mend.patch
+# Release 2.1's RTL without its mends, in a copy with the mends reversed, the last applied first. Each test of the
+# mend must fail there by its own check at both periods, and every failure line of the run must come from that test.
+# A run that passes, fails by another check, crashes or times out is an error of this target.
+EXTRA_MEND := eco/speed/mend_response.patch eco/speed/mend.patch
 EXTRA_MEND_TESTS := settings_replaced core_reset_at_ports settings_race
 EXTRA_UNMENDED_DIR := $(EXTRA_BENCH_DIR)/unmended
 EXTRA_OWN_settings_replaced := settings replaced
@@ -218,9 +218,11 @@ endef
 .PHONY: extra-bench-unmended
 
 extra-bench-unmended: $(SPEED_SRC)/patched $(SPEED_DESIGN) $(EXTRA_BENCH_TB) $(EXTRA_MEND)
-	@rm -rf $(EXTRA_UNMENDED_DIR) && mkdir -p $(EXTRA_UNMENDED_DIR) && cp -r $(SPEED_SRC)/rtl $(EXTRA_UNMENDED_DIR)/ \
-	  && patch -R -s -p1 -d $(EXTRA_UNMENDED_DIR) --no-backup-if-mismatch < $(EXTRA_MEND) \
-	  || { echo "unmended: ERROR, $(EXTRA_MEND) does not reverse on $(SPEED_SRC)/rtl"; exit 1; }
+	@rm -rf $(EXTRA_UNMENDED_DIR) && mkdir -p $(EXTRA_UNMENDED_DIR) && cp -r $(SPEED_SRC)/rtl $(EXTRA_UNMENDED_DIR)/
+	@for mend in $(EXTRA_MEND); do \
+	  patch -R -s -p1 -d $(EXTRA_UNMENDED_DIR) --no-backup-if-mismatch < $$mend \
+	    || { echo "unmended: ERROR, $$mend does not reverse on $(SPEED_SRC)/rtl"; exit 1; }; \
+	done
 	@$(call extra_bench_build,$(EXTRA_UNMENDED_DIR),$(patsubst $(SPEED_SRC)/%,$(EXTRA_UNMENDED_DIR)/%,$(SPEED_BENCH_RTL)))
 	@echo "extra bench, 2.1's RTL without the mend:"; errors=""; \
 	$(foreach test,$(EXTRA_MEND_TESTS),$(foreach period,8 8.695,$(call extra_unmended_run,$(test),$(period)); )) \
