@@ -1,0 +1,1 @@
+0,/"type": "\$xor",/s//"type": "$xor_renamed",/
