@@ -5,6 +5,7 @@ PORT_RESET_DIR := $(BUILD)/port_reset
 PORT_RESET_SCRIPT := scripts/port_reset.py
 PORT_RESET_BLACKBOXES := tests/cases/port_reset_blackboxes.sv
 PORT_RESET_MEND := eco/speed/mend_response.patch
+PORT_RESET_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 port_reset_design = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))[sys.argv[2]])' $(1) top)
 port_reset_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -29,8 +30,17 @@ define port_reset_read_rtl
 	  || { tail -n 5 $(2:.json=.log); exit 1; }
 endef
 
+# Flat gate netlist as JSON, each library cell as its function. The library gives the clock gates no function, so
+# they keep the blackboxes, and hierarchy -check refuses any other cell that it leaves out for the same reason.
+define port_reset_read_netlist
+	TMPDIR=/tmp $(YOSYS) -q -l $(2:.json=.log) -p "read_slang --ignore-timing $(PORT_RESET_BLACKBOXES); \
+	  read_liberty -nooverwrite -ignore_miss_func $(PORT_RESET_LIBERTY); read_verilog $(1); \
+	  hierarchy -check -top $(PORT_RESET_TOP); flatten; opt_clean; write_json $(2)" > /dev/null \
+	  || { tail -n 5 $(2:.json=.log); exit 1; }
+endef
+
 # Release 2.1's RTL, whose report stays in build/port_reset/speed.txt
-.PHONY: speed-port-reset port-reset-case
+.PHONY: speed-port-reset port-reset-case speed-port-reset-netlist port-reset-netlist-case
 speed-port-reset: $(PORT_RESET_SCRIPT) $(PORT_RESET_BLACKBOXES) $(SPEED_SRC)/patched
 	@mkdir -p $(PORT_RESET_DIR)
 	@$(call port_reset_read_rtl,$(PORT_RESET_SPEED_RTL),$(PORT_RESET_DIR)/speed.json)
@@ -79,3 +89,27 @@ port-reset-case: $(PORT_RESET_SCRIPT) $(PORT_RESET_BLACKBOXES) $(PORT_RESET_MEND
 	    || { cat $(PORT_RESET_DIR)/$$name.txt; echo "port-reset-case $$name: exit $$status, not the error"; exit 1; }; \
 	  echo "port-reset-case $$name: $$(cat $(PORT_RESET_DIR)/$$name.txt)"; \
 	done
+
+# Release 2.1's synthesized netlist, and the same netlist with the reset pin of s_axi_bresp[0]'s flop on core_rst_n
+speed-port-reset-netlist: $(PORT_RESET_SCRIPT) $(PORT_RESET_BLACKBOXES) $(SPEED_NETLIST)
+	@mkdir -p $(PORT_RESET_DIR)
+	@$(call port_reset_read_netlist,$(SPEED_NETLIST),$(PORT_RESET_DIR)/netlist.json)
+	@python3 $(PORT_RESET_SCRIPT) $(PORT_RESET_DIR)/netlist.json $(PORT_RESET_ARGS) --kind netlist \
+	  --label "2.1 netlist" > $(PORT_RESET_DIR)/netlist.txt; status=$$?; grep -v "^PASS" $(PORT_RESET_DIR)/netlist.txt; \
+	  exit $$status
+
+port-reset-netlist-case: $(PORT_RESET_SCRIPT) $(PORT_RESET_BLACKBOXES) $(SPEED_NETLIST) \
+  tests/cases/port_reset_netlist_core_reset.sed
+	@mkdir -p $(PORT_RESET_DIR)
+	@sed -f tests/cases/port_reset_netlist_core_reset.sed $(SPEED_NETLIST) > $(PORT_RESET_DIR)/netlist_core_reset.v
+	@cmp -s $(SPEED_NETLIST) $(PORT_RESET_DIR)/netlist_core_reset.v \
+	  && { echo "port-reset-netlist-case: the flop of s_axi_bresp[0] was not found"; exit 1; } || true
+	@$(call port_reset_read_netlist,$(PORT_RESET_DIR)/netlist_core_reset.v,$(PORT_RESET_DIR)/netlist_core_reset.json)
+	@report=$(PORT_RESET_DIR)/netlist_core_reset.txt; \
+	python3 $(PORT_RESET_SCRIPT) $(PORT_RESET_DIR)/netlist_core_reset.json $(PORT_RESET_ARGS) --kind netlist \
+	  --label "2.1 netlist, core reset on s_axi_bresp[0]" > $$report; status=$$?; \
+	test $$status -eq 1 && grep -q "^FAIL  s_axi_bresp\[0\]  u_axi\.s_axi_bresp\[0\].*in S: .*core_rst_n$$" $$report \
+	  && test $$(grep -c "^FAIL" $$report) -eq 1 \
+	  || { grep -v "^PASS" $$report; \
+	       echo "port-reset-netlist-case: exit $$status, not the one failure of s_axi_bresp[0]"; exit 1; }; \
+	grep -v "^PASS" $$report
