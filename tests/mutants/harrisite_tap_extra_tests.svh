@@ -87,14 +87,16 @@ task test_read_after_core_reset();
     read_sequence(where, offset_value + 32'h10, $realtime + accept_limit);
   end
 
+  note($sformatf("read after core reset: %0d responses loaded at axi_clk edges 1 to %0d after the fall, %0d of them OKAY, and %0d later in the reset",
+                 responses_early, CORE_RESET_EDGES - 1, responses_early_okay, responses_late));
   set_enables(8'hFF);
   wait_settings();
   for (int s = 0; s < STREAMS; s++) send(s, make_frame(s, 64));
   settle("read after core reset");
 endtask
 
-// A read accepted before the core reset is answered SLVERR with zero, unless its response was already valid, and
-// so is one that the ready still takes after the fall
+// A read whose response is loaded in the core reset follows the response rule, and one already valid when the reset
+// came stays OKAY
 task read_cut_by_core_reset(int k, int offset_value);
   bit [1:0] write_response, read_response;
   bit [31:0] read_data;
@@ -111,6 +113,9 @@ task read_cut_by_core_reset(int k, int offset_value);
 
   if (axi_read_edge == edge_before) begin
     fail($sformatf("read cut by core reset, phase %0d: never accepted", k));
+  end else if (reset_response_edge(1) > 0) begin
+    reset_read_response($sformatf("read cut by core reset, phase %0d", k), read_response, read_data,
+                        {32'(offset_value)});
   end else if (axi_read_time < core_reset_fall) begin
     bit answered = axi_read_response_time < core_reset_fall || rvalid_at_core_reset;
     if (answered && (read_response !== 2'b00 || read_data !== offset_value))
@@ -847,6 +852,12 @@ task reset_at_access(int which, real before_edge, int channels, real skew, int r
     note($sformatf("%s: %s taken %0.3f ns after the reset fell, answered %02b", where, names[c], taken - fall,
                    wire_response[c]));
     landed = !has_core || taken > release_time;
+    if (!landed && reset_response_edge(c) > 0) begin
+      if (taken > fall) taken_late++;
+      if (c == 1) reset_read_response(where, wire_response[c], wire_read_data, {control_before});
+      else reset_write_response(where, wire_response[c]);
+      continue;
+    end
     if (landed) begin
       okay = 1;
       expected_data = mirror[12'h004];
@@ -930,6 +941,8 @@ task test_core_reset_at_ports();
 
   note($sformatf("core reset at ports: %0d resets, the drain moving at %0d of the %0d with drain_ready high, %0d transfers taken after core_rst_n fell, %0d output changes checked",
                  resets, moving_at_fall, resets_ready_high, taken_late, port_changes));
+  note($sformatf("core reset at ports: %0d responses loaded at axi_clk edges 1 to %0d after the fall, %0d of them OKAY, and %0d later in the reset",
+                 responses_early, CORE_RESET_EDGES - 1, responses_early_okay, responses_late));
   if (2 * moving_at_fall < resets_ready_high)
     fail($sformatf("bench: core reset at ports: the drain moved at only %0d of %0d resets with drain_ready high",
                    moving_at_fall, resets_ready_high));
