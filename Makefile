@@ -54,13 +54,13 @@ ci-signoff:
 
 # The flow through global placement, the equivalence of its netlist with the RTL, release 1.2's synthesis and its
 # equivalence, release 2.0's synthesis (1.3's resynthesis) and its equivalence, 2.1's synthesis at 125 MHz and its
-# equivalence, the patched benches of 2.0 and of 2.1 at both periods, the extra bench in both simulators, the proofs
-# of the surviving mutants of 2.1's draw with their cases, the core reset's reach at the output flops of 2.1's RTL
-# and netlist with their cases, and the own checks
+# equivalence, the patched benches of 2.0 and of 2.1 at both periods with the failing cases of 2.1's response rule,
+# the extra bench in both simulators, the proofs of the surviving mutants of 2.1's draw with their cases, the core
+# reset's reach at the output flops of 2.1's RTL and netlist with their cases, and the own checks
 ci-checks: place check-floorplan check-floorplan-case test-cells reset-x reset-x-bad lowpower-synth lowpower-equiv \
-  metal-synth-equiv metal-bench speed-synth-equiv speed-bench extra-bench extra-bench-case extra-bench-race-case \
-  extra-bench-unmended extra-bench-sim extra-bench-sim-case mutant-proofs speed-port-reset port-reset-case \
-  speed-port-reset-netlist port-reset-netlist-case
+  metal-synth-equiv metal-bench speed-synth-equiv speed-bench speed-bench-response-case extra-bench extra-bench-case \
+  extra-bench-race-case extra-bench-unmended extra-bench-sim extra-bench-sim-case mutant-proofs speed-port-reset \
+  port-reset-case speed-port-reset-netlist port-reset-netlist-case
 	$(MAKE) equiv-scan SCAN_NETLIST=$(PNR_DIR)/5_place.v
 
 ci-early: $(PNR_DIR)/5_place.odb
@@ -76,19 +76,19 @@ drain-latency-bad:
 	  cat $(BUILD)/drain_latency_bad.log; echo "drain latency check passed a late port"; exit 1; fi
 	@echo "drain latency check failed the late port, as it must"
 
-# The project's own checks of release 2.1 beside sign-off: the patched bench at both periods and its failing case, the
-# extra bench in both simulators and the proofs that the surviving mutants of the draw change no output, with their
-# cases, the core reset's reach at the output flops of the RTL and of the synthesized netlist with its cases, the
-# stamp error over the whole phase at both grades, the capture window and the load at 1PPS, the proofs of the
+# The project's own checks of release 2.1 beside sign-off: the patched bench at both periods and its failing cases,
+# the extra bench in both simulators and the proofs that the surviving mutants of the draw change no output, with
+# their cases, the core reset's reach at the output flops of the RTL and of the synthesized netlist with its cases,
+# the stamp error over the whole phase at both grades, the capture window and the load at 1PPS, the proofs of the
 # synthesis and of the final netlist, the four-state reset run, the scan shift through every chain, the floorplan's
 # densities, hold buffers, TopMetal2, utilization, the spare and clock-rule reports, insertion against 2.0's and final
 # timing on corner extraction at both grades, current density on the supply grid of 2.1 and 2.0, and the views with
 # their pins against 2.0's
 .PHONY: own-checks own-checks-2.0 own-checks-1.3 own-checks-1.2 own-checks-1.1
 .PHONY: signoff signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1
-own-checks: test-cells speed-bench speed-bench-cases extra-bench extra-bench-case extra-bench-race-case \
-  extra-bench-unmended extra-bench-sim extra-bench-sim-case mutant-proofs speed-port-reset port-reset-case \
-  speed-port-reset-netlist port-reset-netlist-case \
+own-checks: test-cells speed-bench speed-bench-cases speed-bench-response-case extra-bench extra-bench-case \
+  extra-bench-race-case extra-bench-unmended extra-bench-sim extra-bench-sim-case mutant-proofs speed-port-reset \
+  port-reset-case speed-port-reset-netlist port-reset-netlist-case \
   speed-stamp-sweep speed-stamp-sweep-1.3 speed-capture-window \
   speed-capture-window-case speed-pps-load speed-pps-load-case speed-synth-equiv speed-equiv speed-reset-x \
   speed-scan-shift speed-check-floorplan speed-check-floorplan-case speed-check-hold-buffers check-hold-buffers-case \

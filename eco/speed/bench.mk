@@ -106,6 +106,57 @@ speed-bench-cases: $(METAL_SRC)/patched $(SPEED_SRC)/patched $(SPEED_BENCH_RUNS)
 	echo "rtl_1.3: caught by the ID check alone, failed runs:$$failed | $$(grep -h -m 1 "$(SPEED_ID_FAIL)" \
 	  $$(for name in $$failed; do echo $(SPEED_CASE_DIR)/$$name.log; done) | head -n 1 | cut -c 1-150)"
 
+# 2.1's RTL with a fault in the responses around a core reset must fail the core reset phases and the reset sweep at
+# both grades by the response rule alone: speed_response_late by the check from the fourth axi_clk edge on, and
+# speed_response_torn by the check of whole data at the first edges. The late case also takes the register bank's
+# error flags out of the reset, because those flags alone make every response loaded after the first core_clk edge
+# of a reset SLVERR. A build error, a crash or a time-out is an error of this target.
+SPEED_RESPONSE_CASES := speed_response_late speed_response_torn
+SPEED_RESPONSE_DIR := $(SPEED_BENCH_DIR)/cases
+SPEED_RESPONSE_TESTS := core_reset resets
+SPEED_RESPONSE_FAIL_speed_response_late := after core_rst_n fell answered .*, expected SLVERR.* from edge 4 on$$
+SPEED_RESPONSE_FAIL_speed_response_torn := after core_rst_n fell answered 00 with .*, expected SLVERR with 0 or OKAY with .*$$
+
+# One case: its name. Names of failed cases and runs are added to errors.
+define speed_response_case
+dir=$(SPEED_RESPONSE_DIR)/$(1); pattern="$(SPEED_RESPONSE_FAIL_$(1))"; \
+rm -rf $$dir && mkdir -p $$dir/verilator && cp -r $(SPEED_SRC)/rtl $$dir/ \
+  && patch -s -p1 -d $$dir --no-backup-if-mismatch < tests/cases/$(1).patch \
+  && ! find $$dir/rtl -name '*.rej' -o -name '*.orig' | grep -q . \
+  || { echo "$(1): ERROR, the patch does not apply whole"; exit 1; }; \
+$(VERILATOR) $(TB_VERILATOR_FLAGS) $(SPEED_BENCH_INCLUDES) -Mdir $$dir/verilator -o $(TB_TOP) \
+  $(TB_MODELS) $(patsubst $(SPEED_SRC)/%,$$dir/%,$(SPEED_BENCH_RTL)) $(SPEED_BENCH_FILES) > $$dir/verilator/build.log 2>&1 \
+  || { echo "$(1): ERROR, build failed"; grep -m 5 "%Error" $$dir/verilator/build.log; exit 1; }; \
+echo "case $(1):"; \
+for period in $(SPEED_PERIOD_125) $(SPEED_PERIOD_115); do \
+  for test in $(SPEED_RESPONSE_TESTS); do \
+    name=test=$$test,period_ns=$$period; log=$$dir/$$name.log; \
+    timeout $(METAL_RUN_LIMIT) $$dir/verilator/$(TB_TOP) +test=$$test +period_ns=$$period > $$log 2>&1 < /dev/null; \
+    status=$$?; \
+    if [ $$status -eq 0 ] && $(call tb_judge,$$log); then \
+      echo "  $$name: MISSED, the run passed"; errors="$$errors $(1):$$name"; \
+    elif grep -q "^BENCH FAIL watchdog" $$log || ! grep -q "^BENCH FAIL [0-9]* failures in test $$test$$" $$log; then \
+      echo "  $$name: ERROR, the run crashed or timed out (exit $$status)"; tail -n 3 $$log; errors="$$errors $(1):$$name"; \
+    elif grep "^BENCH FAIL [0-9.]* ns: " $$log | grep -v -q "$$pattern"; then \
+      echo "  $$name: ERROR, the run failed by other checks than the response rule's"; \
+      grep "^BENCH FAIL [0-9.]* ns: " $$log | grep -v -m 3 "$$pattern"; errors="$$errors $(1):$$name"; \
+    else \
+      echo "  $$name: caught, $$(grep -c "^BENCH FAIL [0-9.]* ns: " $$log) failure lines, first: \
+$$(grep -m 1 "$$pattern" $$log | cut -c 1-200)"; \
+    fi; \
+  done; \
+done
+endef
+
+.PHONY: speed-bench-response-case
+
+speed-bench-response-case: $(SPEED_SRC)/patched $(SPEED_DESIGN) $(foreach case,$(SPEED_RESPONSE_CASES),tests/cases/$(case).patch)
+	@test -n "$(SPEED_BENCH_RTL)" || { echo "no RTL files: $(SPEED_DESIGN) is missing or lists none"; exit 1; }
+	@test -n "$(SPEED_PERIOD_125)" -a -n "$(SPEED_PERIOD_115)" || { echo "no core_clk periods in the design descriptions"; exit 1; }
+	@errors=""; \
+	$(foreach case,$(SPEED_RESPONSE_CASES),$(call speed_response_case,$(case)); ) \
+	test -z "$$errors" || { echo "response cases: ERROR in$$errors"; exit 1; }
+
 # Stamp error over the phase between rx_clk and core_clk
 # The own bench drives the block through its ports at a core period a few ps off each grade's, so that the phase
 # of the two clocks moves by more than one core cycle over the frames, with the increment written as the driver
