@@ -20,9 +20,9 @@ Release 2.1 drops into release 2.0's slot: the outline, the pins, their places a
 routes to the block stay as they are. ``doc/pin_table.txt`` is the pin map of both. The ID is ``0x48540003``. What
 changed since 2.0: ``core_clk`` may run at 125 MHz and ``axi_clk`` at 62.5 MHz; the timestamp offset is 16 ns
 instead of 12; a newer settings write replaces a copy that waits for the end of a frame; a core reset reaches the
-AXI readies and the drain port through synchronizers, so a transfer that the master completes in the cycles after
-``core_rst_n`` falls is answered SLVERR and the memory writer sees only whole words (the interface page, section
-Resets); and every mask, the netlist and the views are new. The supply straps are 2.0's.
+AXI readies, the AXI responses and the drain port through synchronizers, so a transfer that the master completes in
+the cycles after ``core_rst_n`` falls is answered SLVERR, every response is whole and the memory writer sees only
+whole words (the interface page, section Resets); and every mask, the netlist and the views are new. The supply straps are 2.0's.
 
 Both grades use the same GDS, netlists, LEF, Liberty and SPEF. The written SDC of ``func`` comes for each grade:
 ``harrisite_tap_func.sdc`` at 125 MHz and ``harrisite_tap_func_115mhz.sdc`` at 115 MHz, with ``harrisite_tap_shift.sdc``
@@ -418,12 +418,14 @@ other domains that it holds, and the receive side of a stream waits for both its
      - the AXI4-Lite slave only, clearing its outputs at once. It is the reset of the AXI interface, asserted for
        master and slave together as AXI gives it, and a transaction under way gets no response.
 
-During ``axi_rst_n`` the slave holds its ready outputs low. A ``core_rst_n`` reaches the readies and the drain
-outputs through synchronizers, so they change only at clock edges, and a transfer that the slave takes after
-``core_rst_n`` falls is answered with SLVERR. The slave accepts a transaction within 16 ``axi_clk`` cycles after both
-resets end. In releases 1.0 to 2.0, ``core_rst_n`` clears the AXI readies and the drain outputs at once, between
-clock edges, so a handshake that the master or the memory writer completes near the reset can be lost or see a partly
-cleared word.
+During ``axi_rst_n`` the slave holds its ready outputs low. A ``core_rst_n`` reaches the readies, the responses and
+the drain outputs through synchronizers, so they change only at clock edges, and a transfer that the slave takes
+after ``core_rst_n`` falls is answered with SLVERR. The slave accepts a transaction within 16 ``axi_clk`` cycles
+after both resets end. In releases 1.0 to 2.0, ``core_rst_n`` clears the AXI readies and the drain outputs at once,
+between clock edges, so a handshake that the master or the memory writer completes near the reset can be lost or see
+a partly cleared word. In releases 1.0 to 2.0, a ``core_rst_n`` that falls shortly before the edge that loads an AXI
+response can tear the response (SLVERR with data left in it, OKAY with part of its data cleared) or leave its flops
+metastable.
 
 After ``core_rst_n`` or ``rx_rst_n`` each stream loads its settings again before it logs the next frame. In releases
 1.0 to 2.0, a newer write to CONTROL, FILTER_OFFSET or a GAP register while a stream is inside a frame can leave that

@@ -586,11 +586,15 @@ third ``axi_clk`` edge after ``core_rst_n`` falls (the fourth when the fall come
 window before an edge) until the slave accepts again after the release. The slave accepts a transaction within 16
 ``axi_clk`` cycles after both resets are released.
 
-The slave itself is not in reset during ``core_rst_n``, so every transfer that it takes gets one response. A
-transaction that it had accepted before a ``core_rst_n`` and not yet completed, and one that it takes after
-``core_rst_n`` falls, are answered with SLVERR, and a read so answered returns zero. The first leaves the register
-that it addressed at its reset value, and the second changes no register. A response that is already valid on the
-port when the core reset comes keeps its OKAY, since AXI does not let a valid response change.
+The slave itself is not in reset during ``core_rst_n``, so every transfer that it takes gets one response, and
+every response is whole: OKAY with the register's whole value, or SLVERR with zero read data. The responses take a
+``core_rst_n`` through the same synchronizer as the readies. A response that the slave loads at the first or second
+``axi_clk`` edge after ``core_rst_n`` falls (up to the third when the fall comes within the first stage's capture
+window) carries what the register bank answered before the reset, which can be OKAY. From the third edge (the fourth)
+on, a transaction that the slave had accepted before the fall, and one that it takes after the fall, are answered
+with SLVERR, and a read so answered returns zero. A write accepted before the fall leaves its register at the reset
+value whatever its response, and one taken after the fall changes no register. A response that is already valid on
+the port when the core reset comes keeps its OKAY, since AXI does not let a valid response change.
 
 Clock gates
 -----------

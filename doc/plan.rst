@@ -495,7 +495,8 @@ The constraints of the 125 MHz grade set the core period and the two uncertainti
 Mends
 ~~~~~
 
-Two faults that every release from 1.0 has are mended in 2.1's RTL (``eco/speed/mend.patch``).
+Three faults that every release from 1.0 has are mended in 2.1's RTL (``eco/speed/mend.patch`` and
+``eco/speed/mend_response.patch``).
 
 The receive side of each stream's settings crossing takes a copy into a waiting stage as soon as its request has
 passed the synchronizer, and acknowledges it then. The stream loads the waiting copy at its next boundary. A newer
@@ -509,9 +510,13 @@ interface page gives 1 us.
 
 A core reset reaches the port outputs only through a synchronizer in the port's clock. The AXI readies take it
 through the slave's ``core_running`` synchronizer, so they fall at the third ``axi_clk`` edge after the pin (the
-fourth when the first stage misses it). A transfer that they take in between is answered SLVERR by the transaction
-flags, which still clear at once, and passes nothing to the register bank, since the same synchronizer clears the
-request toggle. The drain's gather, output buffer and port registers clear synchronously from a ``core_clk``
+fourth when the first stage misses it). The responses take it through the same synchronizer. Their
+SLVERR decision is the bank's error, a clear transaction flag or ``core_running`` low, and the flags clear at the
+first edge that sees ``core_running`` low, so no input of a response flop moves between edges. A response loaded at
+the first two edges after the pin (three when the first stage misses) still carries the bank's answer from before
+the reset, which is whole because the bank's read data, error and done flops change only at ``core_clk`` edges. A
+transfer that the readies take in between is answered SLVERR, since its response comes after ``core_running`` has
+fallen, and passes nothing to the register bank, since the same synchronizer clears the request toggle. The drain's gather, output buffer and port registers clear synchronously from a ``core_clk``
 synchronizer of the core reset. The writers' output flops take no reset, so a word that the reset tears at the
 first edge after it needs three more edges to reach the port registers, by which time they are cleared. The waiting
 stage adds about 2,000 um2 to each stream, and the core side of every crossing, 13,200 um2 in all, leaves the
