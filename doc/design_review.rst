@@ -405,8 +405,8 @@ A second reading of the plan found four more cases.
 Faults in the RTL
 -----------------
 
-Two faults that every release from 1.0 has were found in release 2.1's RTL rather than in the plan. Release 2.1
-mends both in the patch of its RTL, and the integration notes say that the earlier releases keep them.
+Three faults that every release from 1.0 has were found in release 2.1's RTL rather than in the plan. Release 2.1
+mends them in patches of its RTL, and the integration notes say that the earlier releases keep them.
 
 .. list-table::
    :header-rows: 1
@@ -449,3 +449,20 @@ mends both in the patch of its RTL, and the integration notes say that the earli
      - Passed (``signoff_11``): ``core_reset_at_ports`` and the bench's twelve runs pass at both periods, and the
        test fails on the RTL without the mend (176 failures, the first a ready falling 15 ns after an edge);
        sign-off's ``crossings``, ``slack`` and ``gatesim`` pass with the new synchronizers.
+   * - M3
+     - A read of a register that holds 0xFFFFFFFF, with ``core_rst_n`` falling 1.16 to 1.46 ns before the edge that
+       loads the response: the transaction flags cleared at once and moved the D inputs of ``s_axi_rresp`` and
+       ``s_axi_rdata`` between edges, each after its own path delay, so the response could be taken in part (SLVERR
+       with data left in it, OKAY with part of its data cleared) or its flops could go metastable. ``s_axi_bresp``
+       had the same path. No gate-level run with delays was made here.
+     - high
+     - The flags reset by ``axi_rst_n`` alone and clear at the first ``axi_clk`` edge that sees ``core_running`` low,
+       and the SLVERR decision takes ``core_running`` as well, so a response loaded in the first two edges after the
+       fall carries the bank's answer whole and every later one is SLVERR with zero.
+     - ``make speed-port-reset`` (no output flop's reset or input cone meets a net that ``core_rst_n`` moves between
+       edges, on the RTL and the synthesized netlist) with ``make port-reset-case`` (2.1 without the mend and 2.0
+       must fail on every response flop); the bench's response rule by edges with
+       ``make speed-bench-response-case``.
+     - Passed (``signoff_12``): the check passes on 2.1's RTL and netlist (108 port bits) and fails on every bit
+       of the three responses without the mend and on 106 bits of 2.0; the bench's twelve runs pass at both
+       periods and both planted cases fail by the rule; sign-off passes every check but the mutant bar.

@@ -805,3 +805,15 @@ Runs
      - 0
      -
      -
+   * - :doc:`signoff_12`
+     - ``814ffff``, clean checkout
+     - 2.1 with the response mend on ``mend_trial_3``'s floorplan: layout, ECO, whole sign-off at 125 and 115 MHz
+       (SIGNOFF OPEN on the mutant bar, every other check passing), own checks and views (insertion bound and
+       views' Liberty check failing)
+     - +0.278 ns (sign-off)
+     - 0
+     - +0.052 ns (sign-off)
+     - 9 at global route
+     - 0
+     - 74,589
+     - 1,429,800
