@@ -12,7 +12,13 @@
 #   the request, which make filter-latency-proof proves of the filter (filter_latency.sv), and a hold of at least
 #   sixteen edges, which the interface page's reset rules give (a reset of at least 200 ns through the two-flop
 #   synchronizer of the hold: 21 edges or more at 8.695 ns).
-# Each kind of proof has a case that must end in a counterexample; mutant 25's case leaves the hold free.
+# - mutant 105, writer 4's in_frame stuck at 1 where word_write takes a further word of a frame (make
+#   mutant-proof-105): the writer against the one of tests/cases/mutant_105_writer.patch, with its FIFO head in the
+#   frame order of the ingress, which writer_side.sv states with what it rests on; the filter and the hold are left
+#   free.
+# Each kind of proof has a case that must end in a counterexample; mutant 25's case leaves the hold free, and
+# mutant 105's are a writer that writes the words of a frame it discards, in the same frame order, and the mutant
+# with the FIFO tags free.
 DEC_WITHIN := 12
 HOLD_AT_LEAST := 16
 # The largest decision bound that the filter must miss
@@ -38,10 +44,11 @@ WRITER_PORTS := import re, sys; \
   missing = [port for port in sorted(writer) if "." + port + "(" not in side]; \
   sys.exit("mutant proof: ERROR, ports of the writer not connected in the side: %s" % missing if missing else 0)
 
-# One writer side: module name, writer file, SCAN_EN, STREAM, and the environment's DEC_WITHIN and HOLD_AT_LEAST
-# (0 and 0 leave its inputs free)
+# One writer side: module name, writer file, SCAN_EN, STREAM, and the environment's DEC_WITHIN, HOLD_AT_LEAST and
+# FRAME_ORDER (0, 0 and 0 leave its inputs free)
 writer_side_read = read_slang --ignore-assertions --ignore-timing -G SCAN_EN=$(3) -G STREAM=$(4) \
-  -G DEC_WITHIN=$(or $(5),0) -G HOLD_AT_LEAST=$(or $(6),0) --top writer0_side $(WRITER_PROOF_FILES) $(2) $(WRITER_SIDE); \
+  -G DEC_WITHIN=$(or $(5),0) -G HOLD_AT_LEAST=$(or $(6),0) -G FRAME_ORDER=$(or $(7),0) --top writer0_side \
+  $(WRITER_PROOF_FILES) $(2) $(WRITER_SIDE); \
   rename writer0_side writer0_$(1)
 
 # One register unit: module name, file
@@ -92,9 +99,11 @@ rm -rf $(1) && mkdir -p $(1) && cp -r $(SPEED_SRC)/rtl $(1)/ && patch -s -p1 -d 
 endef
 
 .PHONY: mutant-proofs write-gate-proof write-gate-proof-case mutant-proof-28 mutant-proof-20 mutant-proof-20-case \
-  mutant-proof-25 mutant-proof-25-case mutant-proof-27 filter-latency-proof filter-latency-proof-case
+  mutant-proof-25 mutant-proof-25-case mutant-proof-27 filter-latency-proof filter-latency-proof-case \
+  mutant-proof-105 mutant-proof-105-case
 mutant-proofs: write-gate-proof write-gate-proof-case mutant-proof-28 mutant-proof-20 mutant-proof-20-case \
-  filter-latency-proof filter-latency-proof-case mutant-proof-25 mutant-proof-25-case mutant-proof-27
+  filter-latency-proof filter-latency-proof-case mutant-proof-25 mutant-proof-25-case mutant-proof-27 \
+  mutant-proof-105 mutant-proof-105-case
 
 write-gate-proof: $(SPEED_SRC)/patched
 	@python3 -c '$(WRITER_PORTS)' $(SPEED_SRC)/rtl/tap_ring_writer.sv $(WRITER_SIDE)
@@ -148,12 +157,12 @@ filter-latency-proof-case: $(SPEED_SRC)/patched
 	@$(call mutant_expect_counterexample,$(MUTANT_PROOF_DIR)/filter_case,filter latency proof case ($(FILTER_CASE_WITHIN) edges))
 
 # A writer mutant against the RTL's writer: number, patch, STREAM, DEC_WITHIN, HOLD_AT_LEAST (0 and 0 leave the
-# inputs free), folder name
+# inputs free), folder name, FRAME_ORDER (0 or none leaves the FIFO tags free)
 define writer_env_prove
 python3 -c '$(WRITER_PORTS)' $(SPEED_SRC)/rtl/tap_ring_writer.sv $(WRITER_SIDE) && \
 $(call mutant_copy,$(MUTANT_PROOF_DIR)/$(6).src,$(2)) && \
-$(call mutant_prove,$(MUTANT_PROOF_DIR)/$(6),$(call writer_side_read,gated,$(SPEED_SRC)/rtl/tap_ring_writer.sv,0,$(3),$(4),$(5)); \
-  $(call writer_side_read,open,$(MUTANT_PROOF_DIR)/$(6).src/rtl/tap_ring_writer.sv,0,$(3),$(4),$(5)),tests/mutants/writer_miter.ys)
+$(call mutant_prove,$(MUTANT_PROOF_DIR)/$(6),$(call writer_side_read,gated,$(SPEED_SRC)/rtl/tap_ring_writer.sv,0,$(3),$(4),$(5),$(7)); \
+  $(call writer_side_read,open,$(MUTANT_PROOF_DIR)/$(6).src/rtl/tap_ring_writer.sv,0,$(3),$(4),$(5),$(7)),tests/mutants/writer_miter.ys)
 endef
 
 mutant-proof-25: $(SPEED_SRC)/patched
@@ -168,3 +177,15 @@ mutant-proof-25-case: $(SPEED_SRC)/patched
 mutant-proof-27: $(SPEED_SRC)/patched
 	@$(call writer_env_prove,27,tests/cases/mutant_27_writer.patch,5,$(DEC_WITHIN),$(HOLD_AT_LEAST),m27)
 	@$(call mutant_expect_proof,$(MUTANT_PROOF_DIR)/m27,mutant proof 27,writer 5's request_dead held at 0 changes no output in the design's environment)
+
+mutant-proof-105: $(SPEED_SRC)/patched
+	@$(call writer_env_prove,105,tests/cases/mutant_105_writer.patch,4,0,0,m105,1)
+	@$(call mutant_expect_proof,$(MUTANT_PROOF_DIR)/m105,mutant proof 105,writer 4's in_frame stuck at 1 in word_write changes no output when its FIFO head keeps the frame order)
+
+# Ignoring discard in the same term writes the further words of a frame that found no room, which the frame order
+# lets through. With the FIFO tags free, the mutant itself shows at the writer's SRAM pins.
+mutant-proof-105-case: $(SPEED_SRC)/patched
+	@$(call writer_env_prove,105,tests/cases/mutant_105_discard.patch,4,0,0,m105_case,1)
+	@$(call mutant_expect_counterexample,$(MUTANT_PROOF_DIR)/m105_case,mutant proof 105 case (discard ignored))
+	@$(call writer_env_prove,105,tests/cases/mutant_105_writer.patch,4,0,0,m105_free,0)
+	@$(call mutant_expect_counterexample,$(MUTANT_PROOF_DIR)/m105_free,mutant proof 105 case (FIFO tags free))
