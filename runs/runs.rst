@@ -817,3 +817,13 @@ Runs
      - 0
      - 74,589
      - 1,429,800
+   * - :doc:`signoff_extra_7`
+     - ``814ffff``, working tree
+     - the kit's extra DRC rules on ``signoff_12``'s GDS: 862 rules, no marker
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
