@@ -16,9 +16,14 @@
 #   mutant-proof-105): the writer against the one of tests/cases/mutant_105_writer.patch, with its FIFO head in the
 #   frame order of the ingress, which writer_side.sv states with what it rests on; the filter and the hold are left
 #   free.
+# - mutant 100, writer 0's write_now stuck at 1 where it opens the SRAM (make mutant-proof-100): the writer against
+#   the one of tests/cases/mutant_100_writer.patch. The mutant reads the SRAM in every cycle without a write, so the
+#   SRAM stays in both sides as a model with its own output register, and core_clk runs (writer_read_miter.ys). pdr
+#   gave no verdict in 900 s, so an induction over six steps relates the two sides first, and pdr is left what the
+#   induction cannot close (mutant_prove_induction).
 # Each kind of proof has a case that must end in a counterexample; mutant 25's case leaves the hold free, and
 # mutant 105's are a writer that writes the words of a frame it discards, in the same frame order, and the mutant
-# with the FIFO tags free.
+# with the FIFO tags free, and mutant 100's a writer that skips the read of header word 1.
 DEC_WITHIN := 12
 HOLD_AT_LEAST := 16
 # The largest decision bound that the filter must miss
@@ -44,10 +49,10 @@ WRITER_PORTS := import re, sys; \
   missing = [port for port in sorted(writer) if "." + port + "(" not in side]; \
   sys.exit("mutant proof: ERROR, ports of the writer not connected in the side: %s" % missing if missing else 0)
 
-# One writer side: module name, writer file, SCAN_EN, STREAM, and the environment's DEC_WITHIN, HOLD_AT_LEAST and
-# FRAME_ORDER (0, 0 and 0 leave its inputs free)
+# One writer side: module name, writer file, SCAN_EN, STREAM, the environment's DEC_WITHIN, HOLD_AT_LEAST and
+# FRAME_ORDER (0, 0 and 0 leave its inputs free), and further options of the reader
 writer_side_read = read_slang --ignore-assertions --ignore-timing -G SCAN_EN=$(3) -G STREAM=$(4) \
-  -G DEC_WITHIN=$(or $(5),0) -G HOLD_AT_LEAST=$(or $(6),0) -G FRAME_ORDER=$(or $(7),0) --top writer0_side \
+  -G DEC_WITHIN=$(or $(5),0) -G HOLD_AT_LEAST=$(or $(6),0) -G FRAME_ORDER=$(or $(7),0) $(8) --top writer0_side \
   $(WRITER_PROOF_FILES) $(2) $(WRITER_SIDE); \
   rename writer0_side writer0_$(1)
 
@@ -55,8 +60,8 @@ writer_side_read = read_slang --ignore-assertions --ignore-timing -G SCAN_EN=$(3
 regs_read = read_slang --ignore-assertions --ignore-timing -G RULES=$(REGS_RULES) --top tap_regs $(2); \
   rename tap_regs regs_$(1)
 
-# Miter and pdr: folder, Yosys commands that read both sides, miter script. Leaves the folder's verdict file:
-# proved, counterexample or none.
+# Miter and pdr: folder, Yosys commands that read both sides, miter script. Leaves the folder's verdict file
+# (proved, counterexample or none) and the prover's line that gives it in summary.
 define mutant_prove
 rm -rf $(1) && mkdir -p $(1) && \
 $(YOSYS) -q -l $(1)/miter.log -p '$(2); script $(3); write_aiger -zinit $(1)/miter.aig' > /dev/null 2>&1 \
@@ -69,15 +74,52 @@ if [ $$status -eq 0 ] && grep -q "^Property proved" $(1)/pdr.log && ! grep -q "w
   echo proved > $(1)/verdict; \
 elif [ $$status -eq 0 ] && grep -q "was asserted in frame" $(1)/pdr.log && ! grep -q "^Property proved" $(1)/pdr.log; then \
   echo counterexample > $(1)/verdict; \
-else echo none > $(1)/verdict; fi
+else echo none > $(1)/verdict; fi; \
+grep -m 1 -e "^Property proved" -e "was asserted in frame" $(1)/pdr.log > $(1)/summary || true
+endef
+
+# Miter, signal correspondence by induction over SCORR_FRAMES steps, then pdr on what the correspondence leaves:
+# folder, Yosys commands that read both sides, miter script. A miter whose output the correspondence ties to a
+# constant is decided by a SAT check of that output. Leaves the same files as mutant_prove.
+SCORR_FRAMES := 6
+define mutant_prove_induction
+rm -rf $(1) && mkdir -p $(1) && \
+$(YOSYS) -q -l $(1)/miter.log -p '$(2); script $(3); write_aiger -zinit $(1)/miter.aig' > /dev/null 2>&1 \
+  || { echo "mutant proof: ERROR, the miter of $(1) was not built"; tail -5 $(1)/miter.log; exit 1; }; \
+start=$$(date +%s); \
+TMPDIR=/tmp prlimit --cpu=$(MUTANT_PROOF_CPU) --core=0 $(YOSYS_ABC) \
+  -c 'read_aiger $(1)/miter.aig; strash; scleanup; scorr -F $(SCORR_FRAMES); print_stats; write_aiger $(1)/reduced.aig' \
+  > $(1)/scorr.log 2>&1; \
+status=$$?; \
+if [ $$status -eq 0 ] && grep -Eq "lat = +0 +and = +0 " $(1)/scorr.log; then \
+  TMPDIR=/tmp prlimit --cpu=$(MUTANT_PROOF_CPU) --core=0 $(YOSYS_ABC) -c 'read_aiger $(1)/reduced.aig; iprove' \
+    > $(1)/pdr.log 2>&1; \
+  status=$$?; echo "$$(( $$(date +%s) - start )) s" > $(1)/seconds; \
+  if [ $$status -eq 0 ] && grep -q "^UNSATISFIABLE" $(1)/pdr.log; then \
+    echo proved > $(1)/verdict; \
+    echo "output tied to 0 by induction over $(SCORR_FRAMES) steps, $$(grep -m 1 '^UNSATISFIABLE' $(1)/pdr.log)" > $(1)/summary; \
+  elif [ $$status -eq 0 ] && grep -q "^SATISFIABLE" $(1)/pdr.log; then \
+    echo counterexample > $(1)/verdict; echo "output tied to 1 by induction" > $(1)/summary; \
+  else echo none > $(1)/verdict; echo "no SAT answer" > $(1)/summary; fi; \
+elif [ $$status -eq 0 ] && grep -Eq "lat = +[1-9]" $(1)/scorr.log; then \
+  TMPDIR=/tmp prlimit --cpu=$(MUTANT_PROOF_CPU) --core=0 $(YOSYS_ABC) -c 'read_aiger $(1)/reduced.aig; pdr' \
+    > $(1)/pdr.log 2>&1; \
+  status=$$?; echo "$$(( $$(date +%s) - start )) s" > $(1)/seconds; \
+  if [ $$status -eq 0 ] && grep -q "^Property proved" $(1)/pdr.log && ! grep -q "was asserted in frame" $(1)/pdr.log; then \
+    echo proved > $(1)/verdict; \
+  elif [ $$status -eq 0 ] && grep -q "was asserted in frame" $(1)/pdr.log && ! grep -q "^Property proved" $(1)/pdr.log; then \
+    echo counterexample > $(1)/verdict; \
+  else echo none > $(1)/verdict; fi; \
+  grep -m 1 -e "^Property proved" -e "was asserted in frame" $(1)/pdr.log > $(1)/summary || true; \
+else cp $(1)/scorr.log $(1)/pdr.log; echo none > $(1)/verdict; echo "no result of the correspondence" > $(1)/summary; fi
 endef
 
 # The verdict that a proof must reach: folder, name, message. A proof passes on proved alone.
 define mutant_expect_proof
 verdict=$$(cat $(1)/verdict); \
 case $$verdict in \
-  proved) echo "$(2): $(3) ($$(cat $(1)/seconds), $$(grep -m 1 '^Property proved' $(1)/pdr.log))";; \
-  counterexample) echo "$(2): FAIL, the mutant shows at an output: $$(grep -m 1 'was asserted' $(1)/pdr.log)"; exit 1;; \
+  proved) echo "$(2): $(3) ($$(cat $(1)/seconds), $$(cat $(1)/summary))";; \
+  counterexample) echo "$(2): FAIL, the mutant shows at an output: $$(cat $(1)/summary)"; exit 1;; \
   *) echo "$(2): FAIL, no verdict within $(MUTANT_PROOF_CPU) s of CPU"; tail -3 $(1)/pdr.log; exit 1;; \
 esac
 endef
@@ -86,7 +128,7 @@ endef
 define mutant_expect_counterexample
 verdict=$$(cat $(1)/verdict); \
 case $$verdict in \
-  counterexample) echo "$(2): failed as expected, $$(grep -m 1 'was asserted' $(1)/pdr.log)";; \
+  counterexample) echo "$(2): failed as expected, $$(cat $(1)/summary)";; \
   proved) echo "$(2): the proof passed a unit that differs at an output"; exit 1;; \
   *) echo "$(2): no verdict, which is no failure found"; tail -3 $(1)/pdr.log; exit 1;; \
 esac
@@ -100,10 +142,10 @@ endef
 
 .PHONY: mutant-proofs write-gate-proof write-gate-proof-case mutant-proof-28 mutant-proof-20 mutant-proof-20-case \
   mutant-proof-25 mutant-proof-25-case mutant-proof-27 filter-latency-proof filter-latency-proof-case \
-  mutant-proof-105 mutant-proof-105-case
+  mutant-proof-105 mutant-proof-105-case mutant-proof-100 mutant-proof-100-case
 mutant-proofs: write-gate-proof write-gate-proof-case mutant-proof-28 mutant-proof-20 mutant-proof-20-case \
   filter-latency-proof filter-latency-proof-case mutant-proof-25 mutant-proof-25-case mutant-proof-27 \
-  mutant-proof-105 mutant-proof-105-case
+  mutant-proof-105 mutant-proof-105-case mutant-proof-100 mutant-proof-100-case
 
 write-gate-proof: $(SPEED_SRC)/patched
 	@python3 -c '$(WRITER_PORTS)' $(SPEED_SRC)/rtl/tap_ring_writer.sv $(WRITER_SIDE)
@@ -189,3 +231,19 @@ mutant-proof-105-case: $(SPEED_SRC)/patched
 	@$(call mutant_expect_counterexample,$(MUTANT_PROOF_DIR)/m105_case,mutant proof 105 case (discard ignored))
 	@$(call writer_env_prove,105,tests/cases/mutant_105_writer.patch,4,0,0,m105_free,0)
 	@$(call mutant_expect_counterexample,$(MUTANT_PROOF_DIR)/m105_free,mutant proof 105 case (FIFO tags free))
+
+# A writer against the RTL's writer 0 with the SRAM model kept in both sides: patch, folder name
+define writer_read_prove
+python3 -c '$(WRITER_PORTS)' $(SPEED_SRC)/rtl/tap_ring_writer.sv $(WRITER_SIDE) && \
+$(call mutant_copy,$(MUTANT_PROOF_DIR)/$(2).src,$(1)) && \
+$(call mutant_prove_induction,$(MUTANT_PROOF_DIR)/$(2),$(call writer_side_read,gated,$(SPEED_SRC)/rtl/tap_ring_writer.sv,0,0,0,0,0,-D SRAM_READS); \
+  $(call writer_side_read,open,$(MUTANT_PROOF_DIR)/$(2).src/rtl/tap_ring_writer.sv,0,0,0,0,0,-D SRAM_READS),tests/mutants/writer_read_miter.ys)
+endef
+
+mutant-proof-100: $(SPEED_SRC)/patched
+	@$(call writer_read_prove,tests/cases/mutant_100_writer.patch,m100)
+	@$(call mutant_expect_proof,$(MUTANT_PROOF_DIR)/m100,mutant proof 100,writer 0's SRAM enabled in every cycle changes no output but the enable pin)
+
+mutant-proof-100-case: $(SPEED_SRC)/patched
+	@$(call writer_read_prove,tests/cases/mutant_100_header_second.patch,m100_case)
+	@$(call mutant_expect_counterexample,$(MUTANT_PROOF_DIR)/m100_case,mutant proof 100 case (no read of header word 1))
