@@ -27,6 +27,8 @@ HANDOFF_SDC_SOURCE_func_115mhz := constraints/func_125mhz_at_115.sdc
 HANDOFF_SDC_SOURCE_shift := constraints/shift.sdc
 HANDOFF_STAND_IN := $(foreach name,HANDOFF_2_1_ODB HANDOFF_2_1_DEF HANDOFF_2_1_LAYOUT_GDS,\
   $(if $(filter file,$(origin $(name))),,$(name)=$($(name))))
+# The timing models take the router's hook of the views (tools/), so that they time gates as sign-off does
+HANDOFF_LIBERTY_HOOK := $(PNR_VIEWS_HOOK)
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_DIR := $(BUILD)/handoff_1.1
 HANDOFF_WORK := $(BUILD)/handoff_1.1_work
@@ -130,8 +132,9 @@ $(HANDOFF_WORK)/%_model.sdc: $(HANDOFF_DIR)/harrisite_tap_%.sdc
 # One session a mode and corner, one after another
 define handoff_liberty_rule
 $(HANDOFF_DIR)/harrisite_tap_$(1)_%.lib: flow/handoff_liberty.tcl $(HANDOFF_ODB) $(HANDOFF_WORK)/$(1)_model.sdc \
-  $(HANDOFF_DIR)/harrisite_tap_%.spef
+  $(HANDOFF_DIR)/harrisite_tap_%.spef $(HANDOFF_LIBERTY_HOOK)
 	$$(call handoff_step,$$@,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* \
+	  HANDOFF_LIBERTY_HOOK=$(HANDOFF_LIBERTY_HOOK) \
 	  HANDOFF_LIBS="$$(call handoff_libs,$$*)" HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(1)_model.sdc \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/harrisite_tap_$$*.spef HANDOFF_LIB=$$@ \
 	  $(PNR) -log $(HANDOFF_WORK)/logs/liberty_$(1)_$$*.log flow/handoff_liberty.tcl > /dev/null,liberty_$(1)_$$*)
