@@ -18,7 +18,7 @@ SPEED_FLOW = $(MAKE) --no-print-directory COMPACT=1 SPEED=1 FLOOR_PINS_DEF=$(SPE
 # Pins and pin order from 2.0's final layout, which make builds first
 ifeq ($(SPEED),1)
 $(PNR_DIR)/1_floorplan.odb: $(SPEED_PINS_DEF) flow/pins_from_def.tcl flow/settings/compact.tcl flow/settings/speed.tcl
-$(PNR_DIR)/6_cts.odb: $(POST_TREE_TCL) flow/tree_bands.tcl flow/areas.tcl
+$(PNR_DIR)/6_cts.odb: $(POST_TREE_TCL) flow/tree_bands.tcl flow/trunk_split.tcl flow/areas.tcl
 $(COMPACT_BEFORE)/report.json: signoff/harrisite_tap_125mhz.limits.toml constraints/func_125mhz.sdc
 $(COMPACT_DIR)/1_setup.odb: flow/settings/speed_eco.tcl
 # Hold in scan shift after the ECO's hold stage, since stage 1 moves the trees' arrivals at their ports

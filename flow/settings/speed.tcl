@@ -15,12 +15,17 @@ set cts(sram_column_buffers) 1
 set floorplan(fence_by_drivers) 2
 
 
-# Clock tree: buffers at the core_clk port bring its mean arrival near release 2.0's, since the chip's budgets count
-# from it, and axi_clk to 2.0's too. Targets are the placement's estimate after the tree. On speed_trial_3 the
-# extraction read core_clk 0.216 ns earlier than 2.0's 1.807 ns at slow, 0.141 at typical and 0.099 at fast, about
-# one buffer's delay at each corner. One buf_4 added 0.316 ns at slow on the extraction and 0.212 ns on the
-# estimate (speed_trial_7), so the ECO sizes the port buffers to the reference (below).
-set cts(insertion_targets) {core_clk 2.08 axi_clk 1.85}
+# Clock tree: the core_clk trunk buffer below the port's own drove all five second-level buffers, across the core,
+# with a slew of 0.39 to 0.43 ns at the far ones at slow, and the bare tree came to 1.912 / 1.246 / 0.861 ns, 105,
+# 77 and 61 ps over 2.0's (signoff_12). Each of its loads but the nearest gets a copy of it of its own, beside it
+# (flow/trunk_split.tcl): the bare tree then came to 1.737 / 1.145 / 0.801 ns (speed_trunk_1).
+set cts(trunk_split) {core_clk each}
+
+# Clock tree: buffers at the axi_clk port bring its mean arrival near release 2.0's, since the chip's budgets count
+# from it. Targets are the placement's estimate after the tree. core_clk's target of 2.08 ns is gone: its estimate
+# read 0.16 ns over sign-off's figure (2.075 against 1.912, signoff_12), so the ECO, which sizes a buffer at the
+# root against sign-off's own figure (below), sets core_clk's insertion alone.
+set cts(insertion_targets) {axi_clk 1.85}
 
 # The filter's window select between the two ingress bands: the window registers and the two levels of the
 # filter's logic that feed them, in the middle third of column 0's upper channel. With the last level alone the west
