@@ -827,3 +827,26 @@ Runs
      - 0
      -
      -
+   * - :doc:`speed_trunk_1`
+     - ``704dd1a``, working tree
+     - 2.1's ``core_clk`` insertion: five ECO trials on ``signoff_12``'s routed database (inverters, the root out, a
+       wider rule, one copy, a copy each), then the trunk shared out in the tree's build; every clock within 50 ps
+       of 2.0's on the flow's extraction
+     - +0.207 ns (sign-off, inverters trial)
+     - 0
+     - +0.006 ns (sign-off, inverters trial)
+     - 9 at global route (tree-build trial)
+     -
+     -
+     -
+   * - :doc:`signoff_13`
+     - ``379f405``, clean checkout
+     - 2.1 with ``core_clk``'s trunk shared out: layout, ECO, whole sign-off at 125 and 115 MHz (SIGNOFF OPEN on the
+       mutant bar, every other check passing), own checks and views all passing
+     - +0.148 ns (sign-off)
+     - 0
+     - +0.053 ns (sign-off)
+     - 9 at global route
+     - 0
+     - 74,167
+     - 1,429,756

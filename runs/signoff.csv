@@ -19,37 +19,37 @@ harrisite_tap,wire_length_um,7.30138e+06
 harrisite_tap-125mhz,bench_cycles,43387
 harrisite_tap-125mhz,bench_frames_lost,0
 harrisite_tap-125mhz,bench_line_rate_gbps,4.4
-harrisite_tap-125mhz,cell_area_um2,1.4298e+06
+harrisite_tap-125mhz,cell_area_um2,1.42976e+06
 harrisite_tap-125mhz,core_area_um2,3.71817e+06
 harrisite_tap-125mhz,die_area_um2,3.7884e+06
 harrisite_tap-125mhz,die_aspect,1.5974
 harrisite_tap-125mhz,excepted_endpoints,5270
 harrisite_tap-125mhz,exceptions,28
-harrisite_tap-125mhz,hold_slack_ns,0.052203
+harrisite_tap-125mhz,hold_slack_ns,0.053027
 harrisite_tap-125mhz,max_delays_ns,10
 harrisite_tap-125mhz,period_ns,8
-harrisite_tap-125mhz,power_mw,85.8861
-harrisite_tap-125mhz,setup_slack_ns,0.277631
+harrisite_tap-125mhz,power_mw,86.1951
+harrisite_tap-125mhz,setup_slack_ns,0.148231
 harrisite_tap-125mhz,synth_cells,54645
 harrisite_tap-125mhz,timed_endpoints,72687
-harrisite_tap-125mhz,wire_length_um,6.65149e+06
+harrisite_tap-125mhz,wire_length_um,6.63278e+06
 harrisite_tap-125mhz-at-115,bench_cycles,40129
 harrisite_tap-125mhz-at-115,bench_frames_lost,0
 harrisite_tap-125mhz-at-115,bench_line_rate_gbps,4.4
-harrisite_tap-125mhz-at-115,cell_area_um2,1.4298e+06
+harrisite_tap-125mhz-at-115,cell_area_um2,1.42976e+06
 harrisite_tap-125mhz-at-115,core_area_um2,3.71817e+06
 harrisite_tap-125mhz-at-115,die_area_um2,3.7884e+06
 harrisite_tap-125mhz-at-115,die_aspect,1.5974
 harrisite_tap-125mhz-at-115,excepted_endpoints,5270
 harrisite_tap-125mhz-at-115,exceptions,28
-harrisite_tap-125mhz-at-115,hold_slack_ns,0.052203
+harrisite_tap-125mhz-at-115,hold_slack_ns,0.053027
 harrisite_tap-125mhz-at-115,max_delays_ns,10
 harrisite_tap-125mhz-at-115,period_ns,8.695
-harrisite_tap-125mhz-at-115,power_mw,82.3799
-harrisite_tap-125mhz-at-115,setup_slack_ns,0.952631
+harrisite_tap-125mhz-at-115,power_mw,82.6731
+harrisite_tap-125mhz-at-115,setup_slack_ns,0.82323
 harrisite_tap-125mhz-at-115,synth_cells,54645
 harrisite_tap-125mhz-at-115,timed_endpoints,72687
-harrisite_tap-125mhz-at-115,wire_length_um,6.65149e+06
+harrisite_tap-125mhz-at-115,wire_length_um,6.63278e+06
 harrisite_tap-compact,bench_cycles,40129
 harrisite_tap-compact,bench_frames_lost,0
 harrisite_tap-compact,bench_line_rate_gbps,4.4
