@@ -367,7 +367,8 @@ A second reading of the plan found four more cases.
        inside the block shrink from 3.05 to 2.35 ns.
      - high
      - The lock keeps 2.0's budgets in nanoseconds; ``drain_ready``'s fan-out is a class of every trial; each
-       clock's mean insertion within 50 ps of 2.0's, which the ECO meets at the ports and the tree's root.
+       clock's mean insertion within 50 ps of 2.0's, which the tree's build and the ECO meet at the ports, the
+       tree's root and ``core_clk``'s trunk.
      - Sign-off's port budgets; ``flow/timing_classes.tcl`` in every trial; ``make speed-insertion-bounds`` and
        its case.
      - Passed (``signoff_9``): the ``drain_ready`` class reads +0.408 ns at slow at sign-off, within 2.0's budgets;
@@ -376,7 +377,11 @@ A second reading of the plan found four more cases.
        attempts (``speed_trial_7``, ``speed_trial_12``, ``speed_1``: ``core_clk`` +60 ps and ``rx_clk`` +195 ps at
        slow); the fourth found the cause in the layout, a buffer added at the ``rx_clk`` pin and legalized 530 um
        off, outside the west band's fence, and a ``core_clk`` port buffer that no size could bring within bounds
-       (``speed_insertion_1``).
+       (``speed_insertion_1``). The response mend's layout missed again, ``core_clk`` 105, 77 and 61 ps late
+       (``signoff_12``), with no port buffer for the ECO to act on; with the trunk buffer below the port's own
+       shared out among copies of it in the tree's build and a buffer at the root from the ECO, ``core_clk`` reads
+       -6, +15 and +30 ps, ``rx_clk`` +34, +12 and +1 ps, ``axi_clk`` -37, -23 and -17 ps (``speed_trunk_1``,
+       ``signoff_13``).
    * - G3
      - A trial accepted at +0.10 ns at global route lands near -0.18 ns at sign-off, since 2.0's trial read
        +0.70 ns there and signed off at +0.422 ns.

@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip team that places ``harrisite_tap`` as a hard block. The ports and registers are
 specified in the interface page. ``make handoff`` builds the views listed in the README into
 ``build/handoff_2.1``. Use release 2.1, the 125 MHz speed grade described first below, whose figures come from its
-sign-off (run ``signoff_11``), for either part of the chip: its one layout is signed off at 125 MHz and at
+sign-off (run ``signoff_13``), for either part of the chip: its one layout is signed off at 125 MHz and at
 115 MHz. Release 2.0 follows, then releases 1.3 down to 1.0, which stay buildable from the same checkout (``make
 handoff HANDOFF_RELEASE=2.0`` and so on); their figures come from the runs named beside them.
 
@@ -29,6 +29,10 @@ Both grades use the same GDS, netlists, LEF, Liberty and SPEF. The written SDC o
 for scan. The port budgets are 2.0's in nanoseconds at both grades (rx 3.2 ns, drain 5.65 ns in and out, AXI 7.8 ns
 in and out), since the chip's routes keep their delay.
 
+The Liberty models time the inputs of a gate that carry one signal one by one, as flat timing of the netlist and
+SPEF does, and agree with the block's own timing within 10 ps at every corner (``make check-views``; the largest
+difference is a hold arc of ``core_rst_n`` in ``shift``, 8.3 ps more in the model, ``signoff_13``).
+
 Software at 125 MHz writes INCR_NS = 8 and INCR_FRAC = 0 after every core reset, before it loads the time or
 enables the servo: the increment resets to 115 MHz's period and the servo cannot absorb the 0.7 ns. A load at 1PPS
 counts its synchronizer as 26 ns, three cycles at 115 MHz, so at 125 MHz local time stays 2.000 ns ahead of the
@@ -40,7 +44,7 @@ The stamp error, the header timestamp less the local time at the ``rx_clk`` edge
 byte, is 0 to +8 ns at 125 MHz and -8.3 to +1.4 ns at 115 MHz over the whole phase between the two clocks (``make
 speed-stamp-sweep``), within the 9 ns of the interface page. At 115 MHz this rests on the first stage of each
 frame-number synchronizer taking a change within 1.39 ns of an ``rx_clk`` edge: the layout's window reaches
-1.083 ns at slow (``make speed-capture-window``).
+1.250 ns at slow (``make speed-capture-window``).
 
 The insertion delay from each clock port to its registers, the mean arrival at all the registers of each clock as
 sign-off measures it, against 2.0's:
@@ -54,35 +58,37 @@ sign-off measures it, against 2.0's:
      - fast (1.32 V, -40 C)
      - against 2.0
    * - ``core_clk``
-     - 1.848 ns
-     - 1.173 ns
-     - 0.792 ns
-     - +41, +4 and -8 ps
+     - 1.801 ns
+     - 1.184 ns
+     - 0.830 ns
+     - -6, +15 and +30 ps
    * - ``rx_clk``
-     - 1.502 ns
-     - 0.981 ns
-     - 0.678 ns
-     - -26, -22 and -19 ps
+     - 1.562 ns
+     - 1.015 ns
+     - 0.698 ns
+     - +34, +12 and +1 ps
    * - ``axi_clk``
-     - 1.777 ns
-     - 1.122 ns
-     - 0.772 ns
-     - +33, +31 and +29 ps
+     - 1.707 ns
+     - 1.068 ns
+     - 0.726 ns
+     - -37, -23 and -17 ps
 
 Each clock lies within the 50 ps of 2.0's that the plan allows, at every corner, so a chip that balances to 2.0's
-delays keeps them for 2.1. The ECO took out the buffer at the ``core_clk`` port; the other two trees needed no
-change. The block's own budgets count from each clock's mean arrival. The clock rules
+delays keeps them for 2.1. In ``core_clk``'s tree the buffer below the port's own drives one of its five loads and
+four copies of it beside it drive the others, and the ECO put a buffer at the tree's root; the buffers at the
+``axi_clk`` port are sized to 2.0's mean; ``rx_clk``'s tree needed no change. The block's own budgets count from
+each clock's mean arrival. The clock rules
 of 2.0 stand.
 
-Workload power (eight streams at line rate, typical corner, sign-off's ``power`` in ``signoff_11``): 86.1 mW at
-125 MHz (clock network 27.1, registers 51.1, logic 5.5, SRAMs 2.5 mW) and 82.6 mW at 115 MHz, against 81.0 mW
-for 2.0. The block's own static drop is 1.57 mV (0.131%) on the worse rail.
+Workload power (eight streams at line rate, typical corner, sign-off's ``power`` in ``signoff_13``): 86.2 mW at
+125 MHz (clock network 27.0, registers 51.1, logic 5.6, SRAMs 2.5 mW) and 82.7 mW at 115 MHz, against 81.0 mW
+for 2.0. The block's own static drop is 1.92 mV (0.160%) on the worse rail.
 
 The chip generates its scan patterns anew. The chains are 2.0's in number and clock: chain 0 of 110 registers on
-``axi_clk``, chains 1 to 5 of 932 on ``rx_clk``, and chains 6 to 15 of 845 or 846 on ``core_clk``, 13,227
-registers in all (``build/speed/pnr/chains.txt``). The spares are 2.0's in kind: 51 groups of release 1.2's six
+``axi_clk``, chains 1 to 4 of 932 and chain 5 of 933 on ``rx_clk``, and chains 6 to 15 of 845 or 846 on
+``core_clk``, 13,227 registers in all (``build/speed/pnr/chains.txt``). The spares are 2.0's in kind: 51 groups of release 1.2's six
 logic cells and an ``sdfrbp_1`` scan flip-flop on an ungated leaf of its area's clock, 357 logic cells in all,
-0.52% of the 68,876 instances when they were added (``make speed-spare-report``).
+0.52% of the 68,936 instances when they were added (``make speed-spare-report``).
 
 Release 2.0 on the compact slot
 -------------------------------

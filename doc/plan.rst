@@ -658,11 +658,11 @@ that channel. The fixes, each tried in its own trial (``speed_trial_1`` to ``spe
   (``mend_trial_1``, ``mend_trial_2``, ``mend_trial_4``).
 - The ECO gives each frame-number synchronizer's first stage the net of ``frame_gray_q`` ahead of the hold
   buffers of its scan hop, which had brought the capture window's late edge to 1.62 to 1.83 ns at slow. It reads
-  1.096 ns after the change, under the 1.39 ns of the section above.
+  1.250 ns at slow on the final layout (``signoff_13``), under the 1.39 ns of the section above.
 
-The global route of 2.1's layout leaves 17 gcell edges over capacity by one or two tracks, against 2.0's 9, all at
-the east band's drain arbitration beside column 1's lower pair; the same spot took 4 to 17 edges over the five
-layouts of the mended netlist, and detailed routing ends clean. The east band keeps 150.24 um: 12 and 7.2 um less of
+The global route of 2.1's layout leaves 9 gcell edges over capacity by one track each, as many as 2.0's, and 1
+after repair (``signoff_13``); the five layouts of the first mend's netlist took 4 to 17 edges, at the east band's
+drain arbitration beside column 1's lower pair, and detailed routing ends clean. The east band keeps 150.24 um: 12 and 7.2 um less of
 it overflowed 77 and 99 edges beside the drain pins. A fence for the time unit's servo in column 1's upper channel
 freed the middle band but overflowed 55 edges and made ``core_clk``'s trunks late.
 
@@ -672,7 +672,7 @@ freed the middle band but overflowed 55 edges and made ``core_clk``'s trunks lat
    * - band
      - 2.0 (um)
      - 2.1 (um)
-     - placed density, placement / final (``signoff_11``)
+     - placed density, placement / final (``signoff_13``)
    * - west (ingress 0 to 3, filter)
      - 300.00
      - 296.16
@@ -680,19 +680,22 @@ freed the middle band but overflowed 55 edges and made ``core_clk``'s trunks lat
    * - middle (ingress 4 to 7, time unit, gather of column 0)
      - 341.60
      - 345.44
-     - 67.5% / 70.8%
+     - 67.4% / 70.8%
    * - east (drain)
      - 150.24
      - 150.24
-     - 44.9% / 48.8%
+     - 45.1% / 49.1%
    * - north (register unit, AXI slave)
      - 100 high
      - 100 high
-     - 58.3% / 67.1%
+     - 58.3% / 67.9%
    * - channels 0 to 3 (writers; the window select in channel 0's upper, the settings fences in the lower ones)
      - 273.7 high
      - 273.7 high
-     - 46.8 to 55.9% / 51.9 to 68.6%
+     - 47.0 to 56.2% / 55.0 to 64.1%
 
 The grid, the tree, the chains and the spares are 2.0's: the trunks on ``clock_trunk``, the SRAM tap early, the
-chains stitched after the tree, and a scanned spare flip-flop in each group.
+chains stitched after the tree, and a scanned spare flip-flop in each group. In ``core_clk``'s tree the buffer below
+the port's own keeps its nearest load, and four copies of it beside it drive the other four, which one buffer had
+driven over 4.7 mm of trunk with up to 0.43 ns of slew; the ECO then sets the insertion with a buffer at the root
+(``speed_trunk_1``).
