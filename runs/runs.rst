@@ -850,3 +850,13 @@ Runs
      - 0
      - 74,167
      - 1,429,756
+   * - :doc:`signoff_extra_8`
+     - ``379f405``, clean clone
+     - the kit's extra DRC rules on ``signoff_13``'s GDS: 862 rules, no marker
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -

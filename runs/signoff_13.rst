@@ -101,5 +101,6 @@ at worst; the scan shift through all 16 chains of 13,227 registers (chain 5 of 9
 final timing on the corner extraction (``final_corner_timing_125mhz.txt``), within 0.1 ps of sign-off's at both
 grades.
 
-Not run in this record: the kit's extra DRC rules on this GDS (a separate run), ``make release``, the releases
+The kit's extra DRC rules ran on this GDS beside this run (``signoff_extra_8``: no marker). Not run in this record:
+``make release``, the releases
 before 2.0, and the stricter antenna deck.
