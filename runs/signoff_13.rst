@@ -102,5 +102,4 @@ final timing on the corner extraction (``final_corner_timing_125mhz.txt``), with
 grades.
 
 The kit's extra DRC rules ran on this GDS beside this run (``signoff_extra_8``: no marker). Not run in this record:
-``make release``, the releases
-before 2.0, and the stricter antenna deck.
+``make release``, the releases before 2.0, and the stricter antenna deck.
